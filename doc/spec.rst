@@ -1,0 +1,325 @@
+Crewel-SCU specification
+========================
+
+Crewel-SCU takes the survivors of culling from eight geometry streams of one
+shader engine, packs them into dense 32-lane waves and retires the waves in
+tag order onto one 16-lane output. It is built in ASAP7 for a 1.0625 GHz core
+clock (941.17 ps) as one hardened partition, ``scu_partition``, placed eight
+times (``u_part0`` to ``u_part7``) under the top ``crewel_scu``. The top holds
+the retirement select, the read-out merge, a node of the register ring and the
+thermal and voltage monitor ``u_tvmon``.
+
+Ports, ring registers and the outcome of every conflict on a shared resource
+are tabulated in *Crewel-SCU interface*. This document gives the behaviour and
+the timing that the RTL, the reference model and the testbench share.
+
+Terms
+-----
+
+- A *beat* is one transfer on a stream link: 16 lanes of 32 bits, an alive
+  mask, a 12-bit tag and an ``end`` flag.
+- A *slot* is one 32-bit place in a partition's staging ring (2048 slots).
+- A *wave* is 32 consecutive slots starting at a multiple of 32. It is *dense*
+  when all 32 slots are filled and *partial* when ``end`` closes it earlier.
+- A wave is read out as one output beat (1 to 16 lanes) or two (17 to 32).
+- Tags are compared as distances modulo 4096 from the reference tag
+  ``retired_tag`` (see *Retirement*). "Older" means a smaller distance.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func period
+     - shift period
+     - domain
+   * - ``clk``
+     - 941.17 ps
+     - 10 ns
+     - partitions, retirement, merge, alarm path
+   * - ``ring_clk``
+     - 5.0 ns
+     - 10 ns
+     - ring node, monitor interface, ``u_tvmon``
+
+The clocks are asynchronous to each other. In ``shift`` mode ``scan_en`` is
+held at 1 and both clocks run at 10 ns.
+
+Each domain has its own active-low reset port (``rst_n``, ``ring_rst_n``). The
+port may be asserted and released at any time. It passes a two-flop
+synchronizer (``scu_sync``) of its own domain, and every other register resets
+synchronously, because the kit's scan flops have no asynchronous reset. The
+partitions get the synchronized core reset through one register of the top
+(partition port ``rst_n``) and register it once more. A reset therefore needs
+the clock of its domain running; it takes effect within four ``clk`` cycles
+in a partition and within two cycles elsewhere.
+
+Core reset alone
+  Every staged lane, descriptor, grant and in-flight beat is discarded. While
+  the reset is asserted, and until the first credit after it, ``out_valid``,
+  every ``strm*_credit`` and every descriptor push are low. The alarm path
+  resets to the throttled value, so no credit leaves before the synchronized
+  alarm has been seen low. Each partition then returns its eight credits, one
+  a cycle. The cull stages share this reset and restart at zero credits. Ring
+  registers keep their values.
+
+Ring reset alone
+  The ring registers return to their defaults (monitor disabled, trim 0x80,
+  alarm throttling enabled, sticky alarm clear) and ``ring_out_valid`` is low
+  while it lasts. Core traffic continues, and so does alarm throttling,
+  because the enable resets to its default of 1.
+
+No port accepts a transfer while the logic behind it is in reset: a stream
+beat needs a credit, which is not given during the reset; ``out_ready`` is
+ignored while ``out_valid`` is low; a ring word that arrives during the ring
+reset is dropped.
+
+Stream link
+-----------
+
+The link is a credit link over the partition's input FIFO of ``CREDITS`` = 8
+beats. The cull stage sends a beat (``strmN_valid`` high for one cycle) only
+while it holds a credit, and a credit pulse (``strmN_credit`` high for one
+cycle) returns one credit. After reset the cull stage holds none, and the
+partition returns eight credits, one a cycle.
+
+A beat leaves the FIFO when the slot stage can take it (every cycle at
+``SCATTER_WIDTH`` = 16, every second cycle at 8), the ring has room for the
+worst case of the beats already in the pipeline plus this one (47 slots each)
+and the partition's descriptor queue has two free entries. Each beat that
+leaves the FIFO owes one credit. Owed credits are returned one a cycle while
+no hold applies. Two holds stop them:
+
+- the alarm hold, while the broadcast ``throttle`` is high (see *Alarm*);
+- the tag-window hold, while the partition is *live* and its last accepted
+  tag is 3840 or more past ``retired_tag``.
+
+A partition is live while it holds a beat that has not passed wave closing, a
+closed wave whose descriptor it has not pushed, or a descriptor that the top
+has not yet granted (fewer than four descriptor credits in hand). A partition
+that is not live applies no tag-window hold, so a stream that ended long ago,
+whose last tag now lies behind ``retired_tag``, returns its owed credits at
+once.
+
+The engine issues tags from one 12-bit counter and sends each stream's beats
+in tag order. It also drives ``strm_oldest_tag``, which in each cycle is the
+oldest tag that it has issued and not sent on any link by the end of that
+cycle (the next tag to issue when none waits). The value never moves
+backwards, and the engine keeps every issued tag within 128 of it. With 8
+streams this bounds every live tag to less than 3840 + 64 + 128 past
+``retired_tag``, inside the 4096 that the compare can tell apart.
+
+Partition pipeline
+------------------
+
+Slot *s* (0 to 2047) lives in bank (*s*/2) mod 8, row (*s*/16) mod 128, half
+*s* mod 2 (half 0 in bits 31:0). One row read from all eight banks is 16 slots
+in lane order: bank *b*, half *h* is lane 2 *b* + *h*. Wave *k* (modulo 64)
+occupies rows 2 *k* and 2 *k* + 1.
+
+.. list-table:: Stages for one beat at ``SCATTER_WIDTH`` = 16 (edge 1 samples the beat at the port)
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - work
+   * - 1
+     - ``scu_in_port``
+     - beat written into the input FIFO
+   * - 2
+     - ``scu_slot_alloc``
+     - head beat popped; popcount *n* and prefix offsets of the alive mask registered
+   * - 3
+     - ``scu_slot_alloc``
+     - tail update (single-cycle loop), slot of each survivor, wave closing
+   * - 4
+     - ``scu_xbar``
+     - first crossbar stage
+   * - 5
+     - ``scu_xbar``, ``scu_ring_write``
+     - second stage; per-bank data, lane masks and row addresses registered
+   * - 6
+     - ``scu_ring_write``
+     - bank write (the SRAMs sample at this edge)
+
+A beat's *n* survivors take slots [tail, tail + *n*) in lane order, and the
+tail advances by *n*. When the tail crosses a multiple of 32, the wave before
+it closes as dense. A beat with ``end`` then closes the open wave as partial
+and rounds the tail up to the next multiple of 32, unless the open wave is
+empty; an empty wave is never closed, so no wave has zero lanes. One beat
+closes at most two waves (dense, then partial), and both carry the beat's
+tag. The worst beat takes 47 slots (tail 17 past a boundary, 16 survivors,
+``end``).
+
+Spill lane
+  With 16 survivors and an odd tail the first and the last survivor fall into
+  the same bank in two rows. The last one (slot tail + 15, always half 0 and
+  never slot 31 of a wave) is held in the spill register. It is written in the
+  very next cycle: together with the next beat when that beat starts at the
+  spill's own bank row (the next slot), otherwise alone, and the beat behind
+  it then waits one cycle in the FIFO. A spill therefore never waits for
+  traffic, and every lane is written no later than the fourth edge after the
+  edge at which its wave closes.
+
+Descriptor release
+  A wave's descriptor (tag, lane count) enters the descriptor queue
+  (``scu_wave_builder``, 16 entries) at closing and is pushed to the top at
+  the next edge if a descriptor credit is in hand. The first read of a wave
+  comes at least five edges after its push (see the grant timing below), so
+  it always follows the wave's last write.
+
+Bound
+  Each cycle the partition reports ``bound_valid`` and ``bound_tag``: the
+  tag of its oldest closed wave not yet pushed, else of its oldest beat not
+  yet past wave closing (in the FIFO or the slot stage), else no bound. The
+  bound and the descriptor outputs are registered on the same edges, so a
+  wave is always covered by one of them.
+
+Ring room
+  Slots are freed a wave at a time, when the wave's last beat is read. The
+  FIFO pop counts 47 slots for every beat between the pop and the tail update
+  so that a write never reaches a row that is still unread.
+
+Width 8
+  At ``SCATTER_WIDTH`` = 8 the slot stage takes lanes 0 to 7 and then 8 to 15
+  of a beat, one half a cycle, so a beat leaves the FIFO every second cycle
+  and credits return at that rate. Only width 16 meets the throughput target.
+
+Partition to top protocol
+-------------------------
+
+All partition outputs come straight from registers, and every partition input
+is registered before use.
+
+Descriptors
+  ``desc_valid`` is high for one cycle per descriptor, with ``desc_tag`` and
+  ``desc_count`` (1 to 32). The partition starts with four descriptor credits,
+  spends one per push, and gets one back for each ``desc_credit`` pulse. The
+  top returns a credit when it issues a wave's last grant.
+
+Grants and read-out
+  ``rd_grant`` is high for one cycle per output beat. A grant registered by
+  the top at edge *g* makes the partition drive the beat on ``rd_lanes``,
+  ``rd_alive`` and ``rd_last`` for the one cycle after edge *g* + 3 (port
+  register at *g* + 1, bank read at *g* + 2, read-out register at *g* + 3).
+  In every other cycle these outputs are zero. Beats of a partition's waves are
+  granted in order: the first row of its oldest granted wave, then the second
+  when the wave has more than 16 lanes. ``rd_alive`` has one bit for each
+  filled lane of the beat, counted from lane 0; ``rd_last`` marks a wave's
+  last beat.
+
+Timing contract at the top
+  The top registers ``desc_*`` and ``bound_*`` of each partition on the same
+  edge. From the cycle after that edge the registered descriptor is a
+  candidate for the select (behind any older entries of that partition), and
+  the registered bound covers only newer beats and waves.
+
+Retirement
+----------
+
+The top keeps a four-entry descriptor queue per partition (``scu_retire``).
+The *heads* are each queue's oldest entry. In every cycle the select takes
+the oldest head *h* of all partitions, and retires it when
+
+- no partition reports a bound older than *h*, and
+- the engine's ``strm_oldest_tag``, delayed to line up with the bounds (below),
+  is newer than *h*.
+
+Tags on different streams are never equal; if the engine breaks that rule, the
+lower partition number wins a tie. The waves that one beat closes share its
+tag and leave in queue order.
+
+A retired wave's beats are granted on consecutive cycles, and the next wave's
+first grant may follow in the next cycle. A grant is issued only while the
+output stage has room for every beat granted and not yet sent.
+
+Reference tag
+  ``retired_tag`` is the oldest of the heads, the valid bounds and the
+  delayed ``strm_oldest_tag``, computed each cycle and registered. Every tag
+  that the select or the window compares is at or after it. It advances when
+  waves retire and also when no wave closes at all, because the engine's
+  oldest tag and the partitions' bounds move with the traffic.
+
+Alignment of ``strm_oldest_tag``
+  A beat sampled at a stream port at edge 1 is in its partition's registered
+  bound at edge 2 and in the top's copy at edge 3. The top samples
+  ``strm_oldest_tag`` at edge 1 and delays it by two more registers, so the
+  select in the cycle after edge 3 sees the bound and the engine's tag of the
+  same cycle.
+
+Output stage
+------------
+
+The partitions' ``rd_lanes`` and ``rd_alive`` buses are ORed along the spine:
+partitions 0 to 3 into the western half register and 4 to 7 into the eastern
+one (edge *g* + 4), and the two halves into the output stage (edge *g* + 5).
+Because every beat passes the same registers, grants on consecutive cycles
+never meet on the bus. The top carries each beat's tag, stream number and
+``last`` flag beside the read path. The output stage holds eight beats
+(the output register and a skid buffer), enough for every beat in flight when
+``out_ready`` falls. ``out_*`` follows valid/ready: a beat transfers at each
+edge where ``out_valid`` and ``out_ready`` are both high, and the outputs hold
+while ``out_ready`` is low.
+
+Alarm
+-----
+
+The monitor's droop alarm is an asynchronous level that stays high for at
+least one core period. It passes a two-flop synchronizer in the core domain
+(edges 1 and 2), the broadcast register ``throttle`` (edge 3, ANDed with the
+ring register's throttle enable), each partition's port register (edge 4) and
+its credit register (edge 5). No credit pulse is launched from edge 5 on, so
+``alarm_latency_cycles`` is 5 (limit 6). Every register of the path resets to
+the throttled value. Credits owed while the alarm is high are returned, one a
+cycle, after it falls.
+
+The ring domain sees the alarm through a live bit (the alarm through a
+two-flop synchronizer of the ring clock) and a sticky bit. The core domain
+counts rising edges of its synchronized alarm in a two-bit Gray counter; the
+ring domain synchronizes the counter and sets the sticky bit whenever it
+changes. An alarm of one core period is therefore never lost to the slower
+ring clock.
+
+Register ring and monitor
+-------------------------
+
+The ring node (``scu_ring_node``) registers every ring word and forwards it
+one ``ring_clk`` cycle later. A word whose node field equals this node's
+number (3) is served: a write updates the register, a read replaces the data
+field with the register's value, and both set the response bit. Words for
+other nodes, and responses, pass unchanged. The word format and the register
+map are in *Crewel-SCU interface*.
+
+``scu_mon_if`` drives the monitor's ``enable`` and ``trim`` from the ring
+registers and captures ``code`` when ``code_valid`` is high, all on
+``ring_clk``.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - edges
+     - limit
+   * - completing beat at the stream port to the wave's first beat at ``out_``
+     - FIFO 1, slot 2, close 3, push 4, top queue 5, grant 6, port 7, bank read 8, read-out 9, spine 10, output 11
+     - 12
+   * - alarm rise to the last credit at any ``strm*_credit``
+     - 5
+     - 6
+
+The wave latency holds without contention: the output stage empty, no older
+head or bound, and ``strm_oldest_tag`` past the wave's tag. The one cycle of
+margin is kept for timing closure.
+
+Throughput
+----------
+
+Each partition accepts one beat a cycle at ``SCATTER_WIDTH`` = 16 while the
+ring and descriptor queue have room. With eight streams at two survivors a
+beat the output must run at one beat a cycle, which the select, the grant
+timing and the output stage sustain for dense waves.

@@ -1,0 +1,85 @@
+kind = "block"
+kit = "asap7"
+cells = 28000                      # twice the top's own estimate of 14,000
+
+[limits]
+ir_drop_pct = 1.5                  # top's share of 2.5% a rail; also the monitor's pins
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.tv_monitor = 0.4
+
+[timing]
+max_delay_ns = 0.94                # crossings and asynchronous inputs, one core period
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.94117                # 1.0625 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0                    # 200 MHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "strm*"                     # stream links, both directions
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"                     # wave output, both directions
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[goal]]
+figure = "bench_accept_ppm"        # slowest stream, sustained workload
+min = 1000000
+
+[[goal]]
+figure = "bench_emit_ppm"          # output beats a cycle, saturated
+min = 1000000
+
+[[goal]]
+figure = "bench_wave_latency_cycles"
+max = 12
+
+[[goal]]
+figure = "bench_alarm_latency_cycles"
+max = 6

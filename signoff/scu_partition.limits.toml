@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the partition estimate of 24,000
+
+[limits]
+ir_drop_pct = 1.0                  # partition's share of 2.5% a rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.6
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.94117                # 1.0625 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.030]
