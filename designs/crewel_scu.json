@@ -1,0 +1,49 @@
+{
+  "top": "crewel_scu",
+  "files": [
+    "rtl/scu_clock_gate.sv",
+    "rtl/scu_sync.sv",
+    "rtl/scu_sram.sv",
+    "rtl/scu_in_port.sv",
+    "rtl/scu_slot_alloc.sv",
+    "rtl/scu_xbar.sv",
+    "rtl/scu_ring_write.sv",
+    "rtl/scu_wave_builder.sv",
+    "rtl/scu_readout.sv",
+    "rtl/scu_partition.sv",
+    "rtl/scu_retire.sv",
+    "rtl/scu_merge.sv",
+    "rtl/scu_alarm.sv",
+    "rtl/scu_ring_node.sv",
+    "rtl/scu_mon_if.sv",
+    "rtl/crewel_scu.sv"
+  ],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.94117, "target_ns": 0.94117},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "crewel_scu_tb",
+    "files": ["tb/tv_monitor_stim.sv", "tb/crewel_scu_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/scu_model.py",
+  "macros": ["scu_partition", "fakeregfile_128x64", "tv_monitor"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/crewel_scu/config.mk",
+    "sdc": ["constraints/crewel_scu_func.sdc", "constraints/crewel_scu_shift.sdc"]
+  },
+  "goal": {"figure": "bench_accept_ppm", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,164 @@
+Crewel-SCU design review
+========================
+
+The plan was reviewed twice by readers who had no part in it and worked
+concrete cases through it. The tables keep each case that held against the
+plan, its severity, the fix that the specification now carries, and the test
+or run that covers it. Runs are named by their testbench plusargs
+(``+test=NAME``) as listed in *Crewel-SCU verification plan*.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Tail 17, a beat with 16 survivors and ``end``. Slot 32 spills to bank 0
+       row 2, ``end`` rounds the tail to 64 and the next beat needs bank 0
+       row 4, so the spilled lane is never written or collides, and the
+       partial wave is read with a stale lane.
+     - blocker
+     - Input FIFO of eight beats as the credit buffer. A spill is written in
+       the next cycle, alone when the next beat does not start at its row.
+       Every lane is written before the wave's first read.
+     - ``partial`` (tail 17, 16 survivors with ``end``, then idle, then an
+       immediate next beat); message model
+   * - R2
+     - One spine register in the middle: a western beat granted at *g* and an
+       eastern beat granted at *g* + 1 reach the output register on the same
+       edge and are ORed together.
+     - blocker
+     - One half register for each half of the spine, so every beat passes the
+       same registers from grant to output.
+     - ``saturate`` (western and eastern waves alternating, ``emit_ppm`` of
+       1,000,000)
+   * - R3
+     - Partition 0 closes tag 100 before partition 1 closes tag 99, and 100
+       is granted first. Also, empty beats while ``out_ready`` is low advance
+       one stream's tags past 2048 and the modulo compare inverts.
+     - major
+     - Each partition reports a bound; the top retires the oldest head only
+       when no bound is older. Tags are compared as distances from the
+       reference tag, and credits are held 256 short of a wrap.
+     - ``order`` (lagging stream, long ``out_ready`` low with empty beats
+       past 4096 tags); message model
+   * - R4
+     - ``SCATTER_WIDTH`` = 8: the port register holds a beat for two cycles
+       while credits let the next one arrive, so beats are lost.
+     - major
+     - Credits count FIFO entries, and at width 8 they return every second
+       cycle.
+     - width-8 build of the testbench, run outside CI
+   * - R5
+     - The halo blocked M1 to M5, so the monitor's M4 pins on its north edge
+       could not be reached.
+     - major
+     - The halo keeps out cells only. M1 to M5 are blocked over the macro's
+       body by its LEF, and the pins are reached from the north.
+     - top routing with no opens; the floorplan check on keep-outs and the
+       monitor's position
+   * - R6
+     - Alarm high through a core reset: the synchronizer and throttle
+       registers reset to "no alarm", so three credits leave during the
+       droop.
+     - major
+     - Every register of the alarm path resets to the throttled value.
+     - ``alarm`` (alarm held across a core reset)
+   * - R7
+     - Tail 48, 16 survivors with ``end``: the dense wave closes at 64 and
+       ``end`` closes an empty wave, which is never granted, so every later
+       wave of that stream is read from the wrong rows.
+     - major
+     - ``end`` with an empty open wave closes nothing and leaves the tail.
+     - ``partial`` (tail 48 with 16 survivors and ``end``; an all-culled
+       ``end`` beat after an aligned close)
+   * - R8
+     - The partition was sized at 14,000 cells without the input FIFO and the
+       hold buffers at the SRAM pins.
+     - major
+     - The estimate is 24,000 cells with the FIFO, and the outline follows
+       from the first synthesis at 48%.
+     - first synthesis cell count by unit; placed utilization in the
+       floorplan check
+   * - R9
+     - Top drop at 1.5% with one feed point a bump: about 2.0%, over the
+       top's share.
+     - major
+     - Feed points on the straps under each 16 um bump pad; M8 and M9 sized
+       from a drop estimate at 1.5 W/mm2; the monitor's pins measured on
+       their own.
+     - the top's IR check, and the drop at the monitor's supply pins
+   * - R10
+     - A 3 ns alarm pulse between two ring-clock edges throttles the core but
+       sets no ring status bit.
+     - minor
+     - The sticky bit follows a Gray-coded count of alarm edges from the core
+       domain. The alarm is assumed high for at least one core period.
+     - ``alarm`` (short pulse, sticky bit read over the ring)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Almost wholly culled traffic: no wave closes, the reference tag stays
+       put, every stream reaches the tag window and holds its credits, and
+       the unit hangs.
+     - blocker
+     - The reference tag is the oldest of the heads, the valid bounds and the
+       engine's oldest unsent tag, so it moves with the traffic.
+     - ``order`` (culled traffic past 4096 tags); message model
+   * - S2
+     - A stream resuming after ``end`` is overtaken: tag 501 on another
+       stream retires before the delayed tag 500 arrives, and the queues
+       then deadlock.
+     - blocker
+     - New engine input ``strm_oldest_tag``; no wave newer than it retires.
+       Bounds cover only beats and waves inside a partition.
+     - ``order`` (resume after ``end`` with a delayed beat); message model
+   * - S3
+     - An ended stream's last tag lies behind the reference tag and reads as
+       almost 4096 ahead, so its owed credits are never returned after an
+       alarm.
+     - major
+     - The tag-window hold applies only while the partition is live.
+     - ``alarm`` or ``order`` (ended stream owed credits when the alarm
+       falls); message model
+   * - S4
+     - The spilled lane of a final ``end`` beat waits for a next beat that
+       never comes, so the partial wave is never released.
+     - major
+     - A spill is written in the next cycle, with or without a next beat.
+     - ``partial`` (tail 1, 16 survivors with ``end``, then silence)
+   * - S5
+     - Releasing a descriptor only after the wave is written puts the write
+       in series with the descriptor path: 13 cycles of latency against 12.
+     - major
+     - Descriptors are released at closing. The write ends at the fourth
+       edge after closing and the first read comes at the fifth or later.
+     - ``latency`` (``wave_latency_cycles``); bank model returns X on a row
+       read while written
+
+Changes to the architecture
+---------------------------
+
+The fixes of the second review add the engine input ``strm_oldest_tag``,
+redefine the partition input ``retired_tag`` as the reference tag, and move
+the descriptor release to wave closing. These changes were checked against
+both reviews' cases and by the message and pipeline models in
+*Crewel-SCU model checking*.

@@ -1,0 +1,53 @@
+// Core-domain alarm synchronizer, throttle broadcast and alarm edge counter.
+module scu_alarm (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       alarm,             // asynchronous level from the monitor
+  input  logic       throttle_enable,   // ring-domain CTRL bit
+  output logic       throttle,
+  output logic [1:0] alarm_count        // Gray-coded rising edges of the alarm
+);
+
+  // SYNCHRONIZERS
+  // Both reset to the throttled value, so no credit leaves before the alarm is seen low.
+  logic alarm_synced;
+  logic enable_synced;
+
+  scu_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_alarm_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (alarm),
+    .q     (alarm_synced)
+  );
+
+  scu_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_enable_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (throttle_enable),
+    .q     (enable_synced)
+  );
+
+  // BROADCAST AND EDGE COUNT
+  logic alarm_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      throttle       <= 1'b1;
+      alarm_previous <= 1'b1;
+      alarm_count    <= 2'b00;
+    end else begin
+      throttle       <= alarm_synced & enable_synced;
+      alarm_previous <= alarm_synced;
+      if (alarm_synced && !alarm_previous) begin
+        alarm_count <= {alarm_count[0], !alarm_count[1]};
+      end
+    end
+  end
+
+endmodule

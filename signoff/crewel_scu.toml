@@ -1,0 +1,66 @@
+include = "signoff/crewel_scu.limits.toml"
+design = "designs/crewel_scu.json"
+
+[files]
+synth = "build/crewel_scu/synth/crewel_scu.v"
+def = "build/crewel_scu/final/crewel_scu.def"
+gds = "build/crewel_scu/final/crewel_scu.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/crewel_scu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crewel_scu_shift.sdc"]
+
+# MACROS
+# The kit's register file model has other ports than its LEF, so the bank model is named here.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["ip/fakeregfile_128x64/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "tv_monitor"
+lef = "ip/tv_monitor/tv_monitor.lef"
+lib = { SS = "ip/tv_monitor/tv_monitor_SS.lib", TT = "ip/tv_monitor/tv_monitor_TT.lib", FF = "ip/tv_monitor/tv_monitor_FF.lib" }
+model = ["ip/tv_monitor/tv_monitor.sv"]
+
+[[macro]]
+name = "scu_partition"
+lef = "build/scu_partition/views/scu_partition.lef"
+gds = "build/scu_partition/views/scu_partition.gds"
+lib = { SS = "build/scu_partition/views/scu_partition_SS.lib", TT = "build/scu_partition/views/scu_partition_TT.lib", FF = "build/scu_partition/views/scu_partition_FF.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tvmon.alarm"]
+reason = "the monitor's droop alarm is an asynchronous level; it enters the core domain at u_alarm.u_alarm_sync and the ring domain at u_mon_if.u_live_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_alarm.alarm_count"]
+reason = "Gray-coded count of alarm edges, from the core domain into the ring domain at u_mon_if.u_count_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.throttle_enable"]
+reason = "static CTRL bit from the ring domain into the core domain at u_alarm.u_enable_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and enters its own domain through a two-flop synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; the RTL ties the scan outputs low"
+
+[power]
+workload = "test=workload"

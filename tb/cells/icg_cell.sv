@@ -1,0 +1,19 @@
+// Simulation model of the kit's clock gate cell, for the project's own simulator runs.
+module ICGx1_ASAP7_75t_L (
+  output wire GCLK,
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
