@@ -354,5 +354,7 @@ Conflicts and their outcome
    * - ring access during the core reset
      - served; the live bit follows the alarm, and the sticky bit is set
        once when the reset clears a non-zero alarm edge counter
+   * - alarm edge and a write of 1 to ``ALARM`` bit 1 in one ring cycle
+     - the edge wins and the sticky bit stays set
    * - ``out_ready`` low with beats in flight
      - the skid buffer holds them; grants stop when it would overflow

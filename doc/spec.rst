@@ -88,7 +88,9 @@ partition returns eight credits, one a cycle.
 A beat leaves the FIFO when the slot stage can take it (every cycle at
 ``SCATTER_WIDTH`` = 16, every second cycle at 8), the ring has room for the
 worst case of the beats already in the pipeline plus this one (47 slots each)
-and the partition's descriptor queue has two free entries. Each beat that
+and the partition's descriptor queue has two free entries for every beat not
+yet past wave closing, this one included (at most 12 of 16 entries in use with
+a beat in the slot stage, 14 without). Each beat that
 leaves the FIFO owes one credit. Owed credits are returned one a cycle while
 no hold applies. Two holds stop them:
 
@@ -158,8 +160,9 @@ Spill lane
   the same bank in two rows. The last one (slot tail + 15, always half 0 and
   never slot 31 of a wave) is held in the spill register. It is written in the
   very next cycle: together with the next beat when that beat starts at the
-  spill's own bank row (the next slot), otherwise alone, and the beat behind
-  it then waits one cycle in the FIFO. A spill therefore never waits for
+  spill's own bank row (the next slot), otherwise alone. After a spilling
+  ``end`` beat the next beat always waits one cycle in the FIFO, because it
+  starts a new wave. A spill therefore never waits for
   traffic, and every lane is written no later than the fourth edge after the
   edge at which its wave closes.
 
@@ -185,7 +188,10 @@ Ring room
 Width 8
   At ``SCATTER_WIDTH`` = 8 the slot stage takes lanes 0 to 7 and then 8 to 15
   of a beat, one half a cycle, so a beat leaves the FIFO every second cycle
-  and credits return at that rate. Only width 16 meets the throughput target.
+  and credits return at that rate. Each half counts as a beat in the FIFO pop
+  check, the spill register is not needed, and a descriptor is pushed one edge
+  later than at width 16. Only width 16 meets the throughput and latency
+  targets.
 
 Partition to top protocol
 -------------------------
@@ -280,7 +286,10 @@ two-flop synchronizer of the ring clock) and a sticky bit. The core domain
 counts rising edges of its synchronized alarm in a two-bit Gray counter; the
 ring domain synchronizes the counter and sets the sticky bit whenever it
 changes. An alarm of one core period is therefore never lost to the slower
-ring clock.
+ring clock. An alarm that is already high when the core reset ends counts no
+edge (the live bit still shows it). The counter's synchronizer and the copy
+that it is compared with are not cleared by the ring reset, so the end of a
+ring reset is never taken for an alarm edge.
 
 Register ring and monitor
 -------------------------
