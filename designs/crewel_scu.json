@@ -42,7 +42,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/crewel_scu/config.mk",
-    "sdc": ["constraints/crewel_scu_func.sdc", "constraints/crewel_scu_shift.sdc"]
+    "sdc": ["constraints/crewel_scu_func.sdc"]
   },
   "goal": {"figure": "bench_accept_ppm", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

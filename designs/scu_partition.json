@@ -42,7 +42,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/scu_partition/config.mk",
-    "sdc": ["constraints/scu_partition_func.sdc", "constraints/scu_partition_shift.sdc"]
+    "sdc": ["constraints/scu_partition_func.sdc"]
   },
   "goal": {"figure": "bench_accept_ppm", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

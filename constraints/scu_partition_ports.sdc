@@ -1,0 +1,38 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# STREAM LINK
+# The stream ports pass the top without a register, so they keep the top's
+# 425 ps and add 35 ps for the top's port buffer and the wire across its edge band.
+set stream_inputs [get_ports {in_valid in_lanes[*] in_alive[*] in_tag[*] in_end}]
+set stream_outputs [get_ports in_credit]
+set_input_delay {*}$outside -max 460 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+set_output_delay {*}$outside -max 460 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# SPINE
+# Each spine port meets a top register on the other side. The top keeps 620 ps
+# for its broadcast wiring, the read-out OR tree and the spine, and the
+# partition the rest of the period for its port register and port buffer.
+set spine_inputs [get_ports {rst_n throttle retired_tag[*] desc_credit rd_grant}]
+set spine_outputs [get_ports {desc_valid desc_tag[*] desc_count[*] bound_valid bound_tag[*] rd_lanes[*] rd_alive[*] rd_last}]
+set_input_delay {*}$outside -max 620 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 620 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# SCAN
+# Chains pass from one partition's register to the next partition's, and the
+# enable comes from the top's west edge, so both get the spine's budget.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 620 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 620 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
