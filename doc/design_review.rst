@@ -154,11 +154,61 @@ Second review
      - ``latency`` (``wave_latency_cycles``); bank model returns X on a row
        read while written
 
-Changes to the architecture
----------------------------
+Review of the changed plan
+--------------------------
 
-The fixes of the second review add the engine input ``strm_oldest_tag``,
-redefine the partition input ``retired_tag`` as the reference tag, and move
-the descriptor release to wave closing. These changes were checked against
-both reviews' cases and by the message and pipeline models in
-*Crewel-SCU model checking*.
+The fixes of the second review changed the architecture: a new engine input
+``strm_oldest_tag``, a reference tag in place of the last retired tag, and
+descriptors released at closing. The changed plan was reviewed again by a
+reader with only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With ``out_ready`` low, one head blocks the reference tag at 100 while
+       a stream of culled beats, live only while a beat is in its FIFO,
+       escapes the per-partition window between beats, runs past 4096 and
+       wraps. Its wave at true tag 4246 then retires before tag 200.
+     - blocker
+     - One block-wide tag-window hold, computed in the top from the delayed
+       engine tag and the reference tag and ORed into ``throttle``. The
+       partition's ``retired_tag`` port and its own window logic are
+       removed.
+     - ``wrap`` (back-pressure with culled beats past the window); message
+       model
+   * - C2
+     - The top left a core reset two edges before the partitions, so after a
+       reset of one or two cycles it took a descriptor launched before the
+       reset and later read a wave that was never written.
+     - major
+     - The top's own logic takes the reset through two registers, as the
+       partitions do.
+     - ``resets`` (core reset of one and of two cycles in mid-traffic)
+   * - C3
+     - The specification said the first read comes five edges after the
+       push; it comes four after the push and five after closing.
+     - minor
+     - Text corrected; the margin of one edge over the last write is kept.
+     - bank model returns X on a row read while written
+   * - C4
+     - A ring read of ``CODE`` or ``ALARM`` at the edge that updates it had no
+       stated outcome.
+     - minor
+     - The read returns the value from before the edge (interface table).
+     - ``ring``
+   * - C5
+     - Clearing ``CTRL`` bit 1 stops throttling, and an alarm shorter than a
+       core period can be missed, so the alarm target can fail.
+     - minor
+     - The target is stated with throttling enabled (the reset value), the
+       bit is a test control, and the one-period minimum is a requirement on
+       the monitor in the integration notes. The width-8 wave latency (12
+       cycles) is stated.
+     - ``alarm``

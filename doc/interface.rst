@@ -169,11 +169,7 @@ Partition ports
    * - ``throttle``
      - in
      - 1
-     - alarm hold of credits
-   * - ``retired_tag``
-     - in
-     - 12
-     - reference tag for the tag window
+     - hold every credit (alarm or tag window)
    * - ``in_valid``, ``in_lanes``, ``in_alive``, ``in_tag``, ``in_end``
      - in
      - 1, 512, 16, 12, 1
@@ -354,6 +350,9 @@ Conflicts and their outcome
    * - ring access during the core reset
      - served; the live bit follows the alarm, and the sticky bit is set
        once when the reset clears a non-zero alarm edge counter
+   * - a ring read of ``CODE`` at the edge that captures a new code, or of
+       ``ALARM`` at the edge that sets the sticky bit
+     - the read returns the value from before that edge
    * - alarm edge and a write of 1 to ``ALARM`` bit 1 in one ring cycle
      - the edge wins and the sticky bit stays set
    * - ``out_ready`` low with beats in flight

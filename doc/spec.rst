@@ -22,8 +22,8 @@ Terms
 - A *wave* is 32 consecutive slots starting at a multiple of 32. It is *dense*
   when all 32 slots are filled and *partial* when ``end`` closes it earlier.
 - A wave is read out as one output beat (1 to 16 lanes) or two (17 to 32).
-- Tags are compared as distances modulo 4096 from the reference tag
-  ``retired_tag`` (see *Retirement*). "Older" means a smaller distance.
+- Tags are compared as distances modulo 4096 from the reference tag (see
+  *Retirement*). "Older" means a smaller distance.
 
 Clocks, resets and modes
 ------------------------
@@ -52,18 +52,22 @@ port may be asserted and released at any time. It passes a two-flop
 synchronizer (``scu_sync``) of its own domain, and every other register resets
 synchronously, because the kit's scan flops have no asynchronous reset. The
 partitions get the synchronized core reset through one register of the top
-(partition port ``rst_n``) and register it once more. A reset therefore needs
-the clock of its domain running; it takes effect within four ``clk`` cycles
-in a partition and within two cycles elsewhere.
+(partition port ``rst_n``) and register it once more. The top's own core
+logic takes it through two registers too, so both levels enter and leave the
+reset on the same edges and neither samples the other's outputs from before
+a short reset. A reset therefore needs the clock of its domain running. It
+takes effect at the fourth ``clk`` edge after the port falls and at the
+second ``ring_clk`` edge; the statements below hold from then on.
 
 Core reset alone
   Every staged lane, descriptor, grant and in-flight beat is discarded. While
-  the reset is asserted, and until the first credit after it, ``out_valid``,
+  the reset is in effect, and until the first credit after it, ``out_valid``,
   every ``strm*_credit`` and every descriptor push are low. The alarm path
   resets to the throttled value, so no credit leaves before the synchronized
   alarm has been seen low. Each partition then returns its eight credits, one
   a cycle. The cull stages share this reset and restart at zero credits. Ring
   registers keep their values.
+  A reset of one or two cycles behaves as a longer one.
 
 Ring reset alone
   The ring registers return to their defaults (monitor disabled, trim 0x80,
@@ -92,26 +96,27 @@ and the partition's descriptor queue has two free entries for every beat not
 yet past wave closing, this one included (at most 12 of 16 entries in use with
 a beat in the slot stage, 14 without). Each beat that
 leaves the FIFO owes one credit. Owed credits are returned one a cycle while
-no hold applies. Two holds stop them:
+the broadcast ``throttle`` is low. The top raises it for two holds:
 
-- the alarm hold, while the broadcast ``throttle`` is high (see *Alarm*);
-- the tag-window hold, while the partition is *live* and its last accepted
-  tag is 3840 or more past ``retired_tag``.
+- the alarm hold, while the synchronized alarm is high and alarm throttling
+  is enabled (see *Alarm*);
+- the tag-window hold, while the delayed ``strm_oldest_tag`` is 3840 or more
+  past the reference tag (see *Retirement*).
 
-A partition is live while it holds a beat that has not passed wave closing, a
-closed wave whose descriptor it has not pushed, or a descriptor that the top
-has not yet granted (fewer than four descriptor credits in hand). A partition
-that is not live applies no tag-window hold, so a stream that ended long ago,
-whose last tag now lies behind ``retired_tag``, returns its owed credits at
-once.
+The tag window is one hold for the whole block. It depends only on the
+engine's oldest tag and the oldest live tag, so a stream that ended long ago
+or carries only culled beats can neither escape it nor be held by a stale
+tag of its own.
 
 The engine issues tags from one 12-bit counter and sends each stream's beats
 in tag order. It also drives ``strm_oldest_tag``, which in each cycle is the
 oldest tag that it has issued and not sent on any link by the end of that
 cycle (the next tag to issue when none waits). The value never moves
-backwards, and the engine keeps every issued tag within 128 of it. With 8
-streams this bounds every live tag to less than 3840 + 64 + 128 past
-``retired_tag``, inside the 4096 that the compare can tell apart.
+backwards, and the engine keeps every issued tag within 128 of it. Every
+live tag then lies less than 3840 + 64 + 128 + 128 past the reference tag:
+the hold, the 64 credits that the eight cull stages can hold, the beats sent
+while the hold travels, and the engine's own span. That is inside the 4096
+that the compare can tell apart.
 
 Partition pipeline
 ------------------
@@ -170,8 +175,8 @@ Descriptor release
   A wave's descriptor (tag, lane count) enters the descriptor queue
   (``scu_wave_builder``, 16 entries) at closing and is pushed to the top at
   the next edge if a descriptor credit is in hand. The first read of a wave
-  comes at least five edges after its push (see the grant timing below), so
-  it always follows the wave's last write.
+  comes at least four edges after its push and five after its closing (see
+  the grant timing below), so it always follows the wave's last write.
 
 Bound
   Each cycle the partition reports ``bound_valid`` and ``bound_tag``: the
@@ -242,11 +247,13 @@ first grant may follow in the next cycle. A grant is issued only while the
 output stage has room for every beat granted and not yet sent.
 
 Reference tag
-  ``retired_tag`` is the oldest of the heads, the valid bounds and the
+  The reference tag is the oldest of the heads, the valid bounds and the
   delayed ``strm_oldest_tag``, computed each cycle and registered. Every tag
-  that the select or the window compares is at or after it. It advances when
-  waves retire and also when no wave closes at all, because the engine's
-  oldest tag and the partitions' bounds move with the traffic.
+  that the select compares is at or after it. It advances when waves retire
+  and also when no wave closes at all, because the engine's oldest tag and
+  the partitions' bounds move with the traffic. The tag-window hold is
+  registered from the distance between the delayed engine tag and the
+  reference tag, and ORed into the ``throttle`` broadcast.
 
 Alignment of ``strm_oldest_tag``
   A beat sampled at a stream port at edge 1 is in its partition's registered
@@ -277,7 +284,11 @@ least one core period. It passes a two-flop synchronizer in the core domain
 (edges 1 and 2), the broadcast register ``throttle`` (edge 3, ANDed with the
 ring register's throttle enable), each partition's port register (edge 4) and
 its credit register (edge 5). No credit pulse is launched from edge 5 on, so
-``alarm_latency_cycles`` is 5 (limit 6). Every register of the path resets to
+``alarm_latency_cycles`` is 5 (limit 6). The target holds with alarm
+throttling enabled, its reset value. Clearing ``CTRL`` bit 1 is a test
+control that lets the core run through an alarm, and is outside the
+target. The monitor must hold the alarm high for at least one core period
+(1 ns), or the synchronizer may miss it. Every register of the path resets to
 the throttled value. Credits owed while the alarm is high are returned, one a
 cycle, after it falls.
 
@@ -323,7 +334,8 @@ Latency
 
 The wave latency holds without contention: the output stage empty, no older
 head or bound, and ``strm_oldest_tag`` past the wave's tag. The one cycle of
-margin is kept for timing closure.
+margin is kept for timing closure. At ``SCATTER_WIDTH`` = 8 the push comes one
+edge later and the wave latency is 12 cycles, at the limit.
 
 Throughput
 ----------

@@ -121,12 +121,20 @@ module crewel_scu (
     .q     (ring_reset_n)
   );
 
+  // The top's own logic takes the reset two edges later, as the partitions do behind their
+  // port register, so that no side samples the other's outputs from before a short reset.
+  logic top_rst_n;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       partition_rst_n <= 1'b0;
     end else begin
       partition_rst_n <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    top_rst_n <= partition_rst_n;
   end
 
   // PARTITION SIGNALS
@@ -140,7 +148,7 @@ module crewel_scu (
   logic [7:0][511:0] rd_lanes;
   logic [7:0][15:0]  rd_alive;
   logic [7:0]        rd_last;
-  logic [11:0]       retired_tag;
+  logic              window_hold;
   logic              throttle;
   logic [8:0][7:0]   scan_chain;
 
@@ -160,7 +168,6 @@ module crewel_scu (
     .clk         (clk),
     .rst_n       (partition_rst_n),
     .throttle    (throttle),
-    .retired_tag (retired_tag),
     .in_valid    (strm0_valid),
     .in_lanes    (strm0_lanes),
     .in_alive    (strm0_alive),
@@ -186,7 +193,6 @@ module crewel_scu (
     .clk         (clk),
     .rst_n       (partition_rst_n),
     .throttle    (throttle),
-    .retired_tag (retired_tag),
     .in_valid    (strm1_valid),
     .in_lanes    (strm1_lanes),
     .in_alive    (strm1_alive),
@@ -212,7 +218,6 @@ module crewel_scu (
     .clk         (clk),
     .rst_n       (partition_rst_n),
     .throttle    (throttle),
-    .retired_tag (retired_tag),
     .in_valid    (strm2_valid),
     .in_lanes    (strm2_lanes),
     .in_alive    (strm2_alive),
@@ -238,7 +243,6 @@ module crewel_scu (
     .clk         (clk),
     .rst_n       (partition_rst_n),
     .throttle    (throttle),
-    .retired_tag (retired_tag),
     .in_valid    (strm3_valid),
     .in_lanes    (strm3_lanes),
     .in_alive    (strm3_alive),
@@ -264,7 +268,6 @@ module crewel_scu (
     .clk         (clk),
     .rst_n       (partition_rst_n),
     .throttle    (throttle),
-    .retired_tag (retired_tag),
     .in_valid    (strm4_valid),
     .in_lanes    (strm4_lanes),
     .in_alive    (strm4_alive),
@@ -290,7 +293,6 @@ module crewel_scu (
     .clk         (clk),
     .rst_n       (partition_rst_n),
     .throttle    (throttle),
-    .retired_tag (retired_tag),
     .in_valid    (strm5_valid),
     .in_lanes    (strm5_lanes),
     .in_alive    (strm5_alive),
@@ -316,7 +318,6 @@ module crewel_scu (
     .clk         (clk),
     .rst_n       (partition_rst_n),
     .throttle    (throttle),
-    .retired_tag (retired_tag),
     .in_valid    (strm6_valid),
     .in_lanes    (strm6_lanes),
     .in_alive    (strm6_alive),
@@ -342,7 +343,6 @@ module crewel_scu (
     .clk         (clk),
     .rst_n       (partition_rst_n),
     .throttle    (throttle),
-    .retired_tag (retired_tag),
     .in_valid    (strm7_valid),
     .in_lanes    (strm7_lanes),
     .in_alive    (strm7_alive),
@@ -373,7 +373,7 @@ module crewel_scu (
 
   scu_retire u_retire (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_n),
     .desc_valid   (desc_valid),
     .desc_tag     (desc_tag),
     .desc_count   (desc_count),
@@ -383,7 +383,7 @@ module crewel_scu (
     .beat_sent    (beat_sent),
     .rd_grant     (rd_grant),
     .desc_credit  (desc_credit),
-    .retired_tag  (retired_tag),
+    .window_hold  (window_hold),
     .grant_valid  (grant_valid),
     .grant_stream (grant_stream),
     .grant_tag    (grant_tag),
@@ -393,7 +393,7 @@ module crewel_scu (
   // READ-OUT MERGE
   scu_merge u_merge (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_n),
     .scan_en      (scan_en),
     .grant_valid  (grant_valid),
     .grant_stream (grant_stream),
@@ -419,9 +419,10 @@ module crewel_scu (
 
   scu_alarm u_alarm (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (top_rst_n),
     .alarm           (alarm),
     .throttle_enable (throttle_enable),
+    .window_hold     (window_hold),
     .throttle        (throttle),
     .alarm_count     (alarm_count)
   );

@@ -4,6 +4,7 @@ module scu_alarm (
   input  logic       rst_n,
   input  logic       alarm,             // asynchronous level from the monitor
   input  logic       throttle_enable,   // ring-domain CTRL bit
+  input  logic       window_hold,       // tag window from the retirement select
   output logic       throttle,
   output logic [1:0] alarm_count        // Gray-coded rising edges of the alarm
 );
@@ -42,7 +43,7 @@ module scu_alarm (
       alarm_previous <= 1'b1;
       alarm_count    <= 2'b00;
     end else begin
-      throttle       <= alarm_synced & enable_synced;
+      throttle       <= (alarm_synced & enable_synced) | window_hold;
       alarm_previous <= alarm_synced;
       if (alarm_synced && !alarm_previous) begin
         alarm_count <= {alarm_count[0], !alarm_count[1]};

@@ -4,7 +4,6 @@ module scu_in_port (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         throttle,
-  input  logic [11:0]  retired_tag,
   input  logic         in_valid,
   input  logic [511:0] in_lanes,
   input  logic [15:0]  in_alive,
@@ -12,7 +11,6 @@ module scu_in_port (
   input  logic         in_end,
   output logic         in_credit,
   input  logic         pop,
-  input  logic         downstream_live,  // slot stage or descriptor side holds work
   output logic         head_valid,
   output logic [511:0] head_lanes,
   output logic [15:0]  head_alive,
@@ -82,33 +80,20 @@ module scu_in_port (
   assign {head_end, head_tag, head_alive, head_lanes} = head_entry;
 
   // CREDIT RETURN
+  // The top folds the tag-window hold into throttle, so one bit holds every credit.
   logic        throttle_port;  // alarm path, resets throttled
-  logic [11:0] reference_tag;
-  logic [11:0] last_tag;
   logic [3:0]  owed;
-  logic [11:0] tag_distance;
-  logic        live;
-  logic        window_hold;
   logic        credit_issue;
 
-  assign tag_distance = last_tag - reference_tag;
-  assign live         = head_valid | downstream_live;
-  assign window_hold  = live & (tag_distance >= 12'd3840);
-  assign credit_issue = (owed != 4'd0) & ~throttle_port & ~window_hold;
+  assign credit_issue = (owed != 4'd0) & ~throttle_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       throttle_port <= 1'b1;
-      reference_tag <= '0;
-      last_tag      <= '0;
       owed          <= 4'(DEPTH);
       in_credit     <= 1'b0;
     end else begin
       throttle_port <= throttle;
-      reference_tag <= retired_tag;
-      if (in_valid) begin
-        last_tag <= in_tag;
-      end
       owed      <= owed + 4'(pop) - 4'(credit_issue);
       in_credit <= credit_issue;
     end

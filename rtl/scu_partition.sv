@@ -7,7 +7,6 @@ module scu_partition #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         throttle,
-  input  logic [11:0]  retired_tag,
   input  logic         in_valid,
   input  logic [511:0] in_lanes,
   input  logic [15:0]  in_alive,
@@ -44,23 +43,18 @@ module scu_partition #(
 
   // STREAM PORT
   logic         pop;
-  logic         downstream_live;
   logic         head_valid;
   logic [511:0] head_lanes;
   logic [15:0]  head_alive;
   logic [11:0]  head_tag;
   logic         head_end;
   logic         slot_valid;
-  logic         descriptor_live;
-
-  assign downstream_live = slot_valid | descriptor_live;
 
   scu_in_port u_in_port (
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
     .throttle        (throttle),
-    .retired_tag     (retired_tag),
     .in_valid        (in_valid),
     .in_lanes        (in_lanes),
     .in_alive        (in_alive),
@@ -68,7 +62,6 @@ module scu_partition #(
     .in_end          (in_end),
     .in_credit       (in_credit),
     .pop             (pop),
-    .downstream_live (downstream_live),
     .head_valid      (head_valid),
     .head_lanes      (head_lanes),
     .head_alive      (head_alive),
@@ -182,8 +175,7 @@ module scu_partition #(
     .desc_count      (desc_count),
     .bound_valid     (bound_valid),
     .bound_tag       (bound_tag),
-    .queue_fill      (queue_fill),
-    .descriptor_live (descriptor_live)
+    .queue_fill      (queue_fill)
   );
 
   // READ-OUT

@@ -11,7 +11,7 @@ module scu_retire (
   input  logic             beat_sent,     // a beat left the output stage at this edge
   output logic [7:0]       rd_grant,
   output logic [7:0]       desc_credit,
-  output logic [11:0]      retired_tag,   // reference tag
+  output logic             window_hold,   // hold every stream's credits
   output logic             grant_valid,
   output logic [2:0]       grant_stream,
   output logic [11:0]      grant_tag,
@@ -152,14 +152,25 @@ module scu_retire (
     end
   end
 
-  // REFERENCE TAG
+  // REFERENCE TAG AND TAG WINDOW
+  // Credits stop while the engine runs 3840 or more tags ahead of the oldest live tag, so that
+  // no tag in flight reaches the reference again.
+  logic [11:0] retired_tag;
+  logic [11:0] engine_lead;
+
+  assign engine_lead = engine_tag_3 - retired_tag;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retired_tag <= '0;
-    end else if (oldest_before_engine) begin
-      retired_tag <= oldest_tag;
+      window_hold <= 1'b0;
     end else begin
-      retired_tag <= engine_tag_3;
+      window_hold <= (engine_lead >= 12'd3840);
+      if (oldest_before_engine) begin
+        retired_tag <= oldest_tag;
+      end else begin
+        retired_tag <= engine_tag_3;
+      end
     end
   end
 

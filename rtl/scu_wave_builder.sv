@@ -16,8 +16,7 @@ module scu_wave_builder (
   output logic [5:0]  desc_count,
   output logic        bound_valid,
   output logic [11:0] bound_tag,
-  output logic [4:0]  queue_fill,
-  output logic        descriptor_live  // a wave waits here or at the top
+  output logic [4:0]  queue_fill
 );
 
   localparam int DEPTH   = 16;
@@ -89,8 +88,6 @@ module scu_wave_builder (
       end
     end
   end
-
-  assign descriptor_live = (queue_fill != 5'd0) | (credits != 3'(CREDITS));
 
   // BOUND
   // The bound is registered with the descriptor, so it skips the entry pushed at the same edge.

@@ -1,0 +1,390 @@
+Crewel-SCU verification plan
+============================
+
+We verify ``crewel_scu`` with one self-checking testbench, ``crewel_scu_tb``,
+written from *Crewel-SCU specification* and *Crewel-SCU interface*. The
+testbench drives every port of the top. It sees nothing inside the design, so
+each check below is a rule about the ports. A Python reference model gives
+the expected output for every run, and the testbench runs unchanged on the
+RTL, on the width-8 build and on netlists.
+
+Reference model and case files
+------------------------------
+
+``model/scu_model.py`` packs survivors the way *Crewel-SCU specification,
+Partition pipeline* describes it:
+
+- the survivors of a beat fill the open wave of their stream in lane order,
+- a wave that reaches 32 lanes closes as dense,
+- a beat with ``end`` closes a non-empty open wave as partial, and an empty
+  open wave is never closed,
+- a wave carries the tag of the beat that closed it, and leaves as one output
+  beat of up to 16 lanes or as two.
+
+Waves leave in tag order. The engine issues tags from one counter, so the
+model sorts waves by the index of their closing beat, with the dense wave
+first when one beat closes two. This is the order the top must produce
+whatever the timing, so the expected output does not depend on back-pressure,
+alarms or the moment a beat reaches its port.
+
+``model/gen_cases.py`` writes two files for each run into ``tests/cases``
+(``make cases``). Both start with a line saying that they are generated.
+
+- ``NAME_stim.hex`` holds the beats in issue order, one 32-bit word each:
+  stream, ``end``, the alive mask and a gap (the least number of idle cycles
+  before the stream sends the beat). The first word gives the tag of beat 0,
+  and the tag of beat *i* is that plus *i*, modulo 4096. Segment words split
+  the beats into steps with flags (below).
+- ``NAME_expect.hex`` holds the expected output beats, one 64-bit word each:
+  stream, the index of the closing beat, the lane count, ``last``, and the
+  beat and lane of the first survivor.
+
+Lane payloads are not stored. Lane *i* of a beat of stream *s* with tag *t*
+carries a 32-bit mix of (*s*, *t*, *i*), computed the same way by the model
+and the testbench, and the testbench walks the survivors of the stream from
+the first one to build each expected beat. Dead lanes are driven with the
+inverted payload, so a dead lane that reaches the output is a mismatch.
+
+.. list-table:: Segment flags
+   :header-rows: 1
+
+   * - flag
+     - testbench action
+   * - ``DRAIN``
+     - after the last beat, wait for every expected beat of the segment, then
+       8 quiet cycles
+   * - ``FRESH``
+     - a core reset comes first (the model restarts with empty waves)
+   * - ``CUT``
+     - a core reset cuts the segment after *arg* beats (or where the run
+       says), and its output is checked as a prefix of the expected beats
+   * - ``MEASURE``
+     - wave latency from the segment's first beat to its first output beat
+   * - ``READY_LOW``
+     - ``out_ready`` low until every beat is sent or no beat is sent for 150
+       cycles
+   * - ``HOLD``
+     - the tag-window hold must stop the streams in this segment
+   * - ``ALARM``
+     - alarm raised *arg* cycles into the segment and lowered once the
+       streams stop
+
+Testbench
+---------
+
+The testbench reads outputs and drives inputs at the falling edge of
+``clk``, half a cycle from every sampling edge, and the ring side does the
+same on ``ring_clk``. The core period comes from ``+period_ns`` and the ring
+clock runs at 5.0 ns from an offset start, so the two are asynchronous.
+
+Engine and cull stages
+  The testbench plays the shader engine and its eight cull stages. Each
+  stream sends its beats in tag order, one beat for each credit, and spends a
+  credit from the cycle after the one in which ``strmN_credit`` was high, as
+  a cull stage that registers its credit input would. The cull stages share
+  the core reset and restart at zero credits. The engine issues tags only
+  within 128 of ``strm_oldest_tag``, which it drives each cycle as the oldest
+  issued tag that is not sent by the end of that cycle, or the next tag to
+  issue. Within those limits every beat goes out as early as its credit and
+  gap allow.
+
+Output checker
+  Every beat that transfers is compared with the next expected beat, all
+  fields and all 16 lanes. ``out_ready`` follows a pattern set by the run
+  (always high, random at a given duty, toggling, or random bursts).
+
+Ring driver
+  Ring words are queued by the run and driven one a ring cycle. Each one is
+  checked one ring cycle later against the word that the node must send on,
+  under a mask where a field cannot be predicted.
+
+Start-up
+  Both resets are held for 24 core cycles with both clocks running. The core
+  reset is released first, then the ring reset, so that the ring domain sees
+  a cleared alarm count. No output is judged before the resets have acted,
+  which lets the same runs start a netlist from any state.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - how the testbench checks it
+   * - output order and content
+     - each transferred beat equals the next expected beat (stream, tag,
+       ``last``, ``out_alive`` filled from lane 0, lanes, zero above the
+       count)
+   * - no lost or extra beat
+     - a segment with ``DRAIN`` and the end of every run wait for every
+       expected beat, and a beat with none expected fails
+   * - credit link
+     - no stream ever holds more than 8 credits, and every stream holds
+       exactly 8 at the end of a run
+   * - alarm hold
+     - no credit from the fifth edge after the alarm rises until the fifth
+       edge after it falls, while throttling is enabled
+   * - core reset
+     - no credit from the fifth edge after ``rst_n`` falls until it rises,
+       and ``out_valid`` low from the third edge until the first credit
+       after the reset
+   * - valid/ready
+     - ``out_*`` hold while ``out_valid`` is high and ``out_ready`` low
+   * - known values
+     - ``out_valid``, ``strm*_credit`` and ``ring_out_valid`` are never
+       unknown after the resets, nor any field of a transferred beat
+   * - ring words
+     - ``ring_out_valid`` and the word one ring cycle after each input word,
+       and ``ring_out_valid`` low for a word during the ring reset
+   * - live tag span
+     - a beat that closes a wave is less than 4032 tags (3840 + 64 + 128)
+       past the oldest wave that the top can still hold, taken as the wave
+       nine beats into the expected output, or the engine's oldest tag if
+       that is older
+   * - tag-window hold
+     - in a ``HOLD`` segment the streams must stop, and not before a beat
+       3840 tags past the oldest waiting wave was sent
+   * - ended stream after an alarm
+     - a stream that has sent all its beats holds 8 credits 40 cycles after
+       the alarm falls
+   * - access after a reset
+     - every stream with a beat waiting sends it in the cycle after its first
+       credit, and a ring word in the first ring cycle after the ring reset
+       is served
+
+The engine rules are checked by construction: the testbench never sends
+without a credit and never issues a tag more than 128 past its oldest.
+
+Runs
+----
+
+Each run is one ``+test=NAME`` entry. Its case files are
+``tests/cases/NAME_stim.hex`` and ``NAME_expect.hex``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 20 24
+
+   * - run
+     - stimulus
+     - figure
+     - covers
+   * - ``workload``
+     - All eight streams one beat a cycle while credits allow, 2.0
+       survivors a beat on average (counts 0 to 4 shuffled in blocks of
+       eight), no ``end``, then one ``end`` beat a stream. This run also
+       gives the activity for power.
+     - ``accept_ppm``, the slowest stream's beats over 1024 cycles from 128
+       cycles after the first beat
+     - throughput target
+   * - ``saturate``
+     - Dense waves of 16-survivor beats, issued so that western (streams 0
+       to 3) and eastern (4 to 7) waves alternate in tag order, with
+       ``out_ready`` high.
+     - ``emit_ppm``, output beats over 1024 cycles from 64 cycles after the
+       first, with at least 16 beats waiting throughout
+     - R2
+   * - ``latency``
+     - For every stream and every tail from 16 to 31, the open wave is
+       filled to the tail and drained, then one beat completes the wave with
+       exactly the missing lanes or with 16 (248 measurements).
+     - ``wave_latency_cycles``, worst over all of them, from the cycle the
+       beat is on the port to the cycle the wave's first beat is on ``out_``
+     - S5, latency target
+   * - ``alarm``
+     - Four alarms at different phases of the core clock under full credit
+       traffic; an alarm with throttling disabled (``CTRL`` = 0); an alarm
+       held across a core reset in mid-traffic, with tags near 100 after it;
+       a pulse of 1.2 core periods between ring edges; the live and sticky
+       bits over the ring.
+     - ``alarm_latency_cycles``, rising edges from the alarm up to and
+       including the first edge from which no ``strm*_credit`` is high
+     - R6, R10, S3, alarm target
+   * - ``resets``
+     - A core reset in mid-traffic; a core reset with ``out_ready`` low and
+       the output stage full; a ring reset in mid-traffic with words during
+       the reset and one in the first ring cycle after it; a core reset with
+       a ring word in every ring cycle. Ring registers keep their values
+       across the core reset.
+     -
+     - resets alone in mid-traffic, access after each reset
+   * - ``backpressure``
+     - Random traffic (gaps, ``end`` on 3% of beats) under ``out_ready``
+       random at 50%, 10% and 90%, toggling every cycle, random bursts, and
+       high, 300 cycles each.
+     -
+     - output stage and skid buffer
+   * - ``partial``
+     - Tail 17 with 16 survivors and ``end``, then idle, then an immediate
+       next beat; every tail with 16 survivors and ``end`` and a full beat at
+       once; tail 48 with 16 survivors and ``end``, and all-culled ``end``
+       beats after an aligned close; 16 survivors with ``end`` as the final
+       beat at tails 1, 15, 17 and 31, then silence; waves of 1, 16 and 17
+       lanes; random traffic with ``end`` on 20% of beats.
+     -
+     - R1, R7, S4
+   * - ``order``
+     - A lagging stream (gaps of 2 to 6 cycles, more survivors) among full
+       rate streams; four dense waves held in the output stage by
+       ``out_ready`` low while empty beats run 4480 tags; 24 streams resuming
+       after ``end`` whose beat reaches the port after a newer tag's wave has
+       closed; culled traffic of 4960 tags in which no wave closes; a stream
+       whose last beats and ``end`` are accepted during an alarm.
+     -
+     - R3, S1, S2, S3
+   * - ``wrap``
+     - Mixed traffic from tag 3900 through two wraps; every partition keeps
+       an ungranted wave under ``out_ready`` low while sparse beats, and
+       then beats of 8 survivors near the window edge, run into the
+       tag-window hold; random traffic after.
+     -
+     - tag compare and tag-window hold
+   * - ``ring``
+     - Reset values of every register and of unused addresses; writes,
+       read-only fields and write-1-to-clear; 96 back-to-back words mixing
+       other nodes, answered words and served reads; monitor enable, trim
+       and captured code; a ring reset.
+     -
+     - ring node and monitor interface
+   * - ``workload`` at width 8
+     - The ``workload`` run on a build with ``SCU_SCATTER_WIDTH`` = 8
+       (``make bench-w8``, outside CI).
+     - ``accept_ppm`` of 500,000
+     - R4
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - goal
+     - specification
+     - measured on the RTL
+   * - ``accept_ppm``
+     - ``workload``
+     - at least 1,000,000
+     - 1,000,000
+     - 1,000,000
+   * - ``emit_ppm``
+     - ``saturate``
+     - at least 1,000,000
+     - 1,000,000
+     - 1,000,000
+   * - ``wave_latency_cycles``
+     - ``latency``
+     - at most 12
+     - 11
+     - 11
+   * - ``alarm_latency_cycles``
+     - ``alarm``
+     - at most 6
+     - 5
+     - 5
+
+The ten runs take about 1.2 s together in the simulator at full size, and
+about 32,000 core cycles. The RTL line and branch coverage of the ten runs
+is 100% (525 lines, 182 branches).
+
+Checks seen to fail
+-------------------
+
+Each check was seen to fail once. We wrapped the top in a shim outside the
+repository that corrupts one port behaviour at a time, and ran the run named
+below. Three thresholds were tried with a changed copy of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - failure reported
+   * - one lane bit flipped
+     - ``workload``
+     - lane mismatch on output beat 33
+   * - one tag bit flipped
+     - ``backpressure``
+     - tag mismatch on output beat 35
+   * - one stream number changed
+     - ``latency``
+     - stream mismatch on output beat 20
+   * - one ``out_alive`` bit flipped
+     - ``saturate``
+     - ``out_alive`` mismatch
+   * - one ``out_last`` flipped
+     - ``partial``
+     - ``last`` mismatch
+   * - one beat taken from the design but hidden from the testbench
+     - ``partial``
+     - mismatch on the next beat
+   * - a beat offered after the last expected one
+     - ``latency``
+     - extra output beat
+   * - one extra credit pulse
+     - ``workload``
+     - a stream holds 9 credits
+   * - stream 2 credits delayed by two cycles during the alarm
+     - ``alarm``
+     - credit 5 cycles after the alarm rose
+   * - lane changed while ``out_ready`` is low
+     - ``backpressure``
+     - ``out_*`` changed while held
+   * - ring answer with one data bit flipped
+     - ``ring``
+     - ring word mismatch
+   * - ``out_valid`` forced during the core reset
+     - ``resets``
+     - ``out_valid`` high during the core reset
+   * - credit forced during the core reset
+     - ``resets``
+     - credit during the core reset
+   * - ``ring_out_valid`` forced during the ring reset
+     - ``resets``
+     - ``ring_out_valid`` high for a dropped word
+   * - credits of stream 6 suppressed for 400 cycles
+     - ``workload``
+     - no progress for 6000 cycles
+   * - credits of stream 7 suppressed after the alarm falls
+     - ``order``
+     - ended stream holds 2 credits after the alarm
+   * - all credits stopped after 200 cycles of ``out_ready`` low
+     - ``wrap``
+     - streams stopped 1638 tags past the oldest wave
+   * - latency limit set to 10
+     - ``latency``
+     - wave latency 11 cycles
+   * - live tag span set to 3800
+     - ``wrap``
+     - closing beat 3804 tags past a held wave
+   * - first beat expected two cycles after the first credit
+     - ``resets``
+     - first beat one cycle after the first credit
+
+Not covered
+-----------
+
+- Scan shift is not simulated here (``scan_en`` stays 0). The scan chains
+  have their own shift simulation.
+- The simulator is two-state, so the unknown-value checks only act in a
+  four-state simulator. The short four-state simulation of the top covers
+  the control outputs after reset.
+- Gaps between a beat and the next on a stream are set by the case files,
+  so the testbench does not search for the worst timing on its own. The
+  random segments vary gaps, survivor counts, ``end`` and ``out_ready``
+  instead.
+
+Running
+-------
+
+.. code-block:: sh
+
+   make cases      # regenerate tests/cases from the model
+   make bench      # build in build/bench and run the ten runs
+   make bench-w8   # width-8 build, workload run
+
+A run passes when its last line is ``BENCH PASS``. Each run prints its
+figure as ``FIGURE name N`` and ``FIGURE cycles N``, and each failure as a
+``BENCH FAIL`` line with the cycle and the expected and seen values.
