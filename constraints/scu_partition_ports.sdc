@@ -20,7 +20,7 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 # Each spine port meets a top register on the other side. The top keeps 620 ps
 # for its broadcast wiring, the read-out OR tree and the spine, and the
 # partition the rest of the period for its port register and port buffer.
-set spine_inputs [get_ports {rst_n throttle retired_tag[*] desc_credit rd_grant}]
+set spine_inputs [get_ports {rst_n throttle desc_credit rd_grant}]
 set spine_outputs [get_ports {desc_valid desc_tag[*] desc_count[*] bound_valid bound_tag[*] rd_lanes[*] rd_alive[*] rd_last}]
 set_input_delay {*}$outside -max 620 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs

@@ -18,6 +18,8 @@ module scu_retire (
   output logic             grant_last
 );
 
+  logic [11:0] reference_tag;  // oldest live tag, registered
+
   // INPUT REGISTERS
   logic [7:0]       desc_double;      // more than 16 lanes, two beats
   logic [7:0]       arrival_valid;
@@ -72,9 +74,9 @@ module scu_retire (
   logic [7:0][7:0] ahead;           // ahead[p][q], p < q: candidate p goes first, ties to p
 
   always_comb begin
-    engine_behind = engine_tag_3 < retired_tag;
+    engine_behind = engine_tag_3 < reference_tag;
     for (int p = 0; p < 8; p++) begin
-      candidate_behind[p] = candidate_tag[p] < retired_tag;
+      candidate_behind[p] = candidate_tag[p] < reference_tag;
     end
     for (int p = 0; p < 8; p++) begin
       before_engine[p] = (candidate_tag[p] < engine_tag_3) ^ candidate_behind[p] ^ engine_behind;
@@ -155,21 +157,20 @@ module scu_retire (
   // REFERENCE TAG AND TAG WINDOW
   // Credits stop while the engine runs 3840 or more tags ahead of the oldest live tag, so that
   // no tag in flight reaches the reference again.
-  logic [11:0] retired_tag;
   logic [11:0] engine_lead;
 
-  assign engine_lead = engine_tag_3 - retired_tag;
+  assign engine_lead = engine_tag_3 - reference_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retired_tag <= '0;
+      reference_tag <= '0;
       window_hold <= 1'b0;
     end else begin
       window_hold <= (engine_lead >= 12'd3840);
       if (oldest_before_engine) begin
-        retired_tag <= oldest_tag;
+        reference_tag <= oldest_tag;
       end else begin
-        retired_tag <= engine_tag_3;
+        reference_tag <= engine_tag_3;
       end
     end
   end

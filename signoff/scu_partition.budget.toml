@@ -22,12 +22,6 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name = "retired_tag"
-input_ns = [0.0, 0.620]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
 name = "desc_*"
 input_ns = [0.0, 0.620]
 output_ns = [0.0, 0.620]

@@ -28,7 +28,7 @@ set north [concat [lane_pins in_lanes in_alive 0 7] \
 set south [concat [lane_pins rd_lanes rd_alive 0 7] \
   rd_last desc_valid [bus_pins desc_tag 12] [bus_pins desc_count 6] \
   bound_valid [bus_pins bound_tag 12] desc_credit rd_grant throttle \
-  [bus_pins retired_tag 12] rst_n clk \
+  rst_n clk \
   [lane_pins rd_lanes rd_alive 8 15]]
 
 set west {}
