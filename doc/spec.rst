@@ -108,8 +108,8 @@ engine's oldest tag and the oldest live tag, so a stream that ended long ago
 or carries only culled beats can neither escape it nor be held by a stale
 tag of its own.
 
-The engine issues tags from one 12-bit counter and sends each stream's beats
-in tag order. It also drives ``strm_oldest_tag``, which in each cycle is the
+The engine issues tags from one 12-bit counter, one tag a beat, and sends each
+stream's beats in tag order, so tags on one stream strictly increase. It also drives ``strm_oldest_tag``, which in each cycle is the
 oldest tag that it has issued and not sent on any link by the end of that
 cycle (the next tag to issue when none waits). The value never moves
 backwards, and the engine keeps every issued tag within 128 of it. Every
@@ -238,17 +238,23 @@ the oldest head *h* of all partitions, and retires it when
 - the engine's ``strm_oldest_tag``, delayed to line up with the bounds (below),
   is newer than *h*.
 
-Tags on different streams are never equal; if the engine breaks that rule, the
-lower partition number wins a tie. The waves that one beat closes share its
-tag and leave in queue order.
+Both comparisons are strict. A bound equal to *h* does not block, because it
+can only be the partial wave that the same beat closed behind *h*. Tags on
+different streams are never equal; if the engine breaks that rule, the lower
+partition number wins a tie. The waves that one beat closes share its tag and
+leave in queue order.
 
 A retired wave's beats are granted on consecutive cycles, and the next wave's
-first grant may follow in the next cycle. A grant is issued only while the
-output stage has room for every beat granted and not yet sent.
+first grant may follow in the next cycle. A wave is selected only while the
+output stage has room for all of its beats besides every beat granted and not
+yet sent (those in the grant register, on the read path and in the stage). The
+descriptor credit of a wave reaches the partition's count two edges after the
+wave's last grant.
 
 Reference tag
   The reference tag is the oldest of the heads, the valid bounds and the
-  delayed ``strm_oldest_tag``, computed each cycle and registered. Every tag
+  delayed ``strm_oldest_tag``, computed each cycle from registers, before
+  that edge's select and queue writes, and registered. Every tag
   that the select compares is at or after it. It advances when waves retire
   and also when no wave closes at all, because the engine's oldest tag and
   the partitions' bounds move with the traffic. The tag-window hold is

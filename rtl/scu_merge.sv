@@ -143,6 +143,22 @@ module scu_merge (
   assign skid_push = arrival_valid & !(stage_free & skid_empty);
   assign beat_sent = out_valid & out_ready;
 
+  // out_ready arrives late in the cycle, so the count is formed for both of its values and
+  // out_ready only selects.
+  logic       push_if_ready;
+  logic       pop_if_ready;
+  logic       push_if_stalled;
+  logic       pop_if_stalled;
+  logic [2:0] count_if_ready;
+  logic [2:0] count_if_stalled;
+
+  assign push_if_ready    = arrival_valid & !skid_empty;
+  assign pop_if_ready     = !skid_empty;
+  assign push_if_stalled  = arrival_valid & (out_valid | !skid_empty);
+  assign pop_if_stalled   = !out_valid & !skid_empty;
+  assign count_if_ready   = skid_count + 3'(push_if_ready) - 3'(pop_if_ready);
+  assign count_if_stalled = skid_count + 3'(push_if_stalled) - 3'(pop_if_stalled);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
@@ -151,7 +167,7 @@ module scu_merge (
       skid_read  <= 7'b0000001;
     end else begin
       out_valid  <= out_load | (out_valid & !out_ready);
-      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
+      skid_count <= out_ready ? count_if_ready : count_if_stalled;
       if (skid_push) begin
         skid_write <= {skid_write[5:0], skid_write[6]};
       end

@@ -299,7 +299,7 @@ module scu_retire (
       desc_credit    <= (select & ~head_double) | ({8{pending_valid}} & pending_select);
       grant_valid    <= grant_next;
       pending_valid  <= select_any & oldest_double;
-      granted_unsent <= granted_unsent + 4'(grant_valid) - 4'(beat_sent);
+      granted_unsent <= beat_sent ? in_flight - 4'd1 : in_flight;
     end
   end
 
