@@ -1,4 +1,4 @@
-include = "signoff/crewel_scu.limits.toml"
+include = ["signoff/crewel_scu.limits.toml", "flow/crewel_scu/bump_sources.toml"]
 design = "designs/crewel_scu.json"
 
 [files]
@@ -32,6 +32,71 @@ name = "scu_partition"
 lef = "build/scu_partition/views/scu_partition.lef"
 gds = "build/scu_partition/views/scu_partition.gds"
 lib = { SS = "build/scu_partition/views/scu_partition_SS.lib", TT = "build/scu_partition/views/scu_partition_TT.lib", FF = "build/scu_partition/views/scu_partition_FF.lib" }
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# Scan ports carry no functional data, so functional mode gives them no outside delay.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Shift mode keeps the functional budgets, and the scan ports take half the 10 ns period.
+[[timing.port]]
+name = "strm*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
 
 # CROSSINGS
 [[crossing]]
