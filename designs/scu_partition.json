@@ -33,7 +33,7 @@
     "inc": ["rtl"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": ["+test=workload", "+test=saturate", "+test=latency", "+test=alarm", "+test=resets", "+test=backpressure", "+test=partial", "+test=order", "+test=wrap", "+test=ring"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

@@ -55,9 +55,10 @@ partitions get the synchronized core reset through one register of the top
 (partition port ``rst_n``) and register it once more. The top's own core
 logic takes it through two registers too, so both levels enter and leave the
 reset on the same edges and neither samples the other's outputs from before
-a short reset. A reset therefore needs the clock of its domain running. It
-takes effect at the fourth ``clk`` edge after the port falls and at the
-second ``ring_clk`` edge; the statements below hold from then on.
+a short reset. A reset therefore needs the clock of its domain running. The
+core registers take it at the fifth ``clk`` edge after the port falls and the
+ring registers at the third ``ring_clk`` edge; the statements below hold from
+those edges on.
 
 Core reset alone
   Every staged lane, descriptor, grant and in-flight beat is discarded. While
@@ -100,7 +101,7 @@ the broadcast ``throttle`` is low. The top raises it for two holds:
 
 - the alarm hold, while the synchronized alarm is high and alarm throttling
   is enabled (see *Alarm*);
-- the tag-window hold, while the delayed ``strm_oldest_tag`` is 3840 or more
+- the tag-window hold, while the delayed ``strm_oldest_tag`` is 3584 or more
   past the reference tag (see *Retirement*).
 
 The tag window is one hold for the whole block. It depends only on the
@@ -112,11 +113,19 @@ The engine issues tags from one 12-bit counter, one tag a beat, and sends each
 stream's beats in tag order, so tags on one stream strictly increase. It also drives ``strm_oldest_tag``, which in each cycle is the
 oldest tag that it has issued and not sent on any link by the end of that
 cycle (the next tag to issue when none waits). The value never moves
-backwards, and the engine keeps every issued tag within 128 of it. Every
-live tag then lies less than 3840 + 64 + 128 + 128 past the reference tag:
-the hold, the 64 credits that the eight cull stages can hold, the beats sent
-while the hold travels, and the engine's own span. That is inside the 4096
-that the compare can tell apart.
+backwards, and the engine keeps every issued tag within 128 of it. The
+window of 3584 leaves 512 tags for what can still arrive once the hold is
+decided:
+
+- up to 160 tags by which the engine's oldest tag can pass ahead of its
+  delayed copy in the four cycles before the decision (at most 32 beats sent
+  and one jump over the engine's span);
+- up to 192 tags by which it can move after the decision, because the eight
+  cull stages hold at most 64 credits and one more jump can follow;
+- the engine's span of 128 above its oldest tag.
+
+Every live tag therefore lies less than 3584 + 480 = 4064 past the reference
+tag, inside the 4096 that the compare can tell apart.
 
 Partition pipeline
 ------------------

@@ -56,8 +56,9 @@ inverted payload, so a dead lane that reaches the output is a mismatch.
    * - ``FRESH``
      - a core reset comes first (the model restarts with empty waves)
    * - ``CUT``
-     - a core reset cuts the segment after *arg* beats (or where the run
-       says), and its output is checked as a prefix of the expected beats
+     - a core reset cuts the segment after *arg* mod 4096 beats (or where the
+       run says), lasting *arg* / 4096 cycles (12 if zero), and its output is
+       checked as a prefix of the expected beats
    * - ``MEASURE``
      - wave latency from the segment's first beat to its first output beat
    * - ``READY_LOW``
@@ -82,11 +83,14 @@ Engine and cull stages
   stream sends its beats in tag order, one beat for each credit, and spends a
   credit from the cycle after the one in which ``strmN_credit`` was high, as
   a cull stage that registers its credit input would. The cull stages share
-  the core reset and restart at zero credits. The engine issues tags only
-  within 128 of ``strm_oldest_tag``, which it drives each cycle as the oldest
-  issued tag that is not sent by the end of that cycle, or the next tag to
-  issue. Within those limits every beat goes out as early as its credit and
-  gap allow.
+  the core reset and restart at zero credits. They also drop credit pulses
+  until the design has taken the reset at the fifth edge, because pulses
+  launched before then belong to the state that the reset discards, which
+  matters after a reset of one or two cycles. The engine issues tags only
+  within 128 of ``strm_oldest_tag``, which it drives each cycle as the
+  oldest issued tag that is not sent by the end of that cycle, or the next
+  tag to issue. Within those limits every beat goes out as early as its
+  credit and gap allow.
 
 Output checker
   Every beat that transfers is compared with the next expected beat, all
@@ -127,8 +131,8 @@ Checks
        edge after it falls, while throttling is enabled
    * - core reset
      - no credit from the fifth edge after ``rst_n`` falls until it rises,
-       and ``out_valid`` low from the third edge until the first credit
-       after the reset
+       and ``out_valid`` low from the fifth edge until the first credit
+       after the reset (both levels take the reset through four registers)
    * - valid/ready
      - ``out_*`` hold while ``out_valid`` is high and ``out_ready`` low
    * - known values
@@ -138,13 +142,13 @@ Checks
      - ``ring_out_valid`` and the word one ring cycle after each input word,
        and ``ring_out_valid`` low for a word during the ring reset
    * - live tag span
-     - a beat that closes a wave is less than 4032 tags (3840 + 64 + 128)
-       past the oldest wave that the top can still hold, taken as the wave
-       nine beats into the expected output, or the engine's oldest tag if
-       that is older
+     - a beat that closes a wave is less than 4096 tags past the oldest wave
+       that the top can still hold, taken as the wave nine beats into the
+       expected output, or the engine's oldest tag if that is older
    * - tag-window hold
-     - in a ``HOLD`` segment the streams must stop, and not before a beat
-       3840 tags past the oldest waiting wave was sent
+     - in a ``HOLD`` segment the streams must stop, and not before the
+       engine's oldest tag is 3584 past the oldest waiting wave (the
+       reference tag is no older than that wave)
    * - ended stream after an alarm
      - a stream that has sent all its beats holds 8 credits 40 cycles after
        the alarm falls
@@ -152,8 +156,13 @@ Checks
      - every stream with a beat waiting sends it in the cycle after its first
        credit, and a ring word in the first ring cycle after the ring reset
        is served
+   * - figures
+     - the run fails when the slowest stream accepts less than one beat a
+       cycle (half a beat at width 8), when the saturated output emits less
+       than one beat a cycle, or when a dense wave takes more than 11 cycles
+       (12 at width 8)
 
-The engine rules are checked by construction: the testbench never sends
+The engine rules hold by construction: the testbench never sends
 without a credit and never issues a tag more than 128 past its oldest.
 
 Runs
@@ -199,16 +208,18 @@ Each run is one ``+test=NAME`` entry. Its case files are
        a pulse of 1.2 core periods between ring edges; the live and sticky
        bits over the ring.
      - ``alarm_latency_cycles``, rising edges from the alarm up to and
-       including the first edge from which no ``strm*_credit`` is high
-     - R6, R10, S3, alarm target
+       including the first edge from which no ``strm*_credit`` is high,
+       with throttling enabled
+     - R6, R10, S3, C5, alarm target
    * - ``resets``
      - A core reset in mid-traffic; a core reset with ``out_ready`` low and
        the output stage full; a ring reset in mid-traffic with words during
        the reset and one in the first ring cycle after it; a core reset with
-       a ring word in every ring cycle. Ring registers keep their values
-       across the core reset.
+       a ring word in every ring cycle; core resets of one and of two cycles
+       in mid-traffic. Ring registers keep their values across the core
+       reset.
      -
-     - resets alone in mid-traffic, access after each reset
+     - C2, resets alone in mid-traffic, access after each reset
    * - ``backpressure``
      - Random traffic (gaps, ``end`` on 3% of beats) under ``out_ready``
        random at 50%, 10% and 90%, toggling every cycle, random bursts, and
@@ -227,26 +238,31 @@ Each run is one ``+test=NAME`` entry. Its case files are
    * - ``order``
      - A lagging stream (gaps of 2 to 6 cycles, more survivors) among full
        rate streams; four dense waves held in the output stage by
-       ``out_ready`` low while empty beats run 4480 tags; 24 streams resuming
-       after ``end`` whose beat reaches the port after a newer tag's wave has
-       closed; culled traffic of 4960 tags in which no wave closes; a stream
-       whose last beats and ``end`` are accepted during an alarm.
+       ``out_ready`` low while empty beats run 4480 tags; 24 resumptions
+       after ``end`` in which the resuming beat reaches the port after a
+       newer tag's wave has closed; culled traffic of 4960 tags in which no
+       wave closes; one stream alone for 4300 tags while the other
+       partitions sit idle; a stream whose last beats and ``end`` are
+       accepted during an alarm.
      -
      - R3, S1, S2, S3
    * - ``wrap``
      - Mixed traffic from tag 3900 through two wraps; every partition keeps
        an ungranted wave under ``out_ready`` low while sparse beats, and
        then beats of 8 survivors near the window edge, run into the
-       tag-window hold; random traffic after.
+       tag-window hold; random traffic; then, with two heads held under
+       ``out_ready`` low, culled beats carry the engine's tag toward 4096
+       past them and a stream closes a wave whose tag would fall between
+       the two heads modulo 4096.
      -
-     - tag compare and tag-window hold
+     - C1, tag compare and tag-window hold
    * - ``ring``
      - Reset values of every register and of unused addresses; writes,
        read-only fields and write-1-to-clear; 96 back-to-back words mixing
        other nodes, answered words and served reads; monitor enable, trim
        and captured code; a ring reset.
      -
-     - ring node and monitor interface
+     - C4, ring node and monitor interface
    * - ``workload`` at width 8
      - The ``workload`` run on a build with ``SCU_SCATTER_WIDTH`` = 8
        (``make bench-w8``, outside CI).
@@ -285,9 +301,10 @@ Figures
      - 5
      - 5
 
-The ten runs take about 1.2 s together in the simulator at full size, and
-about 32,000 core cycles. The RTL line and branch coverage of the ten runs
-is 100% (525 lines, 182 branches).
+The ten runs take about 1.3 s together in the simulator at full size, for
+about 40,000 core cycles. The RTL line and branch coverage of the ten runs
+is 100% (525 lines, 181 branches), and the sign-off mutant check catches 28
+of 30 mutants over all modules and 18 of 20 in control logic.
 
 Checks seen to fail
 -------------------
@@ -352,13 +369,13 @@ below. Three thresholds were tried with a changed copy of the testbench.
      - ended stream holds 2 credits after the alarm
    * - all credits stopped after 200 cycles of ``out_ready`` low
      - ``wrap``
-     - streams stopped 1638 tags past the oldest wave
-   * - latency limit set to 10
+     - streams stopped with the engine 1639 tags past the oldest wave
+   * - expected wave latency set to 10
      - ``latency``
      - wave latency 11 cycles
    * - live tag span set to 3800
      - ``wrap``
-     - closing beat 3804 tags past a held wave
+     - closing beat 3801 tags past a held wave
    * - first beat expected two cycles after the first credit
      - ``resets``
      - first beat one cycle after the first credit

@@ -155,7 +155,7 @@ module scu_retire (
   end
 
   // REFERENCE TAG AND TAG WINDOW
-  // Credits stop while the engine runs 3840 or more tags ahead of the oldest live tag, so that
+  // Credits stop while the engine runs 3584 or more tags ahead of the oldest live tag, so that
   // no tag in flight reaches the reference again.
   logic [11:0] engine_lead;
 
@@ -166,7 +166,7 @@ module scu_retire (
       reference_tag <= '0;
       window_hold <= 1'b0;
     end else begin
-      window_hold <= (engine_lead >= 12'd3840);
+      window_hold <= (engine_lead >= 12'd3584);
       if (oldest_before_engine) begin
         reference_tag <= oldest_tag;
       end else begin
