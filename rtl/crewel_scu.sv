@@ -368,7 +368,6 @@ module crewel_scu (
   logic        grant_valid;
   logic [2:0]  grant_stream;
   logic [11:0] grant_tag;
-  logic        grant_last;
   logic        beat_sent;
 
   scu_retire u_retire (
@@ -386,8 +385,7 @@ module crewel_scu (
     .window_hold  (window_hold),
     .grant_valid  (grant_valid),
     .grant_stream (grant_stream),
-    .grant_tag    (grant_tag),
-    .grant_last   (grant_last)
+    .grant_tag    (grant_tag)
   );
 
   // READ-OUT MERGE
@@ -398,7 +396,6 @@ module crewel_scu (
     .grant_valid  (grant_valid),
     .grant_stream (grant_stream),
     .grant_tag    (grant_tag),
-    .grant_last   (grant_last),
     .rd_lanes     (rd_lanes),
     .rd_alive     (rd_alive),
     .rd_last      (rd_last),

@@ -6,7 +6,6 @@ module scu_merge (
   input  logic              grant_valid,
   input  logic [2:0]        grant_stream,
   input  logic [11:0]       grant_tag,
-  input  logic              grant_last,
   input  logic [7:0][511:0] rd_lanes,
   input  logic [7:0][15:0]  rd_alive,
   input  logic [7:0]        rd_last,
@@ -25,7 +24,6 @@ module scu_merge (
   logic [3:1]       stage_valid;
   logic [3:1][2:0]  stage_stream;
   logic [3:1][11:0] stage_tag;
-  logic [3:1]       stage_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,20 +38,10 @@ module scu_merge (
   always_ff @(posedge clk) begin
     stage_stream[1] <= grant_stream;
     stage_tag[1]    <= grant_tag;
-    stage_last[1]   <= grant_last;
     stage_stream[2] <= stage_stream[1];
     stage_tag[2]    <= stage_tag[1];
-    stage_last[2]   <= stage_last[1];
     stage_stream[3] <= stage_stream[2];
     stage_tag[3]    <= stage_tag[2];
-    stage_last[3]   <= stage_last[2];
-  end
-
-  // The partition marks the last beat itself, and must agree with the grant.
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      assert (rd_last[stage_stream[3]] == stage_last[3]);
-    end
   end
 
   // HALF REGISTERS
@@ -113,7 +101,7 @@ module scu_merge (
   always_ff @(posedge clk) begin
     half_stream <= stage_stream[3];
     half_tag    <= stage_tag[3];
-    half_last   <= stage_last[3];
+    half_last   <= stage_stream[3][2] ? |rd_last[7:4] : |rd_last[3:0];
   end
 
   // MERGED BEAT

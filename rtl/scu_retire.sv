@@ -14,8 +14,7 @@ module scu_retire (
   output logic             window_hold,   // hold every stream's credits
   output logic             grant_valid,
   output logic [2:0]       grant_stream,
-  output logic [11:0]      grant_tag,
-  output logic             grant_last
+  output logic [11:0]      grant_tag
 );
 
   logic [11:0] reference_tag;  // oldest live tag, registered
@@ -309,7 +308,6 @@ module scu_retire (
     pending_tag    <= oldest_tag;
     grant_stream   <= pending_valid ? pending_stream : oldest_stream;
     grant_tag      <= pending_valid ? pending_tag : oldest_tag;
-    grant_last     <= pending_valid | !oldest_double;
   end
 
 endmodule

@@ -24,6 +24,8 @@ model = ["ip/fakeregfile_128x64/fakeregfile_128x64.sv"]
 # The partition is tested inside the top's testbench, whose RTL holds the monitor.
 [[macro]]
 name = "tv_monitor"
+lef = "ip/tv_monitor/tv_monitor.lef"
+lib = { SS = "ip/tv_monitor/tv_monitor_SS.lib", TT = "ip/tv_monitor/tv_monitor_TT.lib", FF = "ip/tv_monitor/tv_monitor_FF.lib" }
 model = ["ip/tv_monitor/tv_monitor.sv"]
 
 # SCAN
