@@ -91,3 +91,128 @@ doc/images/scu_partition_place.png: $(PARTITION_BUILD)/place/scu_partition.def f
 
 place-partition: $(PARTITION_BUILD)/place/scu_partition.def doc/images/scu_partition_place.png
 	@grep -A4 "^PLACED" $(PARTITION_BUILD)/place/timing.rpt
+
+.PHONY: cts-partition route-partition gds-partition views-partition signoff-partition
+
+# LAYOUT THREADS
+# Detailed routing and repair depend on the thread count, so the stages from
+# the clock tree on run with a fixed one and the database repeats.
+PARTITION_LAYOUT_CORES := 8
+PARTITION_LAYOUT_FLOW = $(PARTITION_FLOW) NUM_CORES=$(PARTITION_LAYOUT_CORES)
+
+# Timing summary of a stage: $(call partition_report,STAGE,DESIGN,SDC,PARASITICS,FILE)
+partition_report = REPORT_STAGE=$(1) REPORT_DESIGN=$(2) REPORT_SDC=$(3) REPORT_PARASITICS=$(4) \
+	REPORT_FILE=$(CURDIR)/$(5) $(PARTITION_LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scu_partition/timing_report.tcl \
+	RUN_LOG_NAME_STEM=report_$(1) > $(5:.rpt=.log) 2>&1 || { tail -30 $(5:.rpt=.log); false; }
+
+# CLOCK TREE
+# Register tree with the banks hung on it, scan enable tree, then the port
+# budgets against the tree and setup and hold repair.
+$(PARTITION_BUILD)/cts/inputs.sha: $(PARTITION_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $(PARTITION_RESULTS)/3_place.odb $(PARTITION_CONFIG) $(PARTITION_SDC) \
+		flow/scu_partition/cts_prepare.tcl flow/scu_partition/cts_finish.tcl flow/common/clock_gate_copies.tcl \
+		flow/common/scan_enable_tree.tcl flow/common/place_groups.tcl \
+		-- "$(ROUTER_VERSION)" "$(PARTITION_LAYOUT_CORES)"
+
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_BUILD)/cts/inputs.sha
+	$(PARTITION_LAYOUT_FLOW) do-4_1_cts do-4_cts
+
+$(PARTITION_BUILD)/cts/timing.rpt: $(PARTITION_RESULTS)/4_cts.odb flow/scu_partition/timing_report.tcl
+	$(call partition_report,CTS,4_cts,4_cts.sdc,placement,$@)
+
+cts-partition: $(PARTITION_BUILD)/cts/timing.rpt
+	@head -4 $<
+
+# GLOBAL ROUTE
+$(PARTITION_BUILD)/grt/inputs.sha: $(PARTITION_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(PARTITION_RESULTS)/4_cts.odb $(PARTITION_RESULTS)/4_cts.sdc $(PARTITION_CONFIG) \
+		flow/scu_partition/global_route.tcl flow/scu_partition/global_route_finish.tcl -- "$(ROUTER_VERSION)" "$(PARTITION_LAYOUT_CORES)"
+
+$(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION_BUILD)/grt/inputs.sha
+	$(PARTITION_LAYOUT_FLOW) do-5_1_grt
+
+$(PARTITION_BUILD)/grt/timing.rpt: $(PARTITION_RESULTS)/5_1_grt.odb flow/scu_partition/timing_report.tcl
+	$(call partition_report,GRT,5_1_grt,5_1_grt.sdc,global_routing,$@)
+
+grt-partition: $(PARTITION_BUILD)/grt/timing.rpt
+	@head -4 $<
+
+# DETAILED ROUTE
+# Antenna repair, then fill cells in every free site.
+$(PARTITION_BUILD)/route/inputs.sha: $(PARTITION_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(PARTITION_RESULTS)/5_1_grt.odb $(PARTITION_RESULTS)/5_1_grt.sdc $(PARTITION_CONFIG) \
+		-- "$(ROUTER_VERSION)" "$(PARTITION_LAYOUT_CORES)"
+
+$(PARTITION_RESULTS)/5_route.odb: $(PARTITION_BUILD)/route/inputs.sha
+	$(PARTITION_LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route-partition: $(PARTITION_BUILD)/grt/timing.rpt $(PARTITION_RESULTS)/5_route.odb
+	@head -4 $<
+	@grep -h "violations\|Total wire length" $(PARTITION_BUILD)/orfs/logs/asap7/scu_partition/base/5_2_route.log | tail -3
+
+# FINAL DATABASE AND GDS
+PARTITION_FINAL := $(PARTITION_BUILD)/final
+
+$(PARTITION_BUILD)/finish/inputs.sha: $(PARTITION_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(PARTITION_RESULTS)/5_route.odb $(PARTITION_RESULTS)/5_route.sdc $(PARTITION_CONFIG) \
+		-- "$(ROUTER_VERSION)" "$(PARTITION_LAYOUT_CORES)"
+
+$(PARTITION_FINAL)/scu_partition.def $(PARTITION_FINAL)/scu_partition.gds &: $(PARTITION_BUILD)/finish/inputs.sha
+	$(PARTITION_LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(@D)
+	cp $(PARTITION_RESULTS)/6_final.def $(@D)/scu_partition.def
+	cp $(PARTITION_RESULTS)/6_final.gds $(@D)/scu_partition.gds
+
+$(PARTITION_FINAL)/timing.rpt: $(PARTITION_FINAL)/scu_partition.def flow/scu_partition/timing_report.tcl
+	$(call partition_report,FINAL,6_final,6_final.sdc,$(CURDIR)/$(PARTITION_RESULTS)/6_final.spef,$@)
+
+doc/images/scu_partition.png: $(PARTITION_FINAL)/scu_partition.def flow/scu_partition/layout_image.tcl
+	IMAGE_DEF=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ $(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scu_partition/layout_image.tcl \
+		RUN_LOG_NAME_STEM=final_image OPENROAD_EXE=$(shell command -v openroad) QT_QPA_PLATFORM=offscreen > $(PARTITION_FINAL)/image.log 2>&1 \
+		|| { tail -20 $(PARTITION_FINAL)/image.log; false; }
+
+gds-partition: $(PARTITION_FINAL)/timing.rpt doc/images/scu_partition.png
+	@head -4 $<
+
+# VIEWS FOR THE TOP
+# One corner a session, with constraints that leave out the port drivers,
+# which write_timing_model would count into every arc.
+PARTITION_VIEWS_DIR := $(PARTITION_BUILD)/views
+PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS_DIR)/scu_partition,.lef _SS.lib _TT.lib _FF.lib .gds)
+
+$(PARTITION_BUILD)/views/inputs.sha: $(PARTITION_FINAL)/scu_partition.gds FORCE
+	@$(STAMP) $@ $(PARTITION_FINAL)/scu_partition.gds $(PARTITION_FINAL)/scu_partition.def $(PARTITION_SDC) \
+		flow/scu_partition/views.tcl -- "$(ROUTER_VERSION)"
+
+$(PARTITION_VIEW_FILES) &: $(PARTITION_BUILD)/views/inputs.sha
+	mkdir -p $(PARTITION_VIEWS_DIR)/constraints
+	grep -v set_driving_cell constraints/scu_partition_ports.sdc > $(PARTITION_VIEWS_DIR)/constraints/ports.sdc
+	sed 's#constraints/scu_partition_ports.sdc#$(PARTITION_VIEWS_DIR)/constraints/ports.sdc#' constraints/scu_partition_func.sdc \
+		> $(PARTITION_VIEWS_DIR)/constraints/func.sdc
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/$(PARTITION_VIEWS_DIR)/constraints/func.sdc VIEW_DIR=$(CURDIR)/$(PARTITION_VIEWS_DIR) \
+			$(PARTITION_LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scu_partition/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner > $(PARTITION_VIEWS_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(PARTITION_VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(PARTITION_FINAL)/scu_partition.gds $(PARTITION_VIEWS_DIR)/scu_partition.gds
+	cmp $(PARTITION_FINAL)/scu_partition.gds $(PARTITION_VIEWS_DIR)/scu_partition.gds
+
+views-partition: $(PARTITION_VIEW_FILES)
+
+# SIGN-OFF
+# The whole run takes up to 20 minutes and much memory: one at a time.
+PARTITION_SIGNOFF := build/signoff/scu_partition
+PARTITION_SIGNOFF_INPUTS = $(PARTITION_NETLIST) $(PARTITION_FINAL)/scu_partition.def $(PARTITION_FINAL)/scu_partition.gds \
+	signoff/scu_partition.toml signoff/scu_partition.limits.toml signoff/scu_partition.budget.toml designs/scu_partition.json \
+	$(PARTITION_SDC) $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv tests/cases/*))
+
+$(PARTITION_BUILD)/signoff/inputs.sha: $(PARTITION_FINAL)/scu_partition.gds FORCE
+	@$(STAMP) $@ $(PARTITION_SIGNOFF_INPUTS) -- "$(shell signoff --version 2>/dev/null)"
+
+$(PARTITION_SIGNOFF)/report.json: $(PARTITION_BUILD)/signoff/inputs.sha
+	signoff run signoff/scu_partition.toml -j $(PARTITION_LAYOUT_CORES) --out $(PARTITION_SIGNOFF) > $(PARTITION_BUILD)/signoff/signoff.log 2>&1 \
+		|| { tail -40 $(PARTITION_BUILD)/signoff/signoff.log; false; }
+
+signoff-partition: $(PARTITION_SIGNOFF)/report.json
+	@tail -40 $(PARTITION_BUILD)/signoff/signoff.log

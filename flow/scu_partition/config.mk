@@ -40,6 +40,36 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
+# CLOCK TREE
+# The banks' clock pins are taken off the clock before the tree is built and
+# hung on the register tree after it, so the builder makes no macro tree. The
+# port registers must stay within 30 ps of the mean arrival, hence the skew
+# bound, and the clock-pin slew is held to 60 ps.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scu_partition/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scu_partition/cts_finish.tcl
+export CTS_ARGS = -max_skew 30 -max_sink_slew 60 -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Scan enable tree, from the registers up: fanout and cell of each level.
+export SCU_SCAN_ENABLE_TREE = 16 BUFx4f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L 4 BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export SCU_BANK_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Registers a copy of a clock gate drives.
+export SCU_CLOCK_GATE_FANOUT = 24
+export SCU_SDC_FILE = $(PROJECT_ROOT)/constraints/scu_partition_func.sdc
+
+# REPAIR
+# The bank inputs need 50 ps of hold, which their Liberty states. The hold
+# margin covers what flat timing across the top finds worse than the block.
+# The setup margin covers what routing adds to the scan enable at the clock
+# gates, which are clocked about 120 ps ahead of their registers.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 6
+
 # ROUTING
+# The clock keeps to M4 and M5, below the M6 straps that carry the supply pins.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export SCU_CLOCK_TOP_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scu_partition/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scu_partition/global_route_finish.tcl

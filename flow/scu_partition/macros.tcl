@@ -34,6 +34,22 @@ set pair_pitch [expr {2 * $bank_slot + $channel}]
 set free_rows [expr {([$core dy] - $bank_height) / $row_height}]
 set bank_y [expr {[$core yMin] + ($free_rows / 2) * $row_height}]
 
+# PIN EDGE AND M5 TRACKS
+# The pins are small squares on the bank's edge. An M5 track a few nm inside
+# that edge makes the router's vias to them break the spacing rules. A west
+# pin edge (R0) can sit exactly on a track; an east one (MY) can't on this
+# site grid, and is kept at least 42 nm clear of the track inside it. Banks
+# move by whole sites into their channel, which steps the phase by 6 nm.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$track_grid getGridPatternX 0] track_offset track_count track_pitch
+proc pins_clear {pin_edge orientation} {
+  upvar track_offset offset track_pitch pitch
+  if {$orientation eq "R0"} {
+    return [expr {($offset - $pin_edge) % $pitch == 0}]
+  }
+  return [expr {($pin_edge - $offset) % $pitch >= 42}]
+}
+
 set index 0
 foreach entry $banks {
   set inst [lindex $entry 1]
@@ -41,9 +57,21 @@ foreach entry $banks {
   set x [expr {[$core xMin] + $pair * $pair_pitch}]
   if {$index % 2 == 0} {
     set orientation MY
+    set step $site_width
+    set pin_edge [expr {$x + $bank_width}]
   } else {
     set orientation R0
     set x [expr {$x + $bank_slot + $channel}]
+    set step [expr {-$site_width}]
+    set pin_edge $x
+  }
+  set steps 0
+  while {![pins_clear $pin_edge $orientation]} {
+    incr x $step
+    incr pin_edge $step
+    if {[incr steps] > $track_pitch} {
+      utl::error FLW 903 "no site puts the pins of [$inst getName] clear of the M5 tracks"
+    }
   }
   $inst setOrient $orientation
   $inst setLocation $x $bank_y
