@@ -1,0 +1,51 @@
+Runs
+====
+
+One row a run that decided something. Setup figures are at SS with 5% OCV and
+30 ps of uncertainty, hold at FF. Placed figures use wires estimated from
+placement; routed ones use extracted parasitics. Areas are cell area with
+macros and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P1
+     - partition
+     - detailed placement
+     - -13.4
+     - -373
+     - -13.9 (no tree)
+     - 
+     - 
+     - 6,612 (56.0%)
+     - `p1_partition_place.rst`
+   * - T1
+     - top
+     - detailed placement
+     - -57.7
+     - -635
+     - 
+     - 
+     - 
+     - 
+     - `t1_top_place.rst`
+   * - P2
+     - partition
+     - GDS, sign-off
+     - +5.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,582 (64.2%)
+     - `p2_partition_signoff.rst`
