@@ -268,7 +268,11 @@ Reference tag
   and also when no wave closes at all, because the engine's oldest tag and
   the partitions' bounds move with the traffic. The tag-window hold is
   registered from the distance between the delayed engine tag and the
-  reference tag, and ORed into the ``throttle`` broadcast.
+  reference tag (resetting to 0, since ``throttle`` itself resets to 1), and
+  ORed into the ``throttle`` broadcast. From the edge that samples
+  ``strm_oldest_tag`` it takes seven edges to stop the credits: three for the
+  delay, then the hold, ``throttle``, the partition's port register and its
+  credit register.
 
 Alignment of ``strm_oldest_tag``
   A beat sampled at a stream port at edge 1 is in its partition's registered
