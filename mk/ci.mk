@@ -1,7 +1,7 @@
 .PHONY: ci
 
 # Steps of the landing check, in order; each prints PASS or FAIL and the last line counts them.
-CI_STEPS ?= ci-signoff-function ci-partition ci-equivalence ci-early ci-floorplan-check
+CI_STEPS ?= ci-signoff-function ci-partition ci-equivalence ci-early ci-floorplan-check four-state scan-shift
 
 ci:
 	@mkdir -p build/ci
@@ -20,8 +20,8 @@ ci:
 
 # FUNCTION
 # The partition's bench is the top's, so its function checks run once, at the top.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-signoff-function:
-	signoff run signoff/crewel_scu.toml --only $(CI_FUNCTION_CHECKS) --out build/ci/signoff_crewel_scu
-	signoff run signoff/scu_partition.toml --only lock,design --out build/ci/signoff_scu_partition
+	signoff run signoff/crewel_scu.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_CORES) --out build/ci/signoff_crewel_scu
+	signoff run signoff/scu_partition.toml --only lock,design -j $(NUM_CORES) --out build/ci/signoff_scu_partition

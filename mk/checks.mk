@@ -1,0 +1,182 @@
+.PHONY: check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
+	scan-shift scan-shift-partition scan-shift-top scan-shift-bad checks-bad
+
+include tools/four_state.mk
+
+CHECKS_BUILD := build/checks
+CHECK_THREADS ?= $(NUM_CORES)
+CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(CHECK_LIB_DIR)/asap7sc7p5t_,SEQ_$(vt)_SS_nldm_220123.lib \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz))
+
+# PLACED PARTITION
+# The last netlist and DEF of the CI flow, written from its database by the
+# router. The flow's variables are read in recipes alone, because this file is
+# read before the flow's.
+CHECK_PARTITION_DB = $(PARTITION_RESULTS)/3_3_place_gp.odb
+CHECK_PARTITION_NETLIST := $(CHECKS_BUILD)/partition/scu_partition.v
+CHECK_PARTITION_DEF := $(CHECKS_BUILD)/partition/scu_partition.def
+
+# Write a database as Verilog and DEF: $(call write_placed,DATABASE,VERILOG,DEF)
+write_placed = test -n "$(ROUTER_EXE)" || { echo "the router is not installed"; false; }; \
+	mkdir -p $(dir $(2)); \
+	PLACED_DB=$(1) PLACED_VERILOG=$(2) PLACED_DEF=$(3) $(ROUTER_EXE) -exit -no_splash -threads 1 \
+	scripts/write_placed.tcl > $(2).log 2>&1 || { tail -20 $(2).log; false; }
+
+check-partition-placed:
+	$(MAKE) --no-print-directory $(CHECK_PARTITION_DB)
+	$(call write_placed,$(CHECK_PARTITION_DB),$(CHECK_PARTITION_NETLIST),$(CHECK_PARTITION_DEF))
+
+# EQUIVALENCE
+# The placed netlist with its chains stitched against the partition's RTL, in
+# functional mode. Only a proof passes: a difference, no answer within the
+# budget or a run that stops all fail.
+ci-equivalence: check-partition-placed
+	tools/equivalence.sh $(CHECKS_BUILD)/equivalence/partition scu_partition $(CHECK_PARTITION_NETLIST) \
+		constraints/scu_partition_func.sdc $(CHECK_THREADS) $(PARTITION_RTL)
+
+# The same proof must find a difference in a copy with one AND gate made an OR.
+equivalence-bad: check-partition-placed
+	mkdir -p $(CHECKS_BUILD)/equivalence
+	sed '0,/ AND2x2_ASAP7_75t_L /s// OR2x2_ASAP7_75t_L /' $(CHECK_PARTITION_NETLIST) > $(CHECKS_BUILD)/equivalence/one_gate_changed.v
+	! cmp -s $(CHECK_PARTITION_NETLIST) $(CHECKS_BUILD)/equivalence/one_gate_changed.v
+	status=0; tools/equivalence.sh $(CHECKS_BUILD)/equivalence/one_gate_changed scu_partition \
+		$(CHECKS_BUILD)/equivalence/one_gate_changed.v constraints/scu_partition_func.sdc $(CHECK_THREADS) \
+		$(PARTITION_RTL) || status=$$?; \
+	test $$status -eq 1 && echo "equivalence found the changed gate"
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level before routing. PARTIAL is the best
+# verdict of an early run, and anything else fails.
+early_signoff = signoff run $(1) -j $(CHECK_THREADS) --early $(2) --out $(3) > $(3).log 2>&1 \
+	|| { tail -30 $(3).log; false; }; \
+	tail -30 $(3).log; tail -1 $(3).log | grep -q "^SIGNOFF PARTIAL"
+
+early-partition: check-partition-placed
+	$(call early_signoff,signoff/scu_partition.toml,$(CHECK_PARTITION_DEF),$(CHECKS_BUILD)/early_partition)
+
+# CI places no top, so its early run reads the synthesized netlist. That is
+# built on the views that PARTITION_VIEW_DIR names, and those of the placed
+# partition are made here when it names them. Give the placed DEF
+# (TOP_EARLY_INPUT=build/crewel_scu/place/crewel_scu.def) to have the top's taps judged.
+TOP_EARLY_INPUT ?= build/crewel_scu/synth/crewel_scu.v
+
+early-top: check-partition-placed
+	$(if $(filter $(PLACED_VIEWS),$(PARTITION_VIEW_DIR)),$(MAKE) --no-print-directory placed-partition-views)
+	$(MAKE) --no-print-directory $(TOP_EARLY_INPUT)
+	$(call early_signoff,signoff/crewel_scu.toml,$(TOP_EARLY_INPUT),$(CHECKS_BUILD)/early_top)
+
+# The two runs are mostly one thread each, so they go side by side.
+ci-early:
+	$(MAKE) --no-print-directory -j 2 early-partition early-top
+
+# The partition's DEF without its tap cells must fail the tap rule.
+early-bad: check-partition-placed
+	mkdir -p $(CHECKS_BUILD)/early_bad
+	python3 scripts/remove_cells.py $(CHECK_PARTITION_DEF) TAPCELL_ASAP7_75t_L $(CHECKS_BUILD)/early_bad/no_taps.def
+	! signoff run signoff/scu_partition.toml -j $(CHECK_THREADS) --early $(CHECKS_BUILD)/early_bad/no_taps.def \
+		--out $(CHECKS_BUILD)/early_bad/run > $(CHECKS_BUILD)/early_bad/run.log 2>&1
+	grep -q "^FAIL  placement" $(CHECKS_BUILD)/early_bad/run.log
+	tail -1 $(CHECKS_BUILD)/early_bad/run.log | grep -q "^SIGNOFF FAIL"
+	@echo "the early run failed the DEF without taps"
+
+# CELL MODELS
+CHECK_CELL_MODELS := $(CHECKS_BUILD)/cells/models.v
+
+$(CHECK_CELL_MODELS): $(CHECK_LIBS)
+	mkdir -p $(@D)
+	$(call cell_models,$(CHECK_LIBS),$@)
+
+# FOUR-STATE RESET
+# The top's RTL and the partition's synthesized netlist start from X with
+# both resets low and the clocks running. No control output may be unknown
+# once the reset has acted, and the read-out buses must be zero.
+FOUR_STATE_BUILD := $(CHECKS_BUILD)/four_state
+FOUR_STATE_TOP_FILES := tb/tv_monitor_stim.sv $(sort $(wildcard rtl/*.sv)) ip/fakeregfile_128x64/fakeregfile_128x64.sv \
+	tb/cells/icg_cell.sv ip/tv_monitor/tv_monitor.sv tests/four_state/crewel_scu_reset_tb.sv
+FOUR_STATE_PARTITION_FILES = $(CHECK_CELL_MODELS) tb/cells/icg_cell.sv ip/fakeregfile_128x64/fakeregfile_128x64.sv \
+	$(PARTITION_NETLIST) tests/four_state/scu_partition_reset_tb.sv
+
+# Run a four-state bench: $(call four_state_run,NAME,TOP,FILES)
+four_state_run = mkdir -p $(FOUR_STATE_BUILD); \
+	printf '%s\n' +incdir+rtl $(3) > $(FOUR_STATE_BUILD)/$(1).f; \
+	$(call four_state,$(FOUR_STATE_BUILD)/$(1).f,$(2),$(FOUR_STATE_BUILD)/$(1).log) \
+	|| { grep -v warning $(FOUR_STATE_BUILD)/$(1).log | tail -20; false; }; \
+	grep "^FOUR-STATE PASS" $(FOUR_STATE_BUILD)/$(1).log
+
+four-state: $(CHECK_CELL_MODELS)
+	$(MAKE) --no-print-directory $(PARTITION_NETLIST)
+	$(call four_state_run,crewel_scu,crewel_scu_reset_tb,$(FOUR_STATE_TOP_FILES))
+	$(call four_state_run,scu_partition,scu_partition_reset_tb,$(FOUR_STATE_PARTITION_FILES))
+
+# A copy of the stream port whose credit register has lost its reset must fail.
+FOUR_STATE_BAD_PORT := $(FOUR_STATE_BUILD)/bad/scu_in_port.sv
+
+four-state-bad:
+	mkdir -p $(FOUR_STATE_BUILD)/bad
+	sed "/in_credit *<= 1'b0;/d" rtl/scu_in_port.sv > $(FOUR_STATE_BAD_PORT)
+	! cmp -s rtl/scu_in_port.sv $(FOUR_STATE_BAD_PORT)
+	! { $(call four_state_run,bad/crewel_scu,crewel_scu_reset_tb,$(subst rtl/scu_in_port.sv,$(FOUR_STATE_BAD_PORT),$(FOUR_STATE_TOP_FILES))); }
+	grep -q "strm0_credit is unknown" $(FOUR_STATE_BUILD)/bad/crewel_scu.log
+	@echo "the four-state run caught the credit register without reset"
+
+# SCAN SHIFT
+# Each chain is traced in the netlist, then shifted with scan_en high from an
+# unknown start. The output must repeat the input after exactly the traced
+# length, inverted where the chain holds an odd number of QN-only flops, and
+# the chains together must hold every scan flop.
+SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
+SCAN_COMMON_FILES := $(CHECK_CELL_MODELS) tb/cells/icg_cell.sv tests/scan_shift/tap_cell.sv \
+	ip/fakeregfile_128x64/fakeregfile_128x64.sv
+SCAN_BENCH_FILES := tests/scan_shift/scan_shift_driver.sv
+
+# Trace, shift and compare: $(call scan_shift_run,NAME,TOP,NETLIST,TRACE_OPTIONS,FILES)
+scan_shift_run = mkdir -p $(SCAN_BUILD); \
+	python3 scripts/scan_chains.py $(3) $(4) --plusargs $(SCAN_BUILD)/$(1).plusargs > $(SCAN_BUILD)/$(1).trace \
+	|| { cat $(SCAN_BUILD)/$(1).trace; false; }; \
+	printf '%s\n' $(5) > $(SCAN_BUILD)/$(1).f; \
+	$(call four_state,$(SCAN_BUILD)/$(1).f,$(2),$(SCAN_BUILD)/$(1).log,$(SCAN_BUILD)/$(1).plusargs) \
+	|| { grep -v warning $(SCAN_BUILD)/$(1).log | tail -20; false; }; \
+	python3 scripts/scan_chains.py $(3) $(4) --measured $(SCAN_BUILD)/$(1).log > $(SCAN_BUILD)/$(1).result; \
+	status=$$?; cat $(SCAN_BUILD)/$(1).result; test $$status -eq 0
+
+scan-shift-partition: check-partition-placed $(CHECK_CELL_MODELS)
+	$(call scan_shift_run,scu_partition,scu_partition_scan_tb,$(CHECK_PARTITION_NETLIST),--chains 8,\
+		$(SCAN_COMMON_FILES) $(CHECK_PARTITION_NETLIST) $(SCAN_BENCH_FILES) tests/scan_shift/scu_partition_scan_tb.sv)
+
+# The top's chains run through its own segment and the eight partitions, whose
+# module is the partition's placed netlist, and the ring chain stands alone.
+CHECK_TOP_DB = $(TOP_RESULTS)/3_place.odb
+CHECK_TOP_NETLIST := $(CHECKS_BUILD)/top/crewel_scu.v
+
+scan-shift-top: check-partition-placed $(CHECK_CELL_MODELS)
+	$(MAKE) --no-print-directory $(CHECK_TOP_DB)
+	$(call write_placed,$(CHECK_TOP_DB),$(CHECK_TOP_NETLIST),$(CHECKS_BUILD)/top/crewel_scu.def)
+	$(call scan_shift_run,crewel_scu,crewel_scu_scan_tb,$(CHECK_TOP_NETLIST),\
+		--chains 8 --ring --block scu_partition=$(CHECK_PARTITION_NETLIST),\
+		$(SCAN_COMMON_FILES) tb/tv_monitor_stim.sv ip/tv_monitor/tv_monitor.sv $(CHECK_PARTITION_NETLIST) \
+		$(CHECK_TOP_NETLIST) $(SCAN_BENCH_FILES) tests/scan_shift/crewel_scu_scan_tb.sv)
+
+# The top is shifted once its placed database exists.
+scan-shift: scan-shift-partition
+	$(if $(wildcard $(CHECK_TOP_DB)),$(MAKE) --no-print-directory scan-shift-top,@echo "the top is not placed: its chains are not shifted")
+
+# A copy of the partition's netlist with one scan input tied low must fail
+# both the trace and the shift.
+SCAN_BAD_NETLIST := $(SCAN_BUILD)/bad/scu_partition.v
+
+scan-shift-bad: check-partition-placed $(CHECK_CELL_MODELS)
+	mkdir -p $(SCAN_BUILD)/bad
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECK_PARTITION_NETLIST) > $(SCAN_BAD_NETLIST)
+	! cmp -s $(CHECK_PARTITION_NETLIST) $(SCAN_BAD_NETLIST)
+	! python3 scripts/scan_chains.py $(SCAN_BAD_NETLIST) --chains 8 > $(SCAN_BUILD)/bad/trace.log
+	grep "^FAIL" $(SCAN_BUILD)/bad/trace.log
+	python3 scripts/scan_chains.py $(CHECK_PARTITION_NETLIST) --chains 8 --plusargs $(SCAN_BUILD)/bad/plusargs > /dev/null
+	printf '%s\n' $(SCAN_COMMON_FILES) $(SCAN_BAD_NETLIST) $(SCAN_BENCH_FILES) tests/scan_shift/scu_partition_scan_tb.sv \
+		> $(SCAN_BUILD)/bad/files.f
+	! $(call four_state,$(SCAN_BUILD)/bad/files.f,scu_partition_scan_tb,$(SCAN_BUILD)/bad/shift.log,$(SCAN_BUILD)/bad/plusargs)
+	grep "SCAN-SHIFT FAIL" $(SCAN_BUILD)/bad/shift.log
+	@echo "the scan shift caught the broken link"
+
+checks-bad: equivalence-bad four-state-bad scan-shift-bad early-bad
