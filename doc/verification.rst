@@ -69,6 +69,8 @@ inverted payload, so a dead lane that reaches the output is a mismatch.
    * - ``ALARM``
      - alarm raised *arg* cycles into the segment and lowered once the
        streams stop
+   * - ``RATE``
+     - no stream may wait for a credit while its next beat is due
 
 Testbench
 ---------
@@ -156,6 +158,10 @@ Checks
      - every stream with a beat waiting sends it in the cycle after its first
        credit, and a ring word in the first ring cycle after the ring reset
        is served
+   * - full rate
+     - in a ``RATE`` segment a stream whose next beat is due always holds a
+       credit, so every beat goes out in the cycle after the one before it
+       (width 16 only)
    * - figures
      - the run fails when the slowest stream accepts less than one beat a
        cycle (half a beat at width 8), when the saturated output emits less
@@ -227,7 +233,10 @@ Each run is one ``+test=NAME`` entry. Its case files are
      -
      - output stage and skid buffer
    * - ``partial``
-     - Tail 17 with 16 survivors and ``end``, then idle, then an immediate
+     - Each stream alone sends 24 pairs of 16-survivor beats, the second
+       with ``end``, at full rate (``RATE``): the ``end`` beat sits on an
+       even tail and spills nothing, so the next beat must not wait.
+       Tail 17 with 16 survivors and ``end``, then idle, then an immediate
        next beat; every tail with 16 survivors and ``end`` and a full beat at
        once; tail 48 with 16 survivors and ``end``, and all-culled ``end``
        beats after an aligned close; 16 survivors with ``end`` as the final
@@ -237,8 +246,13 @@ Each run is one ``+test=NAME`` entry. Its case files are
      - R1, R7, S4
    * - ``order``
      - A lagging stream (gaps of 2 to 6 cycles, more survivors) among full
-       rate streams; four dense waves held in the output stage by
-       ``out_ready`` low while empty beats run 4480 tags; 24 resumptions
+       rate streams; for every stream, five one-beat waves queued behind
+       four dense waves of another stream under ``out_ready`` low, so that
+       the first four are granted on consecutive cycles while the fifth
+       still waits in the partition for a descriptor credit, and a newer
+       one-beat wave of a third stream must not pass it; four dense waves
+       held in the output stage by ``out_ready`` low while empty beats run
+       4480 tags; 24 resumptions
        after ``end`` in which the resuming beat reaches the port after a
        newer tag's wave has closed; culled traffic of 4960 tags in which no
        wave closes; one stream alone for 4300 tags while the other
@@ -253,7 +267,9 @@ Each run is one ``+test=NAME`` entry. Its case files are
        tag-window hold; random traffic; then, with two heads held under
        ``out_ready`` low, culled beats carry the engine's tag toward 4096
        past them and a stream closes a wave whose tag would fall between
-       the two heads modulo 4096.
+       the two heads modulo 4096; then each stream alone closes waves from
+       tag 4000 across tag 0 while the other seven partitions are idle
+       (culled beats on every stream bring the tag back to 4000 first).
      -
      - C1, tag compare and tag-window hold
    * - ``ring``
@@ -301,17 +317,111 @@ Figures
      - 5
      - 5
 
-The ten runs take about 1.3 s together in the simulator at full size, for
-about 40,000 core cycles. The RTL line and branch coverage of the ten runs
-is 100% (525 lines, 181 branches), and the sign-off mutant check catches 28
-of 30 mutants over all modules and 18 of 20 in control logic.
+The ten runs take about 1.6 s together in the simulator at full size, for
+about 47,000 core cycles. The RTL line and branch coverage of the ten runs
+is 100%, both for the partition (248 lines, 82 branches) and for the top
+with its partitions (518 lines, 185 branches).
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic for each configuration, and runs the ten runs on each. In the
+partition's configuration a mutant changes the module ``scu_partition``, and
+so all eight partitions of the top at once. In the top's configuration it
+sits in one instance (for example ``u_part1.u_ring_write``), so runs in which
+every stream carries traffic are needed to reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all modules
+     - control logic
+     - bars
+   * - ``scu_partition``
+     - 29 of 30
+     - 19 of 20
+     - 26 of 30, 14 of 20
+   * - ``crewel_scu``
+     - 28 of 30
+     - 19 of 20
+     - 26 of 30, 14 of 20
+
+Three survivors of earlier runs are now caught by the segments named here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what goes wrong at the ports
+     - caught by
+   * - ``u_slot_alloc.spill_block`` with ``tail[0]`` stuck at 1
+     - the slot stage holds the next beat back after every ``end`` beat of
+       16 survivors, not only after one that spills
+     - ``partial``, full-rate segments: the stream waits for a credit
+   * - ``u_wave_builder.bound_tag_next`` with ``queue_filled && !push``
+       stuck at 0
+     - the bound skips the one closed wave that waits for a descriptor
+       credit, so the top sees no bound for a cycle
+     - ``order``, five one-beat waves of one stream: a newer wave of another
+       stream leaves before the fifth
+   * - ``u_retire.oldest`` with ``!candidate_valid[q]`` stuck at 0 (partition
+       2 against partition 6)
+     - an idle partition's stale candidate tag of 0 counts as older than a
+       head past tag 0, and the select stops
+     - ``wrap``, stream 6 alone across tag 0: the expected waves never come
+
+The survivors below change nothing at the ports. The equivalence proof of
+the sign-off check does not settle them on a design of this size, so we
+leave them, with the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - mutant
+     - reason
+   * - ``scu_partition``
+     - the reset write of bank 4's lane mask (``u_ring_write.half_write``)
+       goes to bank 0
+     - The mask acts only while the bank's write enable is high. The enable
+       is cleared by the reset, and from the first edge after the reset the
+       mask is written at every edge together with the enable, so the bank
+       contents never differ.
+   * - ``crewel_scu``
+     - ``u_part1.reset_n`` inverted at the reset of the lane masks
+       (``u_ring_write.half_write``)
+     - As above. The masks keep their value through the reset instead of
+       clearing, while every write enable is low.
+   * - ``scu_partition``
+     - ``u_slot_alloc.slot_end`` loaded with 1 in every cycle without an
+       issue
+     - Both uses of ``slot_end`` (the partial close and the spill hold-back)
+       are ANDed with ``slot_valid``, which is low exactly in the cycle after
+       a cycle without an issue.
+   * - ``crewel_scu``
+     - ``u_retire.queue_tail`` of partition 5, entry 3, set whenever entry 3
+       is free
+     - The extra bit writes the arriving descriptor into entry 3, or into
+       entry 2 on a shift, only while that entry is free after the edge, and
+       a free entry may take any value.
+   * - ``crewel_scu``
+     - ``u_retire.queue_tail`` of partition 4, entry 3, stuck at 1 in the
+       shift path
+     - On a select with an arrival, entry 2 then always takes the arriving
+       descriptor. This differs only when all four entries are held at an
+       arrival. A partition has at most four descriptors between the push
+       and the return of their credits, and the held entries and the arrival
+       register are among them, so that case never occurs.
 
 Checks seen to fail
 -------------------
 
 Each check was seen to fail once. We wrapped the top in a shim outside the
 repository that corrupts one port behaviour at a time, and ran the run named
-below. Three thresholds were tried with a changed copy of the testbench.
+below. Three thresholds were tried with a changed copy of the testbench, and
+the full-rate check failed on a mutant of the sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +489,137 @@ below. Three thresholds were tried with a changed copy of the testbench.
    * - first beat expected two cycles after the first credit
      - ``resets``
      - first beat one cycle after the first credit
+   * - slot stage held one cycle after every ``end`` beat of 16 survivors
+       (a mutant of the sign-off check)
+     - ``partial``
+     - stream 0 waits for a credit with beat 18 ready in a full-rate segment
+
+Flow checks
+-----------
+
+Four short checks hold the netlists and the constraints to the RTL between
+sign-off runs. They read what synthesis and the flow through global placement
+wrote, and each one fails when it cannot run: a missing tool or file, a
+report without its verdict, a crash or a time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design
+     - passes when
+   * - ``ci-equivalence``
+     - ``scu_partition`` after global placement, chains stitched
+     - the equivalence checker proves the netlist equal to the RTL
+   * - ``ci-early``
+     - placed DEF of the partition, synthesized netlist of the top
+     - the early sign-off run ends in ``SIGNOFF PARTIAL`` at both levels
+   * - ``four-state``
+     - RTL of the top, synthesized netlist of the partition
+     - no control output is unknown once the reset has acted
+   * - ``scan-shift``
+     - the partition after global placement, the top after placement
+     - every chain passes a random pattern after exactly its traced length
+
+Equivalence
+  The router writes the placed database of the partition as Verilog and
+  DEF. The proof runs in functional mode with ``scan_en`` held at 0, and
+  ``scan_out`` is taken off the reference and off a copy of the netlist,
+  because the RTL ties it low. The banks are compared at their pins and the
+  tap cells are left out. Synthesis runs once more to write its inner stages
+  as hints for the search. It gives the same netlist byte for byte, so the
+  hints fit the placed netlist. Only a proof passes. A difference, no answer
+  within the budget of 900 s or a run that stops all fail.
+
+Early sign-off
+  CI places no top, so the top's early run reads its synthesized netlist,
+  which is built on views of the partition's detailed placement. Its taps
+  are then not judged.
+
+Four-state reset
+  ``tests/four_state`` holds two small testbenches for the simulator, which
+  starts every register at X. Both resets are held low from time zero for
+  24 core cycles with both clocks running and every input at 0. The core
+  reset is released first and the ring reset 8 cycles later, and the run
+  goes on for 200 core cycles. Checks start at the sixth ``clk`` edge and
+  the fourth ``ring_clk`` edge, after the resets have acted. The partition's
+  own testbench does the same for its synthesized netlist with one reset.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - level
+       - signals
+       - rule in every checked cycle
+     * - top
+       - ``out_valid``, ``strm0_credit`` to ``strm7_credit``, ``ring_out_valid``
+       - known
+     * - each partition
+       - ``in_credit``, ``desc_valid``, ``bound_valid``
+       - known
+     * - each partition
+       - ``rd_lanes``, ``rd_alive``, ``rd_last``
+       - zero
+
+  Every stream must also return eight credits after the reset, which shows
+  that the core has left it.
+
+Scan shift
+  ``scripts/scan_chains.py`` traces each chain in the netlist from its scan
+  input through the SI pins, buffers and inverters to its scan output. At
+  the top a chain also passes the partitions' own chains. Every scan flop
+  must lie on exactly one chain. The testbench then holds ``scan_en`` at 1,
+  runs both clocks from one 10 ns clock and shifts random bits into every
+  chain from an unknown start. The output turns known when the chain is
+  flushed, and from then on it must repeat the input after exactly the
+  traced length. The kit's SDFH flops have QN only, so a chain with an odd
+  number of flops inverts.
+
+  .. list-table:: Chain lengths (flops), after placement
+     :header-rows: 1
+
+     * - chain
+       - partition
+       - top, through the eight partitions
+     * - 0, 4
+       - 957, inverting
+       - 8443, inverting
+     * - 1, 2, 3, 5, 6
+       - 958
+       - 8451, inverting
+     * - 7
+       - 958
+       - 8452
+     * - ring
+       -
+       - 65, inverting
+
+Seen to fail
+  Each check failed once on a bad input that ``make checks-bad`` makes again
+  from the current netlists.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - check
+       - bad input
+       - failure reported
+     * - equivalence
+       - placed netlist with one ``AND2x2`` changed to ``OR2x2``
+       - not equivalent, first at ``desc_count[1]``
+     * - early sign-off
+       - placed DEF without its tap cells
+       - ``FAIL placement``, ``SIGNOFF FAIL``
+     * - four-state reset
+       - stream port with the reset of ``in_credit`` removed
+       - ``strm0_credit`` to ``strm7_credit`` unknown during the reset
+     * - scan shift
+       - placed netlist with one SI pin tied low
+       - the trace breaks on chain 7, 958 flops are on no chain, and the
+         shift finds no length for chain 7
+
+  The capture cycle between shifts and test patterns are not simulated,
+  and the four-state runs start no traffic.
 
 Not covered
 -----------

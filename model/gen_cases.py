@@ -17,6 +17,7 @@ MEASURE = 8      # latency of the segment's first expected beat
 READY_LOW = 16   # out_ready held low until every beat is sent or the streams stall
 HOLD = 32        # the tag-window hold must stall the streams in this segment
 ALARM = 64       # alarm raised arg cycles into the segment, lowered once the streams stall
+RATE = 128       # no stream may wait for a credit in this segment
 
 RECORD_BEAT = 0
 RECORD_SEGMENT = 1
@@ -229,6 +230,13 @@ def partial():
     case = Case("partial", seed=17, tag_base=0x555)
     rng = case.rng
 
+    # S4: an end beat of 16 survivors on an even tail spills nothing, so the next beat follows at once
+    for stream in range(STREAMS):
+        case.segment(RATE | DRAIN)
+        for _ in range(24):
+            case.beat(stream, 0xFFFF)
+            case.beat(stream, 0xFFFF, end=True)
+
     # R1: tail 17, 16 survivors with end, then idle
     case.segment(DRAIN)
     for stream in range(STREAMS):
@@ -306,6 +314,19 @@ def order():
             count = rng.randint(4, 16) if stream == 1 else rng.randint(0, 5)
             case.beat(stream, case.lanes(count), gap=gap)
     case.flush()
+
+    # R3: four one-beat waves of a stream leave on consecutive cycles while its fifth waits for a
+    # descriptor credit, and a newer wave of another stream is ready behind it
+    for first in range(STREAMS):
+        filler = (first + 3) % STREAMS
+        late = (first + 5) % STREAMS
+        case.segment(READY_LOW | DRAIN)
+        for _ in range(8):
+            case.beat(filler, 0xFFFF)
+        for _ in range(5):
+            case.beat(first, case.lanes(3), end=True)
+        case.beat(late, case.lanes(4), end=True)
+        case.beat((first + 6) % STREAMS, 0, gap=100)
 
     # R3: out_ready low while empty beats run tags past 4096, with four waves held in the output stage
     case.segment(READY_LOW | DRAIN)
@@ -409,6 +430,18 @@ def wrap():
     case.segment(DRAIN)
     random_traffic(case, 100, mean_survivors=3.0, end_rate=0.05)
     case.flush()
+
+    # C1: each stream alone closes waves across tag 0 while the other partitions are idle, so that
+    # their candidates are invalid; culled beats on every stream bring the tag back to 4000 first
+    for stream in range(STREAMS):
+        case.segment(DRAIN)
+        position = 0
+        while (case.tag_base + case.beat_count()) % TAG_MODULUS != 4000:
+            case.beat(position % STREAMS, 0)
+            position += 1
+        for _ in range(150):
+            case.beat(stream, case.lanes(rng.randint(6, 16)))
+        case.flush([stream])
     return case
 
 

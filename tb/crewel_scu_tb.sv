@@ -40,6 +40,7 @@ module crewel_scu_tb;
   localparam int SEG_READY_LOW = 16;
   localparam int SEG_HOLD      = 32;
   localparam int SEG_ALARM     = 64;
+  localparam int SEG_RATE      = 128;
 
   // RING REGISTERS
   localparam logic [7:0] REG_CTRL  = 8'h00;
@@ -656,6 +657,9 @@ module crewel_scu_tb;
         beat = head[s];
         if (beat < issue_limit && credits[s] > 0 && cycle >= last_send[s] + 1 + beat_gap[beat]) begin
           send_beat(s, beat);
+        end else if (beat < issue_limit && cycle >= last_send[s] + 1 + beat_gap[beat] && SCATTER_WIDTH == 16 &&
+                     (segment_flags[engine_segment] & SEG_RATE) != 0) begin
+          fail($sformatf("stream %0d waits for a credit with beat %0d ready in a full-rate segment", s, beat));
         end
       end
     end
