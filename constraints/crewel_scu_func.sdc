@@ -54,10 +54,18 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN
 # The tester drives and samples the chains in the scan mode only, so here the
-# ports keep no share of the period. The chains end in the east column and
-# leave on the west edge, and the wire across the die gets the whole period.
-set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
+# ports keep a nominal 100 ps for the pad. The chains end in the east column
+# and leave on the west edge, and the wire across the die gets the rest.
+set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# A partition's scan_in reaches only the scan input of its first chain flop,
+# which scan_en low deselects inside the partition, where its timing view
+# can't show it. The hops from one partition's chain to the next are timed in
+# the shift mode only.
+set_false_path -through [get_pins {u_part*/scan_out[*]}] -to [get_pins {u_part*/scan_in[*]}]
 
 # ASYNCHRONOUS INPUTS
 # Each reset port enters its domain through a two-flop synchronizer, so only a

@@ -34,12 +34,12 @@ gds = "build/scu_partition/views/scu_partition.gds"
 lib = { SS = "build/scu_partition/views/scu_partition_SS.lib", TT = "build/scu_partition/views/scu_partition_TT.lib", FF = "build/scu_partition/views/scu_partition_FF.lib" }
 
 # PORT BUDGETS BEYOND THE SPECIFICATION'S
-# Scan ports carry no functional data, so functional mode gives them no outside delay.
+# Scan ports carry no functional data, so functional mode gives them a nominal 100 ps.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
