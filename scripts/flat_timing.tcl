@@ -1,0 +1,169 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_file $::env(FLAT_REPORT)
+set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
+set dry_run [expr {$::env(FLAT_TOP_SPEF) eq ""}]
+set failures {}
+
+proc finish {summary} {
+  set text [open $::report_file w]
+  puts $text $summary
+  if {[file exists $::report_file.paths]} {
+    set paths [open $::report_file.paths]
+    puts -nonewline $text [read $paths]
+    close $paths
+    file delete $::report_file.paths
+  }
+  close $text
+  puts $summary
+  exit [expr {[string match "*FAIL*" $summary] ? 1 : 0}]
+}
+
+# INPUTS
+set inputs [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TOP_NETLIST) \
+  $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_PARTITION_SPEF) $::env(FLAT_TOP_SPEF)]
+foreach file $inputs {
+  if {![file readable $file]} {
+    lappend failures "missing $file"
+  }
+}
+if {[llength $failures]} {
+  finish "$mode $corner  FAIL [join $failures {, }]"
+}
+
+# LIBRARIES AND NETLISTS
+# The partition is linked as its routed netlist, so no view of it is read.
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {[catch {link_design -hier crewel_scu} message]} {
+  finish "$mode $corner  FAIL link ($message), a cell or module of the netlists is not found"
+}
+
+# UNLINKED CELLS
+# Every leaf instance must have a Liberty cell, except the physical-only
+# masters (taps, fill, decap), which carry no timing.
+set unlinked {}
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst is_hierarchical]} {
+    continue
+  }
+  if {[$inst liberty_cell] ne "NULL"} {
+    continue
+  }
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  lappend unlinked [get_full_name $inst]
+}
+if {[llength $unlinked]} {
+  lappend failures "[llength $unlinked] unlinked cells ([lrange $unlinked 0 4])"
+}
+
+# PARASITICS
+# The link gives each copy of the partition a module name of its own.
+set partitions {}
+foreach cell [get_cells -filter "is_hierarchical == 1" *] {
+  if {[string match scu_partition* [get_property $cell ref_name]]} {
+    lappend partitions $cell
+  }
+}
+if {[llength $partitions] != 8} {
+  lappend failures "[llength $partitions] partitions linked"
+}
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(FLAT_PARTITION_SPEF)
+}
+if {!$dry_run} {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+
+# CONSTRAINTS
+# The port budgets of the constraints count from the mean clock arrival once
+# the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The register file has only a typical view, so its arcs get 10% both ways,
+# as in the partition's own constraints.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ANNOTATION
+# Only a few drivers without parasitics are allowed (nets without wires). A
+# net across a partition port is joined from both levels' SPEF, and is partly
+# annotated when one level lacks its side.
+sta::with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  lappend failures "annotation report not parsed"
+  set unannotated unknown
+  set partial unknown
+} elseif {!$dry_run && $unannotated + $partial > $unannotated_limit} {
+  lappend failures "[expr {$unannotated + $partial}] unannotated drivers (limit $unannotated_limit)"
+}
+
+# SLACK
+# Register-to-register paths are judged here. Port paths keep their budgets from
+# the mean arrival of the top's own registers, which the top's sign-off judges;
+# flat, that mean also takes in the partitions' registers, so port paths are
+# printed below but not judged.
+set registers [all_registers]
+set slack {}
+foreach {side name} {max setup min hold} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $side -from $registers -to $registers -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  if {$worst < 0} {
+    lappend failures $name
+  }
+  if {$worst > 1e20} {
+    append slack [format "  %s WNS none" $name]
+  } else {
+    append slack [format "  %s WNS %.1f ps" $name $worst]
+  }
+  append slack [format " (ports included %.1f ps)" [worst_slack -$side]]
+}
+
+# PATHS ACROSS THE PARTITION BOUNDARY
+# Register to register, so that the port budgets, which the overall paths
+# show, don't hide them.
+set partition_inputs [get_pins -of_objects $partitions -filter "direction == input"]
+set partition_outputs [get_pins -of_objects $partitions -filter "direction == output"]
+set sections [list \
+  "setup, top into the partitions" [list -path_delay max -from $registers -through $partition_inputs -to $registers] \
+  "setup, partitions into the top" [list -path_delay max -from $registers -through $partition_outputs -to $registers] \
+  "hold, top into the partitions" [list -path_delay min -from $registers -through $partition_inputs -to $registers] \
+  "hold, partitions into the top" [list -path_delay min -from $registers -through $partition_outputs -to $registers] \
+  "worst setup paths" [list -path_delay max] \
+  "worst hold paths" [list -path_delay min]]
+set paths [open $report_file.paths w]
+if {[catch {format %.1f [mean_clock_arrival clk]} mean_arrival]} {
+  set mean_arrival unknown
+}
+puts $paths "\n$mode $corner: clk mean register arrival $mean_arrival ps, the partitions' registers included"
+foreach {title options} $sections {
+  sta::with_output_to_variable text {report_checks {*}$options -group_path_count 3 -fields {fanout cap slew} -digits 1}
+  if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
+    lappend failures "no path for $title"
+  }
+  puts $paths "\n=== $mode $corner: $title\n$text"
+}
+close $paths
+
+# SUMMARY
+set verdict PASS
+if {[llength $failures]} {
+  set verdict "FAIL [join $failures {, }]"
+} elseif {$dry_run} {
+  set verdict "DRY RUN, the top's parasitics not read"
+}
+finish [format "%-5s %s%s  unannotated %s, partly %s  %s" $mode $corner $slack $unannotated $partial $verdict]
