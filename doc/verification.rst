@@ -646,3 +646,112 @@ Running
 A run passes when its last line is ``BENCH PASS``. Each run prints its
 figure as ``FIGURE name N`` and ``FIGURE cycles N``, and each failure as a
 ``BENCH FAIL`` line with the cycle and the expected and seen values.
+
+Flat timing
+-----------
+
+Sign-off times the top against the partition's Liberty view, so a path that
+starts or ends inside a partition is timed by the view's arcs and not by the
+partition's own layout. We therefore also time the assembled block flat
+(``make flat-timing``). The top's routed netlist is linked with the
+partition's routed netlist as a module, and each of the eight copies reads
+the partition's SPEF under its own instance path (``u_part0`` to
+``u_part7``). The top reads its own SPEF. The monitor and the register file
+are timed by their Liberty. The committed constraints of each mode are read
+with the clock tree taken as built, and the clocks are propagated. The
+register file has only a typical view, so it gets the same 10% derate as in
+the partition's constraints.
+
+There is one session for each mode (func, shift) and corner (SS, FF), and
+each session loads only that corner's Liberty. A level's netlist and SPEF
+come from its sign-off run when that run finished after the level's final
+DEF was written. Otherwise they come from the router's last step. The kit has
+one set of extraction rules, so that SPEF serves both corners. The top's
+final DEF must be newer than the partition's, or the top was built on an
+older abstract.
+
+A session fails when:
+
+- an input file is missing;
+- a cell or module is not found at the link, or a leaf cell has no Liberty
+  cell (tap, fill and decap cells aside);
+- fewer than eight partitions are linked;
+- more than 20 drivers have no parasitics or only part of them;
+- the timer reports that a later SPEF replaced a net that an earlier one gave
+  in part, because one level's wires are then lost;
+- one of its six path sections is empty;
+- setup or hold slack of a register-to-register path is negative.
+
+``build/targets/flat_timing.txt`` begins with one summary line per session
+(setup and hold WNS and TNS, and the drivers without parasitics). The worst
+register-to-register paths through the partitions' inputs and outputs follow,
+for setup and hold, and then the worst paths overall, ports included. The
+last line reads ``FLAT TIMING PASS`` only when all four sessions pass.
+
+A net across a partition port is joined from both levels' SPEF. It is
+counted as partly annotated when one level lacks its side, which is the case
+for every such net in a dry run.
+
+The port budgets in the constraints count from the mean clock arrival of
+the registers. In a flat session that mean includes the partitions'
+registers, which the clock reaches later than the top's own registers, so
+port paths read differently from the top's sign-off. Port paths are
+therefore printed in the flat report but judged by the top's sign-off,
+which holds them to the specification's budgets.
+
+Before the top is routed, ``make flat-timing-dry-run`` writes the top's
+netlist from its latest database and times it without the top's parasitics.
+Its last line reads ``FLAT TIMING DRY RUN``, and it is never a sign-off result.
+
+Targets outside sign-off
+------------------------
+
+``make check-targets`` checks the layout against the block's targets that
+sign-off does not measure. Each check prints one line with PASS or FAIL, the
+figure and the file that it came from. A file that is missing or can't be
+parsed fails its check. A sign-off report counts only when every build file
+that it names is unchanged since the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured from
+   * - partition utilization
+     - 46% to 50% (48% planned)
+     - ``utilisation_pct`` of the partition's sign-off report
+   * - plain channel
+     - at most 12 um wide
+     - gaps between neighbouring partitions of a row, from the top's final
+       DEF and the partition's LEF. A channel that the monitor's keep-out
+       reaches into is not plain, and overlapping partitions fail.
+   * - SLVT share
+     - at most 35% of cells
+     - ``*_SL`` cells in each level's final netlist, and in eight partitions
+       and the top together. Tap, fill and decap cells are not counted.
+   * - supply drop at the monitor
+     - at most 1.5%
+     - the top's sign-off voltage files for VDD and VSS, at the points of
+       ``u_tvmon``'s supply pins, found from its LEF and placement. The
+       supply is taken from the report's own drop in mV and in percent.
+   * - supply drop of both levels
+     - at most 2.5%
+     - ``ir_drop_pct`` of the partition's and the top's sign-off reports,
+       added
+
+Own checks seen to fail
+-----------------------
+
+``make check-targets-bad`` runs the check three times. The first run reads
+small inputs in ``tests/cases`` (``targets_bad_*``), each of which breaks one
+target (a partition at 63.9%, a 13.02 um channel, two thirds of the cells in
+SLVT, 2.01% of drop at the monitor and 2.8% for both levels). The second run
+names files that don't exist, and the third gives each input a file of the
+wrong kind. Every check must fail in every run.
+
+``make flat-timing-bad`` runs a functional session at SS four times: with
+a missing SPEF, with a partition netlist in which one cell's master is
+unknown, with constraints that have no clock together with parasitics that
+name none of the top's nets, and with a 600 ps clock. Each session must fail
+for its own reason.
