@@ -9,10 +9,12 @@ set outside [at_mean_arrival clk]
 # STREAM LINK
 # The stream ports pass the top without a register, so they keep the top's
 # 425 ps and add 35 ps for the top's port buffer and the wire across its edge band.
+# The top's port buffer (BUFx2) takes at least 10.4 ps at FF with the early
+# derate, so every stream input arrives 10 ps after the clock at the earliest.
 set stream_inputs [get_ports {in_valid in_lanes[*] in_alive[*] in_tag[*] in_end}]
 set stream_outputs [get_ports in_credit]
 set_input_delay {*}$outside -max 460 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$outside -min 10 $stream_inputs
 set_output_delay {*}$outside -max 460 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
@@ -28,9 +30,9 @@ set_output_delay {*}$outside -max 620 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # SCAN
-# Chains pass from one partition's register to the next partition's, and the
-# enable comes from the top's west edge, so both get the spine's budget.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# Chains pass from one partition's register to the next partition's, so they
+# get the spine's budget. The scan enable is held in every mode and has none.
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 620 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -33,6 +33,7 @@ synth-partition: $(PARTITION_NETLIST) $(PARTITION_BUILD)/synth/cells_by_unit.txt
 # Outline, pins, banks, taps, grid and the swap to scan flops.
 $(PARTITION_BUILD)/floorplan/inputs.sha: $(PARTITION_NETLIST) FORCE
 	@$(STAMP) $@ $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) \
+		flow/scu_partition/outline.py flow/common/cells_by_unit.py \
 		flow/scu_partition/pins.tcl flow/scu_partition/macros.tcl flow/scu_partition/pdn.tcl \
 		flow/common/scan_swap.tcl -- "$(ROUTER_VERSION)" "$(NUM_CORES)"
 
@@ -106,11 +107,12 @@ partition_report = REPORT_STAGE=$(1) REPORT_DESIGN=$(2) REPORT_SDC=$(3) REPORT_P
 	RUN_LOG_NAME_STEM=report_$(1) > $(5:.rpt=.log) 2>&1 || { tail -30 $(5:.rpt=.log); false; }
 
 # CLOCK TREE
-# Register tree with the banks hung on it, scan enable tree, then the port
-# budgets against the tree and setup and hold repair.
+# Register tree, chains stitched again by clock leaf, scan enable tree, port
+# budgets against the tree, the banks hung on it, then setup and hold repair.
 $(PARTITION_BUILD)/cts/inputs.sha: $(PARTITION_RESULTS)/3_place.odb FORCE
 	@$(STAMP) $@ $(PARTITION_RESULTS)/3_place.odb $(PARTITION_CONFIG) $(PARTITION_SDC) \
-		flow/scu_partition/cts_prepare.tcl flow/scu_partition/cts_finish.tcl flow/common/clock_gate_copies.tcl \
+		flow/scu_partition/cts_prepare.tcl flow/scu_partition/cts_finish.tcl flow/scu_partition/scan_restitch.tcl \
+		flow/common/clock_gate_copies.tcl \
 		flow/common/scan_enable_tree.tcl flow/common/place_groups.tcl \
 		-- "$(ROUTER_VERSION)" "$(PARTITION_LAYOUT_CORES)"
 
@@ -201,18 +203,21 @@ $(PARTITION_VIEW_FILES) &: $(PARTITION_BUILD)/views/inputs.sha
 views-partition: $(PARTITION_VIEW_FILES)
 
 # SIGN-OFF
-# The whole run takes up to 20 minutes and much memory: one at a time.
+# The whole run takes up to 20 minutes and much memory: one at a time. A run
+# that fails keeps its report for reading, and the target fails until the
+# run's verdict is a pass.
 PARTITION_SIGNOFF := build/signoff/scu_partition
 PARTITION_SIGNOFF_INPUTS = $(PARTITION_NETLIST) $(PARTITION_FINAL)/scu_partition.def $(PARTITION_FINAL)/scu_partition.gds \
-	signoff/scu_partition.toml signoff/scu_partition.limits.toml signoff/scu_partition.budget.toml designs/scu_partition.json \
-	$(PARTITION_SDC) $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv tests/cases/*))
+	signoff/scu_partition.toml signoff/scu_partition.limits.toml signoff/scu_partition.budget.toml signoff/pending \
+	designs/scu_partition.json $(PARTITION_SDC) $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv ip/*/*.lef ip/*/*.lib tests/cases/*))
 
 $(PARTITION_BUILD)/signoff/inputs.sha: $(PARTITION_FINAL)/scu_partition.gds FORCE
 	@$(STAMP) $@ $(PARTITION_SIGNOFF_INPUTS) -- "$(shell signoff --version 2>/dev/null)"
 
 $(PARTITION_SIGNOFF)/report.json: $(PARTITION_BUILD)/signoff/inputs.sha
 	signoff run signoff/scu_partition.toml -j $(PARTITION_LAYOUT_CORES) --out $(PARTITION_SIGNOFF) > $(PARTITION_BUILD)/signoff/signoff.log 2>&1 \
-		|| { tail -40 $(PARTITION_BUILD)/signoff/signoff.log; false; }
+		|| test -s $@
 
 signoff-partition: $(PARTITION_SIGNOFF)/report.json
 	@tail -40 $(PARTITION_BUILD)/signoff/signoff.log
+	@tail -1 $(PARTITION_BUILD)/signoff/signoff.log | grep -q "^SIGNOFF PASS"

@@ -9,7 +9,7 @@ from pathlib import Path
 # TARGETS
 # Crewel-SCU requirements (Targets and Floorplan) and Crewel-SCU architecture (Floorplan; Power, clock and scan).
 PARTITION_UTILIZATION_PCT = 48.0
-PARTITION_UTILIZATION_TOLERANCE_PCT = 3.0   # taps and the repair of the placed design
+PLACED_GROWTH_PCT = 6.0   # the tree, hold repair and routing add about four points after placement
 CHANNEL_MAX_UM = 12.0
 MONITOR_HALO_UM = 4.0
 MONITOR_POSITION_TOLERANCE_UM = 2.0
@@ -87,7 +87,16 @@ def read_def(path):
     scale = float(units.group(1))
     parts = sections(text, path)
     design = {"die": [int(v) / scale for v in die.groups()], "components": {}, "pins": {},
-              "nets": {}, "special_layers": {}, "placement_blockages": [], "layer_blockages": []}
+              "nets": {}, "special_layers": {}, "placement_blockages": [], "layer_blockages": [], "core": None}
+
+    # The rows span the core; each row is one site high, which is the pitch between rows.
+    rows = [(int(x), int(y), int(count), int(step)) for x, y, count, step in re.findall(
+        r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0", text, re.M)]
+    if rows:
+        heights = sorted({y for _, y, _, _ in rows})
+        pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+        design["core"] = [min(x for x, _, _, _ in rows) / scale, heights[0] / scale,
+                          max(x + count * step for x, _, count, step in rows) / scale, (heights[-1] + pitch) / scale]
 
     for statement in parts["COMPONENTS"].split(";"):
         if not statement.strip():
@@ -226,7 +235,7 @@ class Report:
 
 
 def check_partition(report, design, macros, config, config_path):
-    core = [float(v) for v in setting(config, "CORE_AREA", config_path).split()]
+    core = design["core"] or [float(v) for v in setting(config, "CORE_AREA", config_path).split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     banks = []
@@ -240,9 +249,10 @@ def check_partition(report, design, macros, config, config_path):
         if kind == "BLOCK":
             banks.append((x, name, orient))
     utilization = 100 * used / core_area
-    report.check(abs(utilization - PARTITION_UTILIZATION_PCT) <= PARTITION_UTILIZATION_TOLERANCE_PCT,
-                 f"partition utilization {utilization:.1f}% (target {PARTITION_UTILIZATION_PCT:g} "
-                 f"+- {PARTITION_UTILIZATION_TOLERANCE_PCT:g})")
+    low = PARTITION_UTILIZATION_PCT - PLACED_GROWTH_PCT
+    report.check(low <= utilization <= PARTITION_UTILIZATION_PCT,
+                 f"placed partition utilization {utilization:.1f}% (from {low:g} to "
+                 f"{PARTITION_UTILIZATION_PCT:g}, which the final layout must reach)")
 
     banks.sort()
     orients = [orient for _, _, orient in banks]

@@ -23,11 +23,18 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 # FLOORPLAN
-# Core 153.576 x 76.95 um: the first synthesis (5657 um2 with the banks) at
-# 47.9% utilization, twice as wide as tall. The margin of 2.16 um keeps the
-# edge pins clear of the straps.
-export DIE_AREA = 0 0 157.896 81.27
-export CORE_AREA = 2.16 2.16 155.736 79.11
+# The routed design must fill 48% of the core. Scan flops, taps, the clock
+# and scan enable trees and repair grow the synthesized area (banks included)
+# by a factor measured on a routed run of this flow: 7,093 um2 routed from
+# 5,665 um2 synthesized (1.25). The core is sized for the synthesized area
+# times that factor at 48%, twice as wide as tall, on whole sites and rows.
+# The margin of 2.16 um keeps the edge pins clear of the straps.
+export SCU_ROUTED_UTILIZATION = 48
+export SCU_ROUTED_AREA = 7093
+export SCU_SYNTHESIZED_AREA = 5665
+export SCU_ASPECT = 2
+export DIE_AREA := $(shell python3 $(PROJECT_ROOT)/flow/scu_partition/outline.py die $(PARTITION_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM)
+export CORE_AREA := $(shell python3 $(PROJECT_ROOT)/flow/scu_partition/outline.py core $(PARTITION_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM)
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scu_partition/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scu_partition/macros.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -53,6 +60,10 @@ export CTS_ARGS = -max_skew 30 -max_sink_slew 60 -root_buf BUFx16f_ASAP7_75t_L \
 export SCU_SCAN_ENABLE_TREE = 16 BUFx4f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L 4 BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export SCU_BANK_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Lead of the net that a bank's buffer hangs on, before the registers' mean
+# arrival (ps, SS). The buffer and its wire take it back, so the banks are
+# clocked at about the mean, not a leaf level after it.
+export SCU_BANK_CLOCK_LEAD = 60
 # Registers a copy of a clock gate drives.
 export SCU_CLOCK_GATE_FANOUT = 24
 export SCU_SDC_FILE = $(PROJECT_ROOT)/constraints/scu_partition_func.sdc
@@ -60,8 +71,8 @@ export SCU_SDC_FILE = $(PROJECT_ROOT)/constraints/scu_partition_func.sdc
 # REPAIR
 # The bank inputs need 50 ps of hold, which their Liberty states. The hold
 # margin covers what flat timing across the top finds worse than the block.
-# The setup margin covers what routing adds to the scan enable at the clock
-# gates, which are clocked about 120 ps ahead of their registers.
+# The setup margin covers what detailed routing can add over the estimated
+# wires that repair works with.
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 6
 

@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
-# BANK CLOCK PINS
-# Each bank joins the register tree at the leaf whose driver stands nearest,
-# among the leaves that no clock gate feeds.
+# UNGATED LEAVES
+# Each bank joins the register tree on the branch of the leaf whose driver
+# stands nearest, among the leaves that no clock gate feeds.
 proc ungated_clock_buffer {inst} {
   while {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
     set input [[$inst findITerm A] getNet]
@@ -39,9 +39,50 @@ foreach net [$block getNets] {
   }
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# Chains stitched by place hop from one clock leaf to another at almost every
+# flop, and each hop to a leaf that is clocked later needs hold buffers. Now
+# that the tree stands, they are stitched again leaf by leaf, so that most
+# links join two flops of one leaf.
+source $::env(PROJECT_ROOT)/flow/scu_partition/scan_restitch.tcl
+
+# SCAN ENABLE
+# Built behind the tree, so that it reaches the copies of the clock gates.
+source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+detailed_placement
+
+# CONSTRAINTS AGAIN
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SCU_SDC_FILE)
+estimate_parasitics -placement
+
+# BANK CLOCKS
 # The pins of a bank load a leaf buffer heavily, so each bank gets a buffer
-# of its own beside its clock pins. It hangs on the net above the leaf, so
-# the bank is clocked about when the registers are.
+# of its own beside its clock pins. Hung on a leaf's parent, that buffer
+# clocked the banks about 40 ps after the registers that write them, whose
+# paths then needed that much more than the banks' 50 ps of hold. It hangs
+# instead on the deepest net of its branch that the clock reaches
+# SCU_BANK_CLOCK_LEAD before the registers' mean arrival.
+proc clock_net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+
+proc clock_net_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return ""
+}
+
+set target [expr {[mean_clock_arrival clk slow] - $::env(SCU_BANK_CLOCK_LEAD)}]
 set banks {}
 foreach iterm $::scu_bank_clock_pins {
   dict lappend banks [[$iterm getInst] getName] $iterm
@@ -60,10 +101,13 @@ dict for {bank pins} $banks {
       set best_distance $distance
     }
   }
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parent [[[$iterm getInst] findITerm A] getNet]
+  set parent [clock_net_parent $best]
+  while {[clock_net_arrival $parent] > $target} {
+    set above [clock_net_parent $parent]
+    if {$above eq ""} {
+      break
     }
+    set parent $above
   }
   set name "[string map {. _} $bank]_clock"
   set buffer [odb::dbInst_create $block $master $name]
@@ -76,24 +120,15 @@ dict for {bank pins} $banks {
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 951 "$bank clocked by $name from [$parent getName]"
+  utl::info FLW 951 "$bank clocked by $name from [$parent getName], [format %.1f [clock_net_arrival $parent]] ps for a target of [format %.1f $target] ps"
 }
 global_connect
-
-# SCAN ENABLE
-# Built behind the tree, so that it reaches the copies of the clock gates.
-source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 detailed_placement
-
-# CONSTRAINTS AGAIN
-# Port budgets count from the mean clock arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(SCU_SDC_FILE)
 estimate_parasitics -placement
 
 # REPAIR
-# The stream inputs reach 4,300 FIFO registers with no minimum input delay,
-# so hold repair needs more buffers than its default share of the cells.
+# Hold at the bank inputs, the stream inputs and the chains takes some 4,300
+# buffers, near the default share of a fifth of the cells, so the share is raised.
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose

@@ -34,6 +34,30 @@ set pair_pitch [expr {2 * $bank_slot + $channel}]
 set free_rows [expr {([$core dy] - $bank_height) / $row_height}]
 set bank_y [expr {[$core yMin] + ($free_rows / 2) * $row_height}]
 
+# PINS ON M4 TRACKS
+# The router reaches the bank pins along M4, so they must lie on its tracks.
+# A row steps the tracks' phase by 30 nm of their 48 nm pitch, and the banks
+# move north by whole rows until the pins' phase fits.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_offset m4_count m4_pitch
+set pin_y ""
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+set steps 0
+while {($bank_y + $pin_y - $m4_offset) % $m4_pitch} {
+  incr bank_y $row_height
+  if {[incr steps] > $m4_pitch} {
+    utl::error FLW 904 "no row puts the bank pins on M4 tracks"
+  }
+}
+
 # PIN EDGE AND M5 TRACKS
 # The pins are small squares on the bank's edge. An M5 track a few nm inside
 # that edge makes the router's vias to them break the spacing rules. A west
