@@ -288,9 +288,10 @@ The partitions' ``rd_lanes`` and ``rd_alive`` buses are ORed along the spine:
 partitions 0 to 3 into the western half register and 4 to 7 into the eastern
 one (edge *g* + 4), and the two halves into the output stage (edge *g* + 5).
 Because every beat passes the same registers, grants on consecutive cycles
-never meet on the bus. The top carries each beat's tag, stream number and
-``last`` flag beside the read path. The output stage holds eight beats
-(the output register and a skid buffer), enough for every beat in flight when
+never meet on the bus. The top carries each beat's tag and stream number
+beside the read path, and ORs ``rd_last`` along the spine with the lanes.
+The output stage holds eight beats (the output register and a skid buffer),
+enough for every beat in flight when
 ``out_ready`` falls. ``out_*`` follows valid/ready: a beat transfers at each
 edge where ``out_valid`` and ``out_ready`` are both high, and the outputs hold
 while ``out_ready`` is low.
@@ -355,6 +356,159 @@ The wave latency holds without contention: the output stage empty, no older
 head or bound, and ``strm_oldest_tag`` past the wave's tag. The one cycle of
 margin is kept for timing closure. At ``SCATTER_WIDTH`` = 8 the push comes one
 edge later and the wave latency is 12 cycles, at the limit.
+
+Size
+----
+
+The first synthesis of the full partition, at ``SCATTER_WIDTH`` = 16, gave
+18,884 cells against the plan's estimate of 24,000. Width 8, the only other
+accepted value, gives 14,937 cells and half the throughput, so 16 is kept and
+the planned size is corrected to the count.
+
+.. list-table:: First synthesis of the partition, by unit
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - area (um2)
+   * - ``scu_xbar``
+     - 6,078
+     - 1,073
+     - 913.0
+   * - ``scu_in_port``
+     - 4,504
+     - 4,378
+     - 1,290.4
+   * - ``scu_slot_alloc``
+     - 4,227
+     - 1,224
+     - 715.8
+   * - ``scu_readout``
+     - 1,239
+     - 585
+     - 229.2
+   * - ``scu_wave_builder``
+     - 1,142
+     - 337
+     - 193.0
+   * - ``scu_ring_write``
+     - 342
+     - 88
+     - 52.7
+   * - partition level and bank wrappers
+     - 1,352
+     - 1
+     - 2,270.9
+   * - total
+     - 18,884
+     - 7,686
+     - 5,665.0
+
+The top's own logic is about 15,200 cells (6,362 registers), most of them the
+output stage of eight 544-bit beats. The block holds about 166,000 cells and
+65 macros.
+
+Partition outline
+  The outline is sized for 48% utilization of the final layout (cells, taps
+  and banks over the core). Scan flops, the clock tree, hold repair and taps
+  add about a quarter to the synthesized area (7,093 um2 routed from 5,665
+  um2), so the core is 5,665 x 1.25 / 0.48 = 14,750 um2, twice as wide as
+  tall: 171.72 x 85.86 um, in a die of 176.04 x 90.18 um. The final layout
+  reads 48.27%.
+
+Partition port budgets
+----------------------
+
+The partition is timed alone with one constraint set for both rows. A mirror
+about the horizontal axis changes no x offset and no delay, so the same set
+holds for the R0 and the MX placements. Budgets count from the mean clock
+arrival at the partition's registers. Every input is driven by a
+``BUFx2_ASAP7_75t_L`` and every output loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside, max
+     - min
+     - reason
+   * - ``in_valid``, ``in_lanes``, ``in_alive``, ``in_tag``, ``in_end``
+     - 460 ps
+     - 10 ps
+     - the top passes them without a register: its 425 ps plus 35 ps for its
+       port buffer and the edge band; the buffer takes at least 10 ps at FF
+   * - ``in_credit``
+     - 460 ps
+     - 0
+     - straight to the top's port, whose budget is 425 ps
+   * - ``rst_n``, ``throttle``, ``desc_credit``, ``rd_grant``
+     - 620 ps
+     - 0
+     - launched by top registers; the broadcast of ``throttle`` spans the block
+   * - ``desc_*``, ``bound_*``, ``rd_lanes``, ``rd_alive``, ``rd_last``
+     - 620 ps
+     - 0
+     - captured by top registers; ``rd_*`` pass the OR tree and the spine
+   * - ``scan_in``, ``scan_out``
+     - 620 ps
+     - 0
+     - chains run register to register between neighbouring partitions
+
+Every partition output comes straight from a register, so the 291 ps left
+inside covers a flop's clock to output, the port buffer and up to 40 um of
+wire, and the top gets two thirds of the period for the spine. The same
+delays apply in shift mode, since wires and top logic do not follow the
+period. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode,
+so it has no budget.
+
+Floorplan
+---------
+
+The block is two rows of four partitions. The upper row (``u_part0`` to
+``u_part3``, west to east) is placed R0 with its stream pins on the north
+edge, and the lower row (``u_part4`` to ``u_part7``) is mirrored about the
+horizontal axis (MX) with its stream pins on the south edge. Spine pins of a
+partition (read-out, descriptor, bound, grant, credit, throttle, reset and
+clock) face the spine at the same x offsets in every partition, so the two
+partitions of a column line up bit for bit. The vertical channels between
+columns are plain and under 11 um wide.
+
+Inside a partition the data flows north to south: stream pins, FIFO and
+crossbar in the north half, the eight banks in one row across the middle as
+four facing pairs (MY then R0, pins on a shared channel), and the read-out
+register in the south band.
+
+The spine between the rows carries the top's logic and the OR-reduced
+read-out bus from west to east, with the ring node and monitor interface at
+its west end and the output stage at its east end. The monitor sits in the
+spine a third of the way in from the west edge, pins north, with a 4 um
+placement keep-out; its LEF blocks M1 to M5 over its body only.
+
+Clocking
+--------
+
+- ``clk`` enters on the west edge. Each partition has its own tree, with the
+  banks hung on the register tree through one buffer each and clocked near
+  the mean arrival of their writers; skew is bounded at 30 ps. The top's tree
+  balances the partitions' clock pins, whose latency comes from their views,
+  against its own registers.
+- ``ring_clk`` clocks only the ring node, the monitor interface and the
+  monitor, at the spine's west end.
+- Clock gates are the kit's ICG behind ``scu_clock_gate``, with ``scan_en`` on
+  their test enable. The flow copies each gate so that none drives more than
+  24 registers.
+
+Power
+-----
+
+- Rails on M1 and M2. Partition straps on M5 and M6, with the supply pins on
+  M6. The top has straps on M8 and M9 with via stacks to the partitions' M6
+  pins and the monitor's M5 pins.
+- The static drop is shared out: 1.0% inside a partition and 1.5% in the top,
+  for 2.5% a rail, and 1.5% at the monitor's supply pins. Each bank counts
+  1.6 mW and the monitor 0.4 mW. Sign-off feeds each rail at bump sites on
+  M9, a 50 um pitch apart, as points on the straps under each 16 um pad.
 
 Throughput
 ----------
