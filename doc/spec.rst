@@ -291,10 +291,9 @@ Because every beat passes the same registers, grants on consecutive cycles
 never meet on the bus. The top carries each beat's tag and stream number
 beside the read path, and ORs ``rd_last`` along the spine with the lanes.
 The output stage holds eight beats (the output register and a skid buffer),
-enough for every beat in flight when
-``out_ready`` falls. ``out_*`` follows valid/ready: a beat transfers at each
-edge where ``out_valid`` and ``out_ready`` are both high, and the outputs hold
-while ``out_ready`` is low.
+enough for every beat in flight when ``out_ready`` falls. ``out_*`` follows
+valid/ready: a beat transfers at each edge where ``out_valid`` and
+``out_ready`` are both high, and the outputs hold while ``out_ready`` is low.
 
 Alarm
 -----
