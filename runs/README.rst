@@ -49,3 +49,13 @@ macros and taps.
      - 0
      - 7,582 (64.2%)
      - `p2_partition_signoff.rst`
+   * - P3
+     - partition
+     - GDS, sign-off
+     - +33.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,116 (48.3%)
+     - `p3_partition_48pct.rst`
