@@ -59,3 +59,13 @@ macros and taps.
      - 0
      - 7,116 (48.3%)
      - `p3_partition_48pct.rst`
+   * - P4
+     - partition
+     - sign-off PASS
+     - +33.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 7,116 (48.3%)
+     - `p4_partition_signoff_pass.rst`
