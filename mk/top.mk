@@ -9,12 +9,19 @@ TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/crewel_scu/base
 TOP_NETLIST := $(TOP_BUILD)/synth/crewel_scu.v
 
 # PARTITION VIEWS
-# Until the partition is routed, the top is built on views of its placed
-# database, written one corner a session and without the port drivers of the
-# partition's constraints, which would otherwise count into every arc.
-PARTITION_VIEW_DIR ?= build/scu_partition/views/placed
+# The top is built on the routed partition's abstract, timing views and GDS,
+# which views-partition writes. They are read here as inputs and not made,
+# so that no top target starts the partition's own flow. CI routes no
+# partition and builds the top on views of the placed one
+# (PARTITION_VIEW_DIR=$(PLACED_VIEWS)), written one corner a session and
+# without the port drivers of the partition's constraints, which would
+# otherwise count into every arc.
+PARTITION_VIEW_DIR ?= $(PARTITION_VIEWS_DIR)
 PARTITION_LEF := $(PARTITION_VIEW_DIR)/scu_partition.lef
 PARTITION_SLOW_LIB := $(PARTITION_VIEW_DIR)/scu_partition_SS.lib
+PARTITION_FAST_LIB := $(PARTITION_VIEW_DIR)/scu_partition_FF.lib
+PARTITION_GDS := $(PARTITION_VIEW_DIR)/scu_partition.gds
+MONITOR_VIEWS := ip/tv_monitor/tv_monitor.lef $(addprefix ip/tv_monitor/tv_monitor_,SS.lib TT.lib FF.lib)
 PLACED_VIEWS := build/scu_partition/views/placed
 PLACED_VIEW_FILES := $(addprefix $(PLACED_VIEWS)/scu_partition,.lef _SS.lib _TT.lib _FF.lib)
 
@@ -35,8 +42,7 @@ placed-partition-views: $(PLACED_VIEW_FILES)
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs \
 	PROJECT_ROOT=$(CURDIR) TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) \
-	PARTITION_LEF=$(CURDIR)/$(PARTITION_LEF) PARTITION_LIB=$(CURDIR)/$(PARTITION_SLOW_LIB) \
-	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
+	PARTITION_VIEW_DIR=$(CURDIR)/$(PARTITION_VIEW_DIR) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
 
 # SYNTHESIS
 # The partitions and the monitor stay black boxes, timed by their slow views.
@@ -68,15 +74,16 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 # PLACEMENT
 $(TOP_BUILD)/place/inputs.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
-		flow/crewel_scu/regions.tcl flow/crewel_scu/scan_stitch.tcl flow/crewel_scu/repair_place.tcl \
+		$(PARTITION_FAST_LIB) flow/crewel_scu/spine_chains.tcl flow/crewel_scu/regions.tcl flow/crewel_scu/global_place_finish.tcl \
+		flow/crewel_scu/scan_stitch.tcl flow/crewel_scu/repair_place.tcl \
 		-- "$(ROUTER_VERSION)" "$(NUM_CORES)"
 
-# One round of timing repair follows detailed placement, and the clock tree
+# One round of setup repair follows detailed placement, and the clock tree
 # starts from its result.
 $(TOP_RESULTS)/3_place.odb: $(TOP_BUILD)/place/inputs.sha
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
-		do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $@
+		do-3_5_place_dp do-3_place.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/crewel_scu/repair_place.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
 
 $(TOP_BUILD)/place/crewel_scu.def $(TOP_BUILD)/place/timing.rpt &: $(TOP_RESULTS)/3_place.odb \
 		flow/crewel_scu/placed_report.tcl constraints/crewel_scu_func.sdc
@@ -101,6 +108,117 @@ doc/images/crewel_scu_place.png: $(TOP_BUILD)/place/crewel_scu.def flow/crewel_s
 
 place-top: $(TOP_BUILD)/place/crewel_scu.def doc/images/crewel_scu_place.png
 	@sed -n '/^PLACED/,/^$$/p' $(TOP_BUILD)/place/timing.rpt
+
+.PHONY: cts-top grt-top route-top gds-top signoff-top
+
+# LAYOUT THREADS
+# Detailed routing and repair depend on the thread count, so the stages from
+# the clock tree on run with a fixed one and the database repeats.
+TOP_LAYOUT_CORES := 6
+TOP_LAYOUT_FLOW = $(TOP_FLOW) NUM_CORES=$(TOP_LAYOUT_CORES)
+
+# Timing summary of a stage: $(call top_report,STAGE,DESIGN,PARASITICS,FILE)
+top_report = REPORT_STAGE=$(1) REPORT_DESIGN=$(2) REPORT_PARASITICS=$(3) REPORT_FILE=$(CURDIR)/$(4) \
+	$(TOP_LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/crewel_scu/timing_report.tcl RUN_LOG_NAME_STEM=report_$(1) \
+	> $(4:.rpt=.log) 2>&1 || { tail -30 $(4:.rpt=.log); false; }
+
+# CLOCK TREE
+# Copies of the clock gates, the tree with the partitions balanced by their
+# views, the scan enable tree, then the port budgets against the tree and
+# setup and hold repair.
+$(TOP_BUILD)/cts/inputs.sha: $(TOP_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(TOP_SDC) \
+		$(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) flow/crewel_scu/cts_prepare.tcl flow/crewel_scu/cts_finish.tcl \
+		flow/common/clock_gate_copies.tcl flow/common/scan_enable_tree.tcl flow/common/place_groups.tcl \
+		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)"
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts/inputs.sha
+	$(TOP_LAYOUT_FLOW) do-4_1_cts do-4_cts
+
+$(TOP_BUILD)/cts/timing.rpt: $(TOP_RESULTS)/4_cts.odb flow/crewel_scu/timing_report.tcl
+	$(call top_report,CTS,4_cts,placement,$@)
+
+cts-top: $(TOP_BUILD)/cts/timing.rpt
+	@sed -n '1,/^$$/p' $<
+
+# GLOBAL ROUTE
+$(TOP_BUILD)/grt/inputs.sha: $(TOP_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) flow/crewel_scu/global_route.tcl \
+		flow/crewel_scu/global_route_finish.tcl \
+		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)"
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt/inputs.sha
+	$(TOP_LAYOUT_FLOW) do-5_1_grt
+
+$(TOP_BUILD)/grt/timing.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/crewel_scu/timing_report.tcl
+	$(call top_report,GRT,5_1_grt,global_routing,$@)
+
+grt-top: $(TOP_BUILD)/grt/timing.rpt
+	@sed -n '1,/^$$/p' $<
+
+# DETAILED ROUTE
+# Antenna repair and timing repair on the routed design, then fill cells in
+# every free site.
+$(TOP_BUILD)/route/inputs.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) flow/crewel_scu/route_finish.tcl \
+		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)"
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route/inputs.sha
+	$(TOP_LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route-top: $(TOP_BUILD)/grt/timing.rpt $(TOP_RESULTS)/5_route.odb
+	@sed -n '1,/^$$/p' $<
+	@grep -h "violations\|Total wire length" $(TOP_BUILD)/orfs/logs/asap7/crewel_scu/base/5_2_route.log | tail -3
+
+# FINAL DATABASE AND GDS
+# The GDS holds the partitions' own GDS; the register files and the monitor
+# stay empty cells.
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_BUILD)/finish/inputs.sha: $(TOP_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(PARTITION_GDS) \
+		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)"
+
+$(TOP_FINAL)/crewel_scu.def $(TOP_FINAL)/crewel_scu.gds &: $(TOP_BUILD)/finish/inputs.sha
+	$(TOP_LAYOUT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $(@D)/crewel_scu.def
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/crewel_scu.gds
+
+$(TOP_FINAL)/timing.rpt: $(TOP_FINAL)/crewel_scu.def flow/crewel_scu/timing_report.tcl
+	$(call top_report,FINAL,6_final,$(CURDIR)/$(TOP_RESULTS)/6_final.spef,$@)
+
+# The routed picture shows cells, partitions and monitor with the spine's
+# wires, without the supply; the small one is for the README.
+doc/images/crewel_scu.png doc/images/crewel_scu_small.png &: $(TOP_FINAL)/crewel_scu.def flow/crewel_scu/image.tcl
+	mkdir -p $(@D)
+	rm -f doc/images/crewel_scu.png doc/images/crewel_scu_small.png
+	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$< QT_QPA_PLATFORM=offscreen \
+		IMAGE_FILE=$(CURDIR)/doc/images/crewel_scu.png IMAGE_SMALL_FILE=$(CURDIR)/doc/images/crewel_scu_small.png \
+		openroad -exit -no_splash flow/crewel_scu/image.tcl > $(TOP_FINAL)/image.log 2>&1 \
+		|| { tail -20 $(TOP_FINAL)/image.log; false; }
+	test -s doc/images/crewel_scu.png -a -s doc/images/crewel_scu_small.png
+
+gds-top: $(TOP_FINAL)/timing.rpt doc/images/crewel_scu.png
+	@sed -n '1,/^$$/p' $<
+
+# SIGN-OFF
+# The whole run takes long and much memory: one at a time on the machine.
+TOP_SIGNOFF := build/signoff/crewel_scu
+TOP_SIGNOFF_INPUTS = $(TOP_NETLIST) $(TOP_FINAL)/crewel_scu.def $(TOP_FINAL)/crewel_scu.gds \
+	signoff/crewel_scu.toml signoff/crewel_scu.limits.toml flow/crewel_scu/bump_sources.toml designs/crewel_scu.json \
+	$(TOP_SDC) $(MONITOR_VIEWS) $(PARTITION_LEF) $(PARTITION_GDS) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) \
+	$(PARTITION_VIEW_DIR)/scu_partition_TT.lib $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv tests/cases/*))
+
+$(TOP_BUILD)/signoff/inputs.sha: $(TOP_FINAL)/crewel_scu.gds FORCE
+	@$(STAMP) $@ $(TOP_SIGNOFF_INPUTS) -- "$(shell signoff --version 2>/dev/null)"
+
+$(TOP_SIGNOFF)/report.json: $(TOP_BUILD)/signoff/inputs.sha
+	signoff run signoff/crewel_scu.toml -j $(TOP_LAYOUT_CORES) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/signoff/signoff.log 2>&1 \
+		|| { tail -40 $(TOP_BUILD)/signoff/signoff.log; false; }
+
+signoff-top: $(TOP_SIGNOFF)/report.json
+	@tail -40 $(TOP_BUILD)/signoff/signoff.log
 
 # FLOORPLAN CHECK
 # Holds the placed partition and top, and the flow's settings, to the floorplan and scan targets.

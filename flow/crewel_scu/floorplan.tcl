@@ -29,6 +29,22 @@ for {set column 0} {$column < 4} {incr column} {
   place_macro -macro_name u_part[expr {$column + 4}] -location [list $x $band] -orientation MX
 }
 
+# PIN STRIPS
+# The read-out, descriptor and clock pins of a partition face the spine, 530
+# and more along its edge, and the wires into them need room there. The
+# strips are soft, so that the taps in their rows stay and global placement
+# alone keeps out of them.
+set strip [expr {round($::env(SCU_PIN_STRIP) * $dbu)}]
+for {set partition 0} {$partition < 8} {incr partition} {
+  set box [[$block findInst u_part$partition] getBBox]
+  if {$partition < 4} {
+    set blockage [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]]
+  }
+  $blockage setSoft
+}
+
 # MONITOR
 # The thermal map fixes its centre a third of the way in from the west edge.
 set monitor [$block findInst u_tvmon]

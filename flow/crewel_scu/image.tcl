@@ -3,8 +3,15 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# The supply mesh would hide the cells, so it is left out of the picture.
-save_image -width 3200 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Blockages true} \
-  $::env(IMAGE_FILE)
+# The supply mesh would hide the cells, so it is left out of the picture, and
+# so are the fill cells. Of a routed layout only M6 and M7 are drawn, which
+# carry the long wires of the spine and leave the cells below them in sight.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Blockages true} -display_option {{Instances/Physical/Fill cell} false}]
+foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5 V6} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 3200 {*}$options $::env(IMAGE_FILE)
+if {[info exists ::env(IMAGE_SMALL_FILE)]} {
+  save_image -width 600 {*}$options $::env(IMAGE_SMALL_FILE)
+}

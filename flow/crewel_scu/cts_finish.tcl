@@ -1,0 +1,121 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN ENABLE
+# Built behind the tree, so that it reaches the copies of the clock gates.
+source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+detailed_placement
+
+# CONSTRAINTS AGAIN
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SCU_SDC_FILE)
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# A partition's registers are clocked at its pin's arrival plus the insertion
+# delay of its view, midway between the view's earliest and latest sink. They
+# are aimed 40 ps ahead of the top's registers at the slow corner (about 25
+# at the fast one). The stream ports reach 4,300 FIFO registers a partition
+# with no minimum input delay, across the derated difference of two clock
+# paths of 600 ps, and balanced clocks left them 45 ps short of hold at the
+# fast corner, which took 20,000 hold buffers. A partition that comes early
+# gets a buffer in front of its pin, one a round; one that comes late moves
+# to the net above its driver.
+proc view_insertion_delay {library slew} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  set template [string first "lu_table_template(template_6)" $text]
+  regexp -start $template {index_1\("([^"]+)"\)} $text -> index
+  set slews [split $index ,]
+  set clock [string first {pin("clk")} $text]
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set arc [string first "timing_type : $kind" $text $clock]
+    regexp -start $arc {values\("([^"]+)"\)} $text -> values
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+    set low [lindex $slews [expr {$i - 1}]]
+    set high [lindex $slews $i]
+    set fraction [expr {min(1.0, max(0.0, ($slew - $low) / ($high - $low)))}]
+    set total [expr {$total + [lindex $values [expr {$i - 1}]] \
+      + $fraction * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+  }
+  return [expr {$total / 2}]
+}
+
+proc partition_offset {pin register_mean} {
+  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  if {[catch {get_property $pin slew_max_rise} slew]} {
+    set slew 30.0
+  }
+  set delay [view_insertion_delay $::env(PARTITION_VIEW_DIR)/scu_partition_SS.lib $slew]
+  return [list [expr {$arrival + $delay - $register_mean}] $arrival $delay]
+}
+
+set aim -40
+set tolerance 12
+set centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
+set register_mean [mean_clock_arrival clk slow]
+set moves 0
+for {set partition 0} {$partition < 8} {incr partition} {
+  set pin [get_pins u_part$partition/clk]
+  set iterm [[$block findInst u_part$partition] findITerm clk]
+  for {set round 0} {$round < 12} {incr round} {
+    lassign [partition_offset $pin $register_mean] offset arrival delay
+    utl::info FLW 960 [format "u_part%d clock pin %.1f ps, view %.1f ps, %+.1f ps from the registers' mean %.1f ps" \
+      $partition $arrival $delay $offset $register_mean]
+    if {abs($offset - $aim) <= $tolerance} {
+      break
+    }
+    set net [$iterm getNet]
+    if {$offset < $aim} {
+      set box [$iterm getBBox]
+      set pin_y [expr {[$box yMin] / double($dbu)}]
+      set spine_side [expr {$pin_y < $centre_y ? 1.0 : -1.0}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list u_part$partition/clk] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {$pin_y + $spine_side}]] \
+        -buffer_name u_part${partition}_clock_delay -net_name u_part${partition}_clock_delay
+    } else {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+        utl::warn FLW 961 "u_part$partition is late and its clock pin has no buffer to skip"
+        break
+      }
+      $iterm disconnect
+      $iterm connect [[$driver findITerm A] getNet]
+    }
+    incr moves
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 962 "partition clock pins balanced in $moves moves"
+detailed_placement
+
+# REPAIR
+# Hold is repaired with scan_en left free, so that the chains get their hold
+# buffers too; sign-off's shift mode holds scan_en at 1, where the timer
+# passes no edge through the clock gates. The stream ports reach the
+# partitions' FIFO registers with no minimum input delay, across the derated
+# difference of two long clock paths, so hold needs more buffers than the
+# default share of the cells.
+estimate_parasitics -placement
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold -max_buffer_percent 60
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUMMARY
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns

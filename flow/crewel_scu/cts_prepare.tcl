@@ -1,0 +1,45 @@
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The tree is estimated on the layers that it is routed on.
+set_wire_rc -clock -layers [list $::env(MIN_CLK_ROUTING_LAYER) $::env(SCU_CLOCK_TOP_LAYER)]
+
+# CLOCK GATES
+source $::env(PROJECT_ROOT)/flow/common/clock_gate_copies.tcl
+
+# PORT BUFFERS
+# Stitching put ring_scan_out straight on the last flop of the ring chain,
+# whose output also feeds logic. Each such port gets a buffer of its own,
+# and a net of its own named after it, like the ports buffered in placement.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  # Brackets in a cell name would read as a bus index in the parasitics.
+  set name [$bterm getName]
+  set plain [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $buffer_master "${plain}_buffer"]
+  [$buffer findITerm A] connect $net
+  $bterm disconnect
+  $net rename "${plain}_driver"
+  set port_net [odb::dbNet_create $block $name]
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 952 "$name gets a port buffer"
+}
+global_connect
+detailed_placement
