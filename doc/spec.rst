@@ -416,6 +416,25 @@ Partition outline
   tall: 171.72 x 85.86 um, in a die of 176.04 x 90.18 um. The final layout
   reads 48.27%.
 
+Block outline
+  The block is two rows of four partitions with three channels of 10.8 um
+  between the columns, a spine of 56.7 um between the rows, a band of 5.4 um
+  for the port buffers along the north and south edges, and a margin of
+  1.08 um round the core:
+
+  - width 4 x 176.04 + 3 x 10.8 + 2 x 1.08 = 738.72 um;
+  - height 2 x 90.18 + 56.7 + 2 x 5.4 = 247.86 um;
+  - die area 183,099 um2 (0.183 mm2).
+
+  The spine started at 40.5 um. Global routing of the read-out bus needed up
+  to 126% of its tracks there, so it was widened to 56.7 um, which routed
+  with no detailed-routing violation.
+
+RTL freeze
+  The RTL is frozen at the commit that adds this paragraph. A later change is
+  made as an ECO on the frozen database, with the RTL change as a patch in
+  ``eco/``, and the die area above joins the targets.
+
 Partition port budgets
 ----------------------
 
