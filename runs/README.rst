@@ -69,3 +69,23 @@ macros and taps.
      - 0
      - 7,116 (48.3%)
      - `p4_partition_signoff_pass.rst`
+   * - T2
+     - top
+     - GDS
+     - +10.6
+     - 0
+     - +9.2
+     - 1,159 edges at global route
+     - 0 (router)
+     - 6,848 top cells and taps
+     - `t2_top_route.rst`
+   * - T3
+     - top
+     - sign-off, stopped in drc
+     - +8.4
+     - 0
+     - +8.7
+     - 
+     - 1,144 M6.W.2 and more (67 of 370 windows)
+     - 
+     - `t3_top_signoff.rst`
