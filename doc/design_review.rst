@@ -212,3 +212,17 @@ reader with only the requirements and the specification.
        the monitor in the integration notes. The width-8 wave latency (12
        cycles) is stated.
      - ``alarm``
+
+Later changes
+-------------
+
+Two later changes touch the plan but not its function, and were checked by
+the runs named here rather than by another review:
+
+- The top's scan segment *k* follows chain *k* of the partitions instead of
+  preceding it, so that the partitions' scan inputs keep their RTL nets and
+  the top's equivalence check compares them (sign-off of the top, equiv and
+  rtl).
+- The tag-window hold starts at 3584 instead of 3840 past the reference tag,
+  because the bound derived for 3840 exceeded 4096 (``wrap`` and the message
+  model).

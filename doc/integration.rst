@@ -54,9 +54,11 @@ Physical view
 Scan
 ----
 
-- Eight core chains run from ``scan_in[k]`` through the top's own segment *k*
-  and then chain *k* of partitions 0 to 7 to ``scan_out[k]``. The ring domain
-  has one chain from ``ring_scan_in`` to ``ring_scan_out``.
+- Eight core chains run from ``scan_in[k]`` through chain *k* of partitions 0
+  to 7 and then the top's own segment *k* to ``scan_out[k]``. The top's
+  segment comes last so that every partition's scan inputs keep the nets
+  that the RTL gives them, which lets the equivalence check compare them.
+  The ring domain has one chain from ``ring_scan_in`` to ``ring_scan_out``.
 - The kit's scan flop has only an inverted output, so each chain inverts at
   every flop; the test patterns must allow for it.
 - ``scan_en`` is held at 0 in functional mode and at 1 in shift mode by the

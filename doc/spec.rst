@@ -516,6 +516,12 @@ Clocking
 - Clock gates are the kit's ICG behind ``scu_clock_gate``, with ``scan_en`` on
   their test enable. The flow copies each gate so that none drives more than
   24 registers.
+- Full scan with muxed scan flops, inserted after synthesis. Each partition
+  has eight core chains. Top chain *k* runs through chain *k* of partitions 0
+  to 7 and then the top's own segment *k*; the ring domain has its own chain.
+  The plan put the top's segment first, but then the flow rewires partition
+  0's scan inputs, which the RTL ties to the scan input ports, and the
+  equivalence of the top with its RTL fails on them.
 
 Power
 -----

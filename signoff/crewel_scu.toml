@@ -123,9 +123,9 @@ reason = "each reset port is asserted asynchronously and enters its own domain t
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out", "u_part0/scan_in*"]
+ports = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis; the RTL ties the scan outputs low, and the top's own chain segments are inserted in front of partition 0's scan inputs"
+reason = "scan flops and chains are inserted after synthesis; the RTL ties the scan outputs low, and the top's own chain segments are inserted between partition 7's scan outputs and the scan output ports"
 
 [power]
 workload = "test=workload"

@@ -68,21 +68,21 @@ foreach inst [$block getInsts] {
 }
 
 # CORE CHAINS
-# Top segment k is put in front of chain k of u_part0, which scan_in[k]
-# reaches through its port buffer and any repair buffers; the partitions
-# already pass the chain on to scan_out[k].
+# Top segment k follows chain k of u_part7 and ends at scan_out[k], so that
+# every partition's scan inputs keep the nets that the RTL gives them and only
+# the scan outputs change.
 set core_flops [lsort -integer -decreasing -index 2 [lsort -index 3 $core_flops]]
 set count [llength $core_flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set group [lrange $core_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-  set partition_pin [[$block findInst u_part0] findITerm "scan_in\[$chain\]"]
-  set source [$partition_pin getNet]
+  set source [[[$block findInst u_part7] findITerm "scan_out\[$chain\]"] getNet]
   if {$source eq "NULL"} {
-    utl::error FLW 951 "u_part0 scan_in\[$chain\] is not connected"
+    utl::error FLW 951 "u_part7 scan_out\[$chain\] is not connected"
   }
-  $partition_pin disconnect
+  set sink [port_sink $block "scan_out\[$chain\]"]
+  $sink disconnect
   set last [stitch $block scan_chain$chain [serpentine $group] $source]
-  $partition_pin connect $last
+  $sink connect $last
 }
 
 # RING CHAIN
