@@ -160,7 +160,7 @@ grt-top: $(TOP_BUILD)/grt/timing.rpt
 # Antenna repair and timing repair on the routed design, then fill cells in
 # every free site.
 $(TOP_BUILD)/route/inputs.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) flow/crewel_scu/route_finish.tcl \
+	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG) tools/route_finish.tcl \
 		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)"
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/route/inputs.sha

@@ -91,6 +91,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# The top's functional constraints cut the scan hops between partitions at the
+# partitions' scan pins, which are endpoints there and hierarchical pins here,
+# where -to can't name them. The same cut is made through those pins: with
+# scan_en held at 0 the hops carry no functional data, and shift mode times them.
+if {$mode eq "func"} {
+  set_false_path -through [get_pins {u_part*/scan_in[*]}]
+}
+
 # The register file has only a typical view, so its arcs get 10% both ways,
 # as in the partition's own constraints.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
@@ -100,14 +108,34 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Only a few drivers without parasitics are allowed (nets without wires). A
 # net across a partition port is joined from both levels' SPEF, and is partly
 # annotated when one level lacks its side.
-sta::with_output_to_variable annotation {report_parasitic_annotation}
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated_list [open $report_file.unannotated w]
+puts $unannotated_list $annotation
+close $unannotated_list
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   lappend failures "annotation report not parsed"
   set unannotated unknown
   set partial unknown
-} elseif {!$dry_run && $unannotated + $partial > $unannotated_limit} {
-  lappend failures "[expr {$unannotated + $partial}] unannotated drivers (limit $unannotated_limit)"
+} else {
+  # A driver whose net has no load (an unused half-adder output, say) has no
+  # wire to annotate, and is not counted.
+  set dangling 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 &&
+                       [llength [get_ports -quiet -of_objects $net]] == 0)} {
+      incr dangling
+    }
+  }
+  set unannotated [expr {$unannotated - $dangling}]
+  if {!$dry_run && $unannotated + $partial > $unannotated_limit} {
+    lappend failures "[expr {$unannotated + $partial}] unannotated drivers (limit $unannotated_limit)"
+  }
 }
 
 # SLACK

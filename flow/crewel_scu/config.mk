@@ -99,7 +99,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # Only timing is repaired on the global routes.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_finish.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_finish.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_finish.tcl
 
 # FINISH
 # The supply drop is measured by sign-off, from the bumps, and not by the
