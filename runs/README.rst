@@ -89,3 +89,13 @@ macros and taps.
      - 1,144 M6.W.2 and more (67 of 370 windows)
      - 
      - `t3_top_signoff.rst`
+   * - T4
+     - top
+     - sign-off without drc, flat timing
+     - +17.9 (flow)
+     - 0
+     - +10.8 (flow)
+     - 
+     - 0 (router)
+     - 6,303 top cells and taps
+     - `t4_top_signoff_nodrc.rst`
