@@ -92,9 +92,9 @@ macros and taps.
    * - T4
      - top
      - sign-off without drc, flat timing
-     - +17.9 (flow)
+     - +18.4
      - 0
-     - +10.8 (flow)
+     - +10.6
      - 
      - 0 (router)
      - 6,303 top cells and taps

@@ -15,9 +15,9 @@ voltage monitor. The block is 738.72 x 247.86 um.
 
 The design is not signed off. The partition passes every check of the
 sign-off command (SIGNOFF PASS). The top is routed with no router violation
-and passes most checks of its sign-off, but its static drop is far over the
-limit, one net of its scan-enable tree is over the slew limit, and its DRC
-and timing audits did not finish (see Open items). The RTL is frozen. The
+and passes every check of its sign-off that was run but two: its static drop
+is far over the limit, and one net of its scan-enable tree is over the slew
+limit. Its DRC run did not finish (see Open items). The RTL is frozen. The
 block holds 259,919 placed cells: 26,294 in each partition and 49,567 in the
 top.
 
@@ -27,19 +27,19 @@ table; the runs are recorded in [runs/](runs/README.rst) (P4, T4).
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, partition | 941.17 ps at SS, hold at FF | setup +33.6 ps, hold +8.9 ps | partition sign-off |
-| core clock, top | 941.17 ps at SS, hold at FF | slack passes at every corner and mode (flow: setup +17.9 ps, hold +10.8 ps) | top sign-off without drc |
+| core clock, top | 941.17 ps at SS, hold at FF | setup +18.4 ps, hold +10.6 ps | top sign-off without drc |
 | flat timing across both levels | no negative slack | register to register: setup +26.1 ps at SS, hold +8.9 ps at FF | `make flat-timing` |
 | accepted beats a cycle, slowest stream | 1,000,000 ppm | 1,000,000 | testbench `workload` |
 | output beats a cycle, saturated | 1,000,000 ppm | 1,000,000 | testbench `saturate` |
 | dense-wave latency | 12 cycles | 11 | testbench `latency` |
 | alarm to last credit | 6 cycles | 5 | testbench `alarm` |
 | partition utilization | 48% | 48.27% | partition sign-off |
-| plain channel width | 12 um | 10.8 um | top floorplan check |
-| SLVT share | 35% of cells | partition 0.14%, top 16.2%, block 3.2% | cell count of the final netlists |
+| plain channel width | 12 um | 10.82 um | `make check-targets` |
+| SLVT share | 35% of cells | partition 0.1%, top 16.2%, block 3.2% | `make check-targets` |
 | static drop in a partition | 1.0% | 0.95% | partition sign-off |
 | static drop in the top | 1.5% | **11.9% (open)** | top sign-off without drc |
-| static drop at the monitor's pins | 1.5% | not measured (no top report) | `make check-targets` |
-| static drop, both levels | 2.5% | **12.8% (open)** | both sign-off runs |
+| static drop at the monitor's pins | 1.5% | 0.73% | `make check-targets` |
+| static drop, both levels | 2.5% | **12.82% (open)** | `make check-targets` |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
 ### Open items
@@ -53,10 +53,6 @@ Each stands in `signoff/pending` with its figure and cause.
   67 of 370 windows with 1,144 M6.W.2 markers at the grid's via stacks.
 - Top electrical: one net of the `scan_en` tree is at 0.359 ns against a
   0.32 ns slew limit; it needs an ECO on the routed top.
-- Top clocks, sdc, constrained, exceptions and levels were not reported,
-  because the timing audit ran for over 40 minutes in both runs.
-- The drop at the monitor's pins was not measured, since no run of the top
-  finished and wrote its report.
 
 Our own checks that stand in for what the sign-off command does not measure
 are `make flat-timing`, `make check-targets`, `make scan-shift`,
