@@ -755,3 +755,21 @@ a missing SPEF, with a partition netlist in which one cell's master is
 unknown, with constraints that have no clock together with parasitics that
 name none of the top's nets, and with a 600 ps clock. Each session must fail
 for its own reason.
+
+Timing exceptions inside one clock
+----------------------------------
+
+The top's functional constraints cut the paths from each partition's
+``scan_out`` to the next partition's ``scan_in``. They are false in functional
+mode for these reasons, which were checked as stated:
+
+- The partition's RTL leaves ``scan_in`` without a load (the lint run
+  reports it as unused), so after scan insertion it reaches only the scan
+  input (SI) of the first flop of its chain, which the stitch script
+  connects and ``make scan-shift`` traces.
+- Functional mode holds ``scan_en`` at 0, so every scan flop takes its D
+  input and SI cannot change the next state of any register.
+
+Shift mode times these hops at 10 ns. Every other exception of both levels
+is a bound on a clock-domain crossing or an asynchronous input, with its
+reason written beside it in the constraints.
