@@ -1,10 +1,14 @@
 include = ["signoff/crewel_scu.limits.toml", "flow/crewel_scu/bump_sources.toml"]
 design = "designs/crewel_scu.json"
 
+# The layout's build folder; another can be judged with -D build=NAME.
+[vars]
+build = "crewel_scu"
+
 [files]
 synth = "build/crewel_scu/synth/crewel_scu.v"
-def = "build/crewel_scu/final/crewel_scu.def"
-gds = "build/crewel_scu/final/crewel_scu.gds"
+def = "build/$build/final/crewel_scu.def"
+gds = "build/$build/final/crewel_scu.gds"
 
 # MODES
 [[mode]]
