@@ -527,8 +527,14 @@ Power
 -----
 
 - Rails on M1 and M2. Partition straps on M5 and M6, with the supply pins on
-  M6. The top has straps on M8 and M9 with via stacks to the partitions' M6
-  pins and the monitor's M5 pins.
+  M6. The top has M5 straps for its own cells and a mesh of 1.6 um M8 and M9
+  straps, each rail every 5.4 um on both. Over each partition, M7 straps
+  (0.544 um, a pair every 5.4 um) cross its M6 pins and join them to every M8
+  strap. They end at the partition's edges. The monitor's M5 pins meet the M8
+  straps by via stacks.
+- Stacks from M5 to M8 are at most four cuts tall, because their M6 and M7
+  pads take the size of the cut array and M6 may be no wider than 640 nm
+  across its direction.
 - The static drop is shared out: 1.0% inside a partition and 1.5% in the top,
   for 2.5% a rail, and 1.5% at the monitor's supply pins. Each bank counts
   1.6 mW and the monitor 0.4 mW. Sign-off feeds each rail at bump sites on

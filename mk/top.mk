@@ -63,7 +63,7 @@ synth-top: $(TOP_NETLIST)
 # Outline, partitions, monitor and keep-out, pins, taps, grid and the swap to scan flops.
 $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) FORCE
 	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(PARTITION_LEF) \
-		flow/crewel_scu/floorplan.tcl flow/crewel_scu/pdn.tcl flow/common/scan_swap.tcl \
+		flow/crewel_scu/floorplan.tcl flow/crewel_scu/pdn.tcl flow/crewel_scu/pdn_finish.tcl flow/common/scan_swap.tcl \
 		-- "$(ROUTER_VERSION)" "$(NUM_CORES)"
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan/inputs.sha

@@ -48,6 +48,7 @@ export SCU_PIN_STRIP = 2.16
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_finish.tcl
 
 # PLACEMENT
 # The read-out ORs become chains along the spine. The output register keeps

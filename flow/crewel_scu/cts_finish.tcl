@@ -109,6 +109,11 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold -max_buffer_percent 60
+
+# Hold repair shrinks buffers of the scan enable tree into delay cells, and
+# with scan_en held constant no later repair sees their slew, which sign-off
+# checks in both modes. Slew is repaired here, while scan_en is free.
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
