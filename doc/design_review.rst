@@ -216,7 +216,7 @@ reader with only the requirements and the specification.
 Later changes
 -------------
 
-Two later changes touch the plan but not its function, and were checked by
+Three later changes touch the plan but not its function, and were checked by
 the runs named here rather than by another review:
 
 - The top's scan segment *k* follows chain *k* of the partitions instead of
@@ -226,3 +226,8 @@ the runs named here rather than by another review:
 - The tag-window hold starts at 3584 instead of 3840 past the reference tag,
   because the bound derived for 3840 exceeded 4096 (``wrap`` and the message
   model).
+- The top's grid reaches the partitions' M6 pins through M7 straps over each
+  partition, joined to every M8 strap, in place of via stacks from M9 alone,
+  and its M9 straps stand every 5.4 um. With a partition's 76.2 mW drawn at
+  the centre of its pins, the stacks alone dropped 11.9% (run T4). The top's
+  ir check in the whole sign-off run (T6) judges the new grid.

@@ -99,3 +99,13 @@ macros and taps.
      - 0 (router)
      - 6,303 top cells and taps
      - `t4_top_signoff_nodrc.rst`
+   * - T5
+     - top
+     - GDS, grid trials at the floorplan
+     - +6.0 (flow), +21.5 (sign-off)
+     - 0
+     - +8.7
+     - 
+     - 0 (router), trials a to c 479 to 641
+     - 
+     - `t5_top_grid.rst`
