@@ -530,7 +530,9 @@ Power
   M6. The top has M5 straps for its own cells and a mesh of 1.6 um M8 and M9
   straps, each rail every 5.4 um on both. Over each partition, M7 straps
   (0.544 um, a pair every 5.4 um) cross its M6 pins and join them to every M8
-  strap. They end at the partition's edges. The monitor's M5 pins meet the M8
+  strap. They end 0.2 um beyond the partition's outermost supply pins, clear
+  of its signal pins on both edges, and the top's own grid keeps 0.6 um off
+  the partitions' north and south edges. The monitor's M5 pins meet the M8
   straps by via stacks.
 - Stacks from M5 to M8 are at most four cuts tall, because their M6 and M7
   pads take the size of the cut array and M6 may be no wider than 640 nm

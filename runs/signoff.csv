@@ -1,4 +1,22 @@
 name,figure,value
+crewel_scu,bench_accept_ppm,1e+06
+crewel_scu,bench_alarm_latency_cycles,5
+crewel_scu,bench_cycles,1572
+crewel_scu,bench_emit_ppm,1e+06
+crewel_scu,bench_wave_latency_cycles,11
+crewel_scu,cell_area_um2,6578.88
+crewel_scu,core_area_um2,180973
+crewel_scu,die_area_um2,183099
+crewel_scu,excepted_endpoints,80
+crewel_scu,exceptions,17
+crewel_scu,hold_slack_ns,0.00867
+crewel_scu,max_delays_ns,0.94
+crewel_scu,period_ns,0.94117
+crewel_scu,power_mw,634.461
+crewel_scu,setup_slack_ns,0.021473
+crewel_scu,synth_cells,15158
+crewel_scu,timed_endpoints,35904
+crewel_scu,wire_length_um,1.04582e+06
 scu_partition,bench_accept_ppm,1e+06
 scu_partition,bench_alarm_latency_cycles,5
 scu_partition,bench_cycles,1572
