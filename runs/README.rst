@@ -109,3 +109,13 @@ macros and taps.
      - 0 (router), trials a to c 479 to 641
      - 
      - `t5_top_grid.rst`
+   * - T6
+     - top
+     - whole sign-off (OPEN: ir), flat timing
+     - +21.5
+     - 0
+     - +8.7
+     - 
+     - 0 (router), none beyond stock rules (drc)
+     - 6,579 top cells and taps
+     - `t6_top_signoff_whole.rst`

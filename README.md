@@ -14,45 +14,55 @@ voltage monitor. The block is 738.72 x 247.86 um.
 ## Status
 
 The design is not signed off. The partition passes every check of the
-sign-off command (SIGNOFF PASS). The top is routed with no router violation
-and passes every check of its sign-off that was run but two: its static drop
-is far over the limit, and one net of its scan-enable tree is over the slew
-limit. Its DRC run did not finish (see Open items). The RTL is frozen. The
-block holds 259,919 placed cells: 26,294 in each partition and 49,567 in the
-top.
+sign-off command (SIGNOFF PASS). The top's whole sign-off run passes every
+check but one, ir, which is open in `signoff/pending` (SIGNOFF OPEN): its
+static drop is 2.54% (VDD) and 3.08% (VSS) against 1.5%. The RTL is frozen.
+The block holds 259,928 placed cells: 26,294 in each partition and 49,576 in
+the top.
 
 Figures are from the layouts built at the commit that last changed this
-table; the runs are recorded in [runs/](runs/README.rst) (P4, T4).
+table, with `NUM_CORES=8`; the runs are recorded in [runs/](runs/README.rst)
+(P4 for the partition, T6 for the top).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, partition | 941.17 ps at SS, hold at FF | setup +33.6 ps, hold +8.9 ps | partition sign-off |
-| core clock, top | 941.17 ps at SS, hold at FF | setup +18.4 ps, hold +10.6 ps | top sign-off without drc |
-| flat timing across both levels | no negative slack | register to register: setup +26.1 ps at SS, hold +8.9 ps at FF | `make flat-timing` |
+| core clock, top | 941.17 ps at SS, hold at FF | setup +21.5 ps, hold +8.7 ps | top sign-off |
+| flat timing across both levels | no negative slack | register to register: setup +25.8 ps at SS, hold +8.9 ps at FF | `make flat-timing` |
 | accepted beats a cycle, slowest stream | 1,000,000 ppm | 1,000,000 | testbench `workload` |
 | output beats a cycle, saturated | 1,000,000 ppm | 1,000,000 | testbench `saturate` |
 | dense-wave latency | 12 cycles | 11 | testbench `latency` |
 | alarm to last credit | 6 cycles | 5 | testbench `alarm` |
 | partition utilization | 48% | 48.27% | partition sign-off |
 | plain channel width | 12 um | 10.82 um | `make check-targets` |
-| SLVT share | 35% of cells | partition 0.1%, top 16.2%, block 3.2% | `make check-targets` |
+| SLVT share | 35% of cells | partition 0.1%, top 11.8%, block 2.4% | `make check-targets` |
 | static drop in a partition | 1.0% | 0.95% | partition sign-off |
-| static drop in the top | 1.5% | **11.9% (open)** | top sign-off without drc |
-| static drop at the monitor's pins | 1.5% | 0.73% | `make check-targets` |
-| static drop, both levels | 2.5% | **12.82% (open)** | `make check-targets` |
+| static drop in the top | 1.5% | **3.08% (open)**; 1.19% with banks at 1.6 mW | top sign-off; `crewel_scu_bank_power` |
+| static drop at the monitor's pins | 1.5% | 0.19% | `make check-targets` |
+| static drop, both levels | 2.5% | **4.03% (open)**; 2.14% with banks at 1.6 mW | `make check-targets` |
+| DRC | no rule beyond a stock block's | none beyond (370 of 1,850 windows) | top sign-off |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
 ### Open items
 
 Each stands in `signoff/pending` with its figure and cause.
 
-- Top static drop: the partitions draw 76.2 mW each (most of it the register
-  files' Liberty power) and reach the M8/M9 mesh only through single
-  M6-to-M9 via stacks; the grid needs M7 straps over the partitions.
-- Top DRC: a whole run takes about two and a half hours and was stopped at
-  67 of 370 windows with 1,144 M6.W.2 markers at the grid's via stacks.
-- Top electrical: one net of the `scan_en` tree is at 0.359 ns against a
-  0.32 ns slew limit; it needs an ECO on the routed top.
+- Top static drop. The check draws each partition's 76.2 mW at the centre
+  of its M6 pins. Of that, 59.6 mW is the banks': the register file's
+  Liberty gives 5.85 mW a bank at the workload, and the check adds the
+  limits' 1.6 mW a bank on top of it, where the requirements assume 1.6 mW
+  a bank in all. We read this as a limit that misstates the requirement.
+  With each partition at 29.4 mW (the banks at 1.6 mW), the same check on
+  the same layout gives 0.98% (VDD) and 1.19% (VSS), which pass
+  (`signoff/crewel_scu_bank_power.toml`, run T6).
+- The drop of both levels therefore adds to 4.03% against 2.5%
+  (`make check-targets`); at the specified bank power it is 2.14%.
+
+One weakness stands outside the pending list. Flat timing counts output
+ports against the mean clock arrival of all registers, the partitions'
+included, and there the merge's `out_lanes` outputs miss hold by up to
+2.3 ps at FF. The sign-off judges ports against the top's own registers and
+passes them; the register-to-register paths pass in flat timing too.
 
 Our own checks that stand in for what the sign-off command does not measure
 are `make flat-timing`, `make check-targets`, `make scan-shift`,
