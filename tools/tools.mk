@@ -8,6 +8,6 @@ SYNTHESIS_VERSION := $(shell $(SYNTHESIS_EXE) --version 2>/dev/null)
 ROUTER_EXE := $(shell command -v laypnr)
 ROUTER_VERSION := $(shell $(ROUTER_EXE) -version 2>/dev/null)
 
-# Synthesize TOP into OUT_DIR: $(call synthesize,TOP,OUT_DIR,SDC,FILES)
-synthesize = $(SYNTHESIS_EXE) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(NUM_CORES) $(4) > $(2)/synth.log 2>&1 \
+# Synthesize TOP into OUT_DIR: $(call synthesize,TOP,OUT_DIR,SDC,FILES,THREADS)
+synthesize = $(SYNTHESIS_EXE) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(5) $(4) > $(2)/synth.log 2>&1 \
 	|| { tail -30 $(2)/synth.log; false; }
