@@ -10,18 +10,23 @@ PARTITION_RESULTS := $(PARTITION_BUILD)/orfs/results/asap7/scu_partition/base
 PARTITION_NETLIST := $(PARTITION_BUILD)/synth/scu_partition.v
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# SYNTHESIS AND PLACEMENT THREADS
+# Fixed like the layout's below, so that the same checkout gives the same
+# database whatever NUM_CORES the machine sets.
+PARTITION_PLACE_CORES := 4
+
 PARTITION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(PARTITION_CONFIG) WORK_HOME=$(CURDIR)/$(PARTITION_BUILD)/orfs \
 	PROJECT_ROOT=$(CURDIR) PARTITION_NETLIST=$(CURDIR)/$(PARTITION_NETLIST) \
-	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
+	OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(PARTITION_PLACE_CORES)
 
 # SYNTHESIS
 $(PARTITION_BUILD)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ $(PARTITION_RTL) rtl/scu_config.svh $(SYNTHESIS_SCRIPT) $(PARTITION_SDC) -- "$(SYNTHESIS_VERSION)" "$(NUM_CORES)"
+	@$(STAMP) $@ $(PARTITION_RTL) rtl/scu_config.svh $(SYNTHESIS_SCRIPT) $(PARTITION_SDC) -- "$(SYNTHESIS_VERSION)" "$(PARTITION_PLACE_CORES)"
 
 $(PARTITION_NETLIST): $(PARTITION_BUILD)/synth/inputs.sha
 	mkdir -p $(@D)
-	$(call synthesize,scu_partition,$(@D),constraints/scu_partition_func.sdc,$(PARTITION_RTL))
+	$(call synthesize,scu_partition,$(@D),constraints/scu_partition_func.sdc,$(PARTITION_RTL),$(PARTITION_PLACE_CORES))
 
 $(PARTITION_BUILD)/synth/cells_by_unit.txt: $(PARTITION_NETLIST) flow/common/cells_by_unit.py
 	python3 flow/common/cells_by_unit.py $< $(PLATFORM_LIBS) > $@
@@ -35,7 +40,7 @@ $(PARTITION_BUILD)/floorplan/inputs.sha: $(PARTITION_NETLIST) FORCE
 	@$(STAMP) $@ $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) \
 		flow/scu_partition/outline.py flow/common/cells_by_unit.py \
 		flow/scu_partition/pins.tcl flow/scu_partition/macros.tcl flow/scu_partition/pdn.tcl \
-		flow/common/scan_swap.tcl -- "$(ROUTER_VERSION)" "$(NUM_CORES)"
+		flow/common/scan_swap.tcl -- "$(ROUTER_VERSION)" "$(PARTITION_PLACE_CORES)"
 
 $(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_BUILD)/floorplan/inputs.sha
 	$(PARTITION_FLOW) do-yosys do-1_synth do-floorplan
@@ -46,7 +51,7 @@ floorplan-partition: $(PARTITION_RESULTS)/2_floorplan.odb
 # The scan chains are stitched by place right after it.
 $(PARTITION_BUILD)/globalplace/inputs.sha: $(PARTITION_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(PARTITION_RESULTS)/2_floorplan.odb $(PARTITION_RESULTS)/2_floorplan.sdc \
-		$(PARTITION_CONFIG) flow/common/scan_stitch.tcl -- "$(ROUTER_VERSION)" "$(NUM_CORES)"
+		$(PARTITION_CONFIG) flow/common/scan_stitch.tcl -- "$(ROUTER_VERSION)" "$(PARTITION_PLACE_CORES)"
 
 $(PARTITION_RESULTS)/3_3_place_gp.odb: $(PARTITION_BUILD)/globalplace/inputs.sha
 	$(PARTITION_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -73,7 +78,7 @@ ci-partition: $(PARTITION_BUILD)/ci/checks.log
 
 # DETAILED PLACEMENT
 $(PARTITION_BUILD)/place/inputs.sha: $(PARTITION_RESULTS)/3_3_place_gp.odb FORCE
-	@$(STAMP) $@ $(PARTITION_RESULTS)/3_3_place_gp.odb $(PARTITION_CONFIG) -- "$(ROUTER_VERSION)" "$(NUM_CORES)"
+	@$(STAMP) $@ $(PARTITION_RESULTS)/3_3_place_gp.odb $(PARTITION_CONFIG) -- "$(ROUTER_VERSION)" "$(PARTITION_PLACE_CORES)"
 
 $(PARTITION_RESULTS)/3_place.odb: $(PARTITION_BUILD)/place/inputs.sha
 	$(PARTITION_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

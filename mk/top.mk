@@ -39,20 +39,25 @@ $(PLACED_VIEW_FILES) &: $(PARTITION_RESULTS)/3_place.odb flow/crewel_scu/partiti
 
 placed-partition-views: $(PLACED_VIEW_FILES)
 
+# SYNTHESIS AND PLACEMENT THREADS
+# Fixed like the layout's below, so that the same checkout gives the same
+# database whatever NUM_CORES the machine sets.
+TOP_PLACE_CORES := 8
+
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs \
 	PROJECT_ROOT=$(CURDIR) TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) \
-	PARTITION_VIEW_DIR=$(CURDIR)/$(PARTITION_VIEW_DIR) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
+	PARTITION_VIEW_DIR=$(CURDIR)/$(PARTITION_VIEW_DIR) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOP_PLACE_CORES)
 
 # SYNTHESIS
 # The partitions and the monitor stay black boxes, timed by their slow views.
 $(TOP_BUILD)/synth/inputs.sha: FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(SYNTHESIS_SCRIPT) tools/synth_views.tcl $(TOP_SDC) $(PARTITION_SLOW_LIB) \
-		ip/tv_monitor/tv_monitor_SS.lib -- "$(SYNTHESIS_VERSION)" "$(NUM_CORES)"
+		ip/tv_monitor/tv_monitor_SS.lib -- "$(SYNTHESIS_VERSION)" "$(TOP_PLACE_CORES)"
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha
 	mkdir -p $(@D)
-	$(SYNTHESIS_EXE) tools/synth_views.tcl crewel_scu $(@D) constraints/crewel_scu_func.sdc $(NUM_CORES) \
+	$(SYNTHESIS_EXE) tools/synth_views.tcl crewel_scu $(@D) constraints/crewel_scu_func.sdc $(TOP_PLACE_CORES) \
 		"$(PARTITION_SLOW_LIB) ip/tv_monitor/tv_monitor_SS.lib" $(TOP_RTL) > $(@D)/synth.log 2>&1 \
 		|| { tail -30 $(@D)/synth.log; false; }
 
@@ -64,7 +69,7 @@ synth-top: $(TOP_NETLIST)
 $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) FORCE
 	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(PARTITION_LEF) \
 		flow/crewel_scu/floorplan.tcl flow/crewel_scu/pdn.tcl flow/crewel_scu/pdn_finish.tcl flow/common/scan_swap.tcl \
-		-- "$(ROUTER_VERSION)" "$(NUM_CORES)"
+		-- "$(ROUTER_VERSION)" "$(TOP_PLACE_CORES)"
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan/inputs.sha
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
@@ -76,7 +81,7 @@ $(TOP_BUILD)/place/inputs.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
 		$(PARTITION_FAST_LIB) flow/crewel_scu/spine_chains.tcl flow/crewel_scu/regions.tcl flow/crewel_scu/global_place_finish.tcl \
 		flow/crewel_scu/scan_stitch.tcl flow/crewel_scu/repair_place.tcl \
-		-- "$(ROUTER_VERSION)" "$(NUM_CORES)"
+		-- "$(ROUTER_VERSION)" "$(TOP_PLACE_CORES)"
 
 # One round of setup repair follows detailed placement, and the clock tree
 # starts from its result.

@@ -21,8 +21,9 @@ The block holds 259,928 placed cells: 26,294 in each partition and 49,576 in
 the top.
 
 Figures are from the layouts built at the commit that last changed this
-table, with `NUM_CORES=8`; the runs are recorded in [runs/](runs/README.rst)
-(P4 for the partition, T6 for the top).
+table; the runs are recorded in [runs/](runs/README.rst) (P4 for the
+partition, T6 for the top). Every stage runs at a fixed thread count, so the
+same checkout gives the same databases on any machine.
 
 | target | limit | measured | from |
 |---|---|---|---|
