@@ -80,3 +80,24 @@ sign-off's port checks pass. We list it and leave it.
     PASS SLVT share, partition: 0.1%, top: 11.8% (5870 of 49576 cells), flat: 2.4%
     PASS supply drop at the monitor: 0.19% of 0.700 V
     FAIL supply drop, partition and top: 4.03% (0.95% + 3.08%, limit 2.5%)
+
+``make signoff``
+----------------
+
+After the thread counts of synthesis and placement were fixed, ``make
+signoff`` ran as one command on this checkout with the build folders in
+place. It found both layouts up to date and reran the partition's sign-off
+(the pending list had changed), the top's, flat timing, check-targets, scan
+shift and four-state, in 96 minutes::
+
+    PASS signoff-partition     SIGNOFF PASS scu_partition: 28 passed
+    PASS signoff-top           SIGNOFF OPEN crewel_scu (not signed off): 29 passed; open: ir
+    PASS flat-timing
+    FAIL check-targets         supply drop, partition and top: 4.03% (0.95% + 3.08%, limit 2.5%)
+    PASS scan-shift
+    PASS four-state
+    signoff: 5 passed, 1 failed
+
+The top's run there also compared its figures with ``runs/signoff.csv``
+(record passes). A run from a clean checkout, which would rebuild both
+levels first, was not made.

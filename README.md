@@ -20,10 +20,15 @@ static drop is 2.54% (VDD) and 3.08% (VSS) against 1.5%. The RTL is frozen.
 The block holds 259,928 placed cells: 26,294 in each partition and 49,576 in
 the top.
 
-Figures are from the layouts built at the commit that last changed this
-table; the runs are recorded in [runs/](runs/README.rst) (P4 for the
-partition, T6 for the top). Every stage runs at a fixed thread count, so the
-same checkout gives the same databases on any machine.
+Figures are from the layouts that this commit builds: the partition's has
+not changed since run P4, the top's since commit b04da1a (run T6); the runs
+are recorded in [runs/](runs/README.rst). Every stage runs at a fixed thread
+count, so the same checkout gives the same databases on any machine.
+`make signoff` was run as one command on this checkout, with the build
+folders in place, so that it rebuilt nothing and reran both sign-off runs
+and our own checks in 96 minutes: the partition PASS, the top OPEN on ir,
+flat timing, scan shift and four-state pass, and check-targets fails on the
+drop of both levels.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -41,7 +46,7 @@ same checkout gives the same databases on any machine.
 | static drop in the top | 1.5% | **3.08% (open)**; 1.19% with banks at 1.6 mW | top sign-off; `crewel_scu_bank_power` |
 | static drop at the monitor's pins | 1.5% | 0.19% | `make check-targets` |
 | static drop, both levels | 2.5% | **4.03% (open)**; 2.14% with banks at 1.6 mW | `make check-targets` |
-| DRC | no rule beyond a stock block's | none beyond (370 of 1,850 windows) | top sign-off |
+| DRC | no rule beyond a stock block's | none beyond, in the 370 of 1,850 windows that the check samples | top sign-off |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
 ### Open items
