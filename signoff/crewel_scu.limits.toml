@@ -83,3 +83,7 @@ max = 12
 [[goal]]
 figure = "bench_alarm_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"            # block outline at RTL freeze, 738.72 x 247.86 um
+max = 183100

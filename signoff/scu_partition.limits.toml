@@ -23,3 +23,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"            # partition outline at RTL freeze, 176.04 x 90.18 um for 48%
+max = 15876
