@@ -38,7 +38,6 @@ synth-partition: $(PARTITION_NETLIST) $(PARTITION_BUILD)/synth/cells_by_unit.txt
 # Outline, pins, banks, taps, grid and the swap to scan flops.
 $(PARTITION_BUILD)/floorplan/inputs.sha: $(PARTITION_NETLIST) FORCE
 	@$(STAMP) $@ $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) \
-		flow/scu_partition/outline.py flow/common/cells_by_unit.py \
 		flow/scu_partition/pins.tcl flow/scu_partition/macros.tcl flow/scu_partition/pdn.tcl \
 		flow/common/scan_swap.tcl -- "$(ROUTER_VERSION)" "$(PARTITION_PLACE_CORES)"
 

@@ -203,6 +203,7 @@ module scu_partition #(
   // Bank b holds lanes 2b and 2b+1 of every ring row.
   scu_sram u_ring_bank0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_enable[0]),
     .write_row    (write_row[0]),
     .write_data   (bank_data[63:0]),
@@ -214,6 +215,7 @@ module scu_partition #(
 
   scu_sram u_ring_bank1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_enable[1]),
     .write_row    (write_row[1]),
     .write_data   (bank_data[127:64]),
@@ -225,6 +227,7 @@ module scu_partition #(
 
   scu_sram u_ring_bank2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_enable[2]),
     .write_row    (write_row[2]),
     .write_data   (bank_data[191:128]),
@@ -236,6 +239,7 @@ module scu_partition #(
 
   scu_sram u_ring_bank3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_enable[3]),
     .write_row    (write_row[3]),
     .write_data   (bank_data[255:192]),
@@ -247,6 +251,7 @@ module scu_partition #(
 
   scu_sram u_ring_bank4 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_enable[4]),
     .write_row    (write_row[4]),
     .write_data   (bank_data[319:256]),
@@ -258,6 +263,7 @@ module scu_partition #(
 
   scu_sram u_ring_bank5 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_enable[5]),
     .write_row    (write_row[5]),
     .write_data   (bank_data[383:320]),
@@ -269,6 +275,7 @@ module scu_partition #(
 
   scu_sram u_ring_bank6 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_enable[6]),
     .write_row    (write_row[6]),
     .write_data   (bank_data[447:384]),
@@ -280,6 +287,7 @@ module scu_partition #(
 
   scu_sram u_ring_bank7 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (write_enable[7]),
     .write_row    (write_row[7]),
     .write_data   (bank_data[511:448]),

@@ -23,18 +23,11 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 # FLOORPLAN
-# The routed design must fill 48% of the core. Scan flops, taps, the clock
-# and scan enable trees and repair grow the synthesized area (banks included)
-# by a factor measured on a routed run of this flow: 7,093 um2 routed from
-# 5,665 um2 synthesized (1.25). The core is sized for the synthesized area
-# times that factor at 48%, twice as wide as tall, on whole sites and rows.
-# The margin of 2.16 um keeps the edge pins clear of the straps.
-export SCU_ROUTED_UTILIZATION = 48
-export SCU_ROUTED_AREA = 7093
-export SCU_SYNTHESIZED_AREA = 5665
-export SCU_ASPECT = 2
-export DIE_AREA := $(shell python3 $(PROJECT_ROOT)/flow/scu_partition/outline.py die $(PARTITION_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM)
-export CORE_AREA := $(shell python3 $(PROJECT_ROOT)/flow/scu_partition/outline.py core $(PARTITION_NETLIST) $(FLOW_HOME)/platforms/asap7/lib/NLDM)
+# The outline was sized for 48% utilization of the routed layout and is held
+# at the size declared at RTL freeze. The margin of 2.16 um keeps the edge
+# pins clear of the straps.
+export DIE_AREA = 0 0 176.04 90.18
+export CORE_AREA = 2.16 2.16 173.88 88.02
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scu_partition/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scu_partition/macros.tcl
 export MACRO_ROWS_HALO_X = 2
