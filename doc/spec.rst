@@ -431,9 +431,14 @@ Block outline
   with no detailed-routing violation.
 
 RTL freeze
-  The RTL is frozen at the commit that adds this paragraph. A later change is
-  made as an ECO on the frozen database, with the RTL change as a patch in
-  ``eco/``, and the die area above joins the targets.
+  The RTL was frozen with the block and partition outlines above, which stand
+  as die-area targets. One change was made in the RTL after the freeze rather
+  than as an ECO: each bank's write clock is gated by its write enable and its
+  read clock by the read enable (``scu_sram``). The top's ir check in run T6
+  drew 76.2 mW for each partition, and 46.8 mW of it was the banks' clock-pin
+  energy, which the register file's Liberty charges at every edge although a
+  bank is read about one cycle in eight. Any further change is made as an ECO
+  on the frozen database, with the RTL change as a patch in ``eco/``.
 
 Partition port budgets
 ----------------------
@@ -507,15 +512,19 @@ Clocking
 --------
 
 - ``clk`` enters on the west edge. Each partition has its own tree, with the
-  banks hung on the register tree through one buffer each and clocked near
-  the mean arrival of their writers; skew is bounded at 30 ps. The top's tree
+  banks' port clock gates hung on the register tree and clocked near the mean
+  arrival of the banks' writers; skew is bounded at 30 ps. The top's tree
   balances the partitions' clock pins, whose latency comes from their views,
   against its own registers.
 - ``ring_clk`` clocks only the ring node, the monitor interface and the
   monitor, at the spine's west end.
 - Clock gates are the kit's ICG behind ``scu_clock_gate``, with ``scan_en`` on
   their test enable. The flow copies each gate so that none drives more than
-  24 registers.
+  24 registers. Each bank has one gate on its write clock, enabled by the ring
+  write's registered ``write_enable``, and one on its read clock, enabled by
+  the read-out's registered grant. The enables stay on the register file's own
+  enable pins as well, so a bank clocked in scan shift reads or writes only
+  when enabled.
 - Full scan with muxed scan flops, inserted after synthesis. Each partition
   has eight core chains. Top chain *k* runs through chain *k* of partitions 0
   to 7 and then the top's own segment *k*; the ring domain has its own chain.

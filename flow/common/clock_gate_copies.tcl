@@ -9,10 +9,15 @@ source [file join [file dirname [info script]] place_groups.tcl]
 
 set limit $::env(SCU_CLOCK_GATE_FANOUT)
 set gates {}
+# A gate that is off the clock for now (a bank's) is left as it is.
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[[$inst findITerm CLK] getNet] in {NULL ""}} {
+    continue
+  }
+  lappend gates $inst
 }
 set copies 0
 foreach gate $gates {

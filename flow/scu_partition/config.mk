@@ -41,7 +41,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
 # CLOCK TREE
-# The banks' clock pins are taken off the clock before the tree is built and
+# The banks' clock gates are taken off the clock before the tree is built and
 # hung on the register tree after it, so the builder makes no macro tree. The
 # port registers must stay within 30 ps of the mean arrival, hence the skew
 # bound, and the clock-pin slew is held to 60 ps.
@@ -52,9 +52,8 @@ export CTS_ARGS = -max_skew 30 -max_sink_slew 60 -root_buf BUFx16f_ASAP7_75t_L \
 # Scan enable tree, from the registers up: fanout and cell of each level.
 export SCU_SCAN_ENABLE_TREE = 16 BUFx4f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L 4 BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export SCU_BANK_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-# Lead of the net that a bank's buffer hangs on, before the registers' mean
-# arrival (ps, SS). The buffer and its wire take it back, so the banks are
+# Lead of the net that a bank's clock gate hangs on, before the registers'
+# mean arrival (ps, SS). The gate and its wire take it back, so the banks are
 # clocked at about the mean, not a leaf level after it.
 export SCU_BANK_CLOCK_LEAD = 60
 # Registers a copy of a clock gate drives.

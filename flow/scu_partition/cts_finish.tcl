@@ -58,12 +58,11 @@ read_sdc $::env(SCU_SDC_FILE)
 estimate_parasitics -placement
 
 # BANK CLOCKS
-# The pins of a bank load a leaf buffer heavily, so each bank gets a buffer
-# of its own beside its clock pins. Hung on a leaf's parent, that buffer
-# clocked the banks about 40 ps after the registers that write them, whose
-# paths then needed that much more than the banks' 50 ps of hold. It hangs
-# instead on the deepest net of its branch that the clock reaches
-# SCU_BANK_CLOCK_LEAD before the registers' mean arrival.
+# Hung on a leaf's parent, a bank's clock came about 40 ps after the
+# registers that write it, whose paths then needed that much more than the
+# banks' 50 ps of hold. Each bank's clock gate hangs instead on the deepest
+# net of its branch that the clock reaches SCU_BANK_CLOCK_LEAD before the
+# registers' mean arrival, and stands beside the clock pin that it drives.
 proc clock_net_arrival {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -83,13 +82,12 @@ proc clock_net_parent {net} {
 }
 
 set target [expr {[mean_clock_arrival clk slow] - $::env(SCU_BANK_CLOCK_LEAD)}]
-set banks {}
-foreach iterm $::scu_bank_clock_pins {
-  dict lappend banks [[$iterm getInst] getName] $iterm
-}
-set master [[ord::get_db] findMaster $::env(SCU_BANK_CLOCK_BUFFER)]
-dict for {bank pins} $banks {
-  set box [[lindex $pins 0] getBBox]
+foreach gate $::scu_bank_clock_gates {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set box [$load getBBox]
+    }
+  }
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -109,18 +107,10 @@ dict for {bank pins} $banks {
     }
     set parent $above
   }
-  set name "[string map {. _} $bank]_clock"
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block "${name}_out"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 951 "$bank clocked by $name from [$parent getName], [format %.1f [clock_net_arrival $parent]] ps for a target of [format %.1f $target] ps"
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  utl::info FLW 951 "[$gate getName] clocked from [$parent getName], [format %.1f [clock_net_arrival $parent]] ps for a target of [format %.1f $target] ps"
 }
 global_connect
 detailed_placement

@@ -4,21 +4,29 @@ set block [ord::get_db_block]
 # The tree is estimated on the layers that it is routed on (M4 across, M5 up).
 set_wire_rc -clock -layers [list $::env(MIN_CLK_ROUTING_LAYER) $::env(SCU_CLOCK_TOP_LAYER)]
 
-# BANK CLOCK PINS
-# The builder would give the banks a macro tree of their own, clocked well
-# before the registers around them. Their clock pins are taken off the clock
-# here and hung on the register tree once it stands.
+# BANK CLOCK GATES
+# Each bank port has a clock gate of its own. The builder would treat the
+# gates as sinks at a leaf level and clock the banks a gate delay after the
+# registers around them, so the gates are taken off the clock here and hung
+# on the register tree once it stands.
 set clock_net [[$block findBTerm clk] getNet]
-set ::scu_bank_clock_pins {}
+set ::scu_bank_clock_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend ::scu_bank_clock_pins $iterm
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend ::scu_bank_clock_gates $inst
+      break
+    }
   }
 }
-foreach iterm $::scu_bank_clock_pins {
-  $iterm disconnect
+foreach gate $::scu_bank_clock_gates {
+  [$gate findITerm CLK] disconnect
 }
-utl::info FLW 950 "[llength $::scu_bank_clock_pins] bank clock pins taken off the clock"
+utl::info FLW 950 "[llength $::scu_bank_clock_gates] bank clock gates taken off the clock"
 
 # CLOCK GATES
 source $::env(PROJECT_ROOT)/flow/common/clock_gate_copies.tcl
