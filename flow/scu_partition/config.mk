@@ -32,6 +32,11 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scu_partition/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scu_partition/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Band under the bank row, in um. The read-out register and the output
+# buffers take about 310 um2 at placement, which is 2.9 um of the core's
+# width at the placement density. The M4 track phase lifts the row to
+# 8.64 um, which leaves 4.48 um.
+export SCU_READOUT_BAND = 3
 export PDN_TCL = $(PROJECT_ROOT)/flow/scu_partition/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 

@@ -30,9 +30,12 @@ set bank_slot [expr {(($bank_width + $site_width - 1) / $site_width) * $site_wid
 set channel [expr {(([$core dx] - 8 * $bank_slot) / 4 / $site_width) * $site_width}]
 set pair_pitch [expr {2 * $bank_slot + $channel}]
 
-# The row is centred in the core, on a row boundary.
-set free_rows [expr {([$core dy] - $bank_height) / $row_height}]
-set bank_y [expr {[$core yMin] + ($free_rows / 2) * $row_height}]
+# The row stands low in the core, on a row boundary, with a band below its
+# halo for the read-out register and the output buffers. The logic that feeds
+# the banks then gets the north of the core.
+set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set band [expr {round($::env(SCU_READOUT_BAND) * $dbu) + $halo}]
+set bank_y [expr {[$core yMin] + (($band + $row_height - 1) / $row_height) * $row_height}]
 
 # PINS ON M4 TRACKS
 # The router reaches the bank pins along M4, so they must lie on its tracks.
