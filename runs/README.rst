@@ -119,3 +119,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc)
      - 6,579 top cells and taps
      - `t6_top_signoff_whole.rst`
+   * - P5
+     - partition
+     - detailed placement, four floorplans
+     - +113.8
+     - 0
+     - -14.2 (no tree)
+     - 0 (global route without a tree)
+     - 
+     - 6,516 (44.2%)
+     - `p5_partition_floorplan.rst`
