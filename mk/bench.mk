@@ -8,7 +8,7 @@ BENCH_JOBS ?= $(NUM_CORES)
 
 # The monitor's model reads the stimulus package, so the package is compiled first.
 BENCH_SOURCES := tb/tv_monitor_stim.sv $(sort $(wildcard rtl/*.sv)) ip/fakeregfile_128x64/fakeregfile_128x64.sv \
-	tb/cells/icg_cell.sv ip/tv_monitor/tv_monitor.sv tb/crewel_scu_tb.sv
+	tb/cells/icg_cell.sv ip/tv_monitor/tv_monitor.sv tb/scu_bank_check.sv tb/crewel_scu_tb.sv
 BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl -Itb \
 	--top-module crewel_scu_tb -j $(BENCH_JOBS)
 
