@@ -199,11 +199,16 @@ if {![dict size $references]} {
 }
 
 # OFFSETS FROM THE MEAN
-# How far each reference register lies from the mean arrival at each corner.
+# How far each reference register lies from the mean arrival at each corner,
+# where this mode's session clocks it.
 foreach {clock pin} $references {
   foreach corner $corners {
     set mean [mean_clock_arrival $clock $corner]
     set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    if {![dict exists $arrival $clock $corner]} {
+      puts [format "REFERENCE %s %s %s mean %.1f ps, reference not clocked in this session" $clock $corner $pin $mean]
+      continue
+    }
     set latency [sta::time_sta_ui [dict get $arrival $clock $corner]]
     puts [format "REFERENCE %s %s %s mean %.1f ps, reference %.1f ps" $clock $corner $pin $mean $latency]
   }
