@@ -1,75 +1,476 @@
 Crewel-SCU integration notes
 ============================
 
-Crewel-SCU is delivered as one hardened block, ``crewel_scu``, with the eight
-partitions and the monitor inside it. These notes give what chip integration
-must provide and what it gets. Port timing and behaviour are in
-*Crewel-SCU interface* and *Crewel-SCU specification*.
+Crewel-SCU is delivered as one hardened block, ``crewel_scu``, of 738.72 x
+247.86 um. It holds eight copies of the partition ``scu_partition`` in two
+rows of four, the retirement select, the read-out merge and the register-ring
+node in the spine between the rows, and the thermal and voltage monitor
+``u_tvmon``. Behaviour at the ports is specified in *Crewel-SCU interface*,
+and the timing inside the block in *Crewel-SCU specification*.
+
+The figures below come from the layout of run T6 (top) and run P4
+(partition), as judged by their sign-off runs, and from ``make handoff`` on
+that layout. The block is not signed off: the top's static drop is open (see
+*Power*).
+
+What the chip gets
+------------------
+
+``make handoff`` writes ``build/handoff`` with a ``MANIFEST`` of every file's
+SHA-256 and size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``block/crewel_scu.gds``
+     - the GDS that the top's sign-off judged, with the partitions' own layout
+       merged in; the monitor and the register files are empty cells
+   * - ``block/crewel_scu.lef``
+     - abstract: signal pins as placed, supply pins on M9, obstructions over
+       the whole outline on M1 to M7
+   * - ``block/crewel_scu_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model at each corner, written one corner a session from the
+       routed netlist and its parasitics
+   * - ``block/crewel_scu.v``, ``block/crewel_scu.spef``
+     - routed netlist of the top (partitions and monitor as instances) and its
+       parasitics
+   * - ``block/crewel_scu_func.sdc``, ``_shift.sdc``
+     - the constraints of each mode, with every value resolved
+   * - ``partition/scu_partition.v``, ``.spef``
+     - routed netlist and parasitics of the partition, for flat timing
+   * - ``partition/scu_partition_func.sdc``, ``_shift.sdc``,
+       ``scu_partition.budget.toml``
+     - the partition's port budgets, one set for both orientations
+   * - ``monitor/``
+     - the monitor's LEF, Liberty at SS, TT and FF, and its behavioural model
+   * - ``reports/``
+     - the checks that ``make handoff`` ran on these files
+
+The kit has one set of extraction rules, so a level's parasitics are the same
+at every corner and one SPEF is given for each level.
+
+Outline and pins
+----------------
+
+Stream inputs enter over their own partition, streams 0 to 3 on the north
+edge and 4 to 7 on the south edge. The output leaves on the east edge.
+Clocks, resets, the ring, scan and ``strm_oldest_tag`` are on the west edge.
+Every pin of the west and east edges is on M4, and every stream pin on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position (um)
+   * - ``strm0_*`` to ``strm3_*``
+     - north
+     - M5
+     - x 1.26 to 176.99, 188.08 to 363.80, 374.94 to 550.67, 561.76 to
+       737.48, one span a stream
+   * - ``strm4_*`` to ``strm7_*``
+     - south
+     - M5
+     - the same x spans as streams 0 to 3
+   * - ``out_*``
+     - east
+     - M4
+     - y 97.79 to 150.11
+   * - ``clk``, ``ring_clk``
+     - west
+     - M4
+     - y 114.35 and 114.54
+   * - ``ring_*``, ``rst_n``, ``scan_*``, ``strm_oldest_tag``
+     - west
+     - M4
+     - y 114.73 to 133.55
+
+Signals use M1 to M7 inside the block, and the abstract obstructs those
+layers over the whole outline. M8 and M9 carry only the supply. The M9
+straps are the supply pins: 136 for each rail, 1.6 um wide, each rail every
+5.4 um and the two rails 2.7 um apart. The block's own M8 straps lie under
+them on the same pitch and are not in the abstract, so the chip must put no
+wire of its own on M8 over the block.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 941.17 ps (1.0625 GHz) and ``ring_clk`` at 5 ns, and the two
+are asynchronous. Both run at 10 ns in scan shift. The block's timing model
+gives the clock tree's insertion from each clock pin to the registers (at SS
+with a sharp edge, 519 to 618 ps on ``clk`` and 132 to 140 ps on
+``ring_clk``).
+
+Every port budget counts from the clock pin of one register of the top, the
+one nearest the mean clock arrival of the top's own registers at SS, TT and
+FF, with the partitions taken as macros. An input delay of 425 ps means that
+the data reach the pin at most 425 ps after the clock edge reaches that
+register.
+
+.. list-table:: Reference registers of the routed layout (``make handoff`` on run T6)
+   :header-rows: 1
+
+   * - clock
+     - reference pin
+     - mean arrival SS / TT / FF (ps)
+   * - ``clk``
+     - ``u_merge.g_skid[2].entry_lanes[80]$_DFF_P_/CLK``
+     - 558.1 / 425.9 / 350.4
+   * - ``ring_clk``
+     - ``u_ring_node.monitor_trim[5]$_DFFE_PP_/CLK``
+     - 149.3 / 115.0 / 95.7
+
+Each reference pin lies within 0.1 ps of the mean at every corner. The
+sign-off run, which loads one corner a session, picks a neighbour of it at
+each corner (at SS ``u_merge.g_skid[6].entry_lanes[154]$_DFF_P_/CLK``).
+Shift mode uses the same pins. With ``scan_en`` held at 1 the kit's clock
+gate passes no clock edge in OpenSTA, so a session on the stock Liberty
+leaves the gated registers unclocked in shift mode and would move the mean.
+The sign-off command times those registers.
+
+.. list-table:: Port budgets (outside delay, ps)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional max / min
+     - shift max / min
+   * - ``strmN_valid``, ``_lanes``, ``_alive``, ``_tag``, ``_end``,
+       ``strm_oldest_tag``
+     - ``clk``
+     - input 425 / 0
+     - input 425 / 0
+   * - ``strmN_credit``
+     - ``clk``
+     - output 425 / 0
+     - output 425 / 0
+   * - ``out_ready``
+     - ``clk``
+     - input 470 / 0
+     - input 470 / 0
+   * - ``out_valid``, ``out_lanes``, ``out_alive``, ``out_tag``,
+       ``out_stream``, ``out_last``
+     - ``clk``
+     - output 470 / 0
+     - output 470 / 0
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_scan_in``
+     - ``ring_clk``
+     - input 2000 / 0
+     - input 2000 / 0
+   * - ``ring_out_valid``, ``ring_out_data``, ``ring_scan_out``
+     - ``ring_clk``
+     - output 2000 / 0
+     - output 2000 / 0
+   * - ``scan_in``
+     - ``clk``
+     - input 100 / 0
+     - input 5000 / 0
+   * - ``scan_out``
+     - ``clk``
+     - output 100 / 0
+     - output 5000 / 0
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 940 to the first synchronizer stage, no hold
+     - the same
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output loads 5 fF.
+Uncertainty is 30 ps for setup and 8 ps for hold, with 5% derates early and
+late on cells and nets. ``scan_en`` is a static mode pin: 0 in functional
+mode and 1 in shift mode. The tester must let it settle for a shift period
+before the first capture or shift edge.
+
+Timing model against flat timing
+--------------------------------
+
+We compared the model with flat timing of the same routed netlists, both
+levels with their parasitics, at SS and FF. Each port was timed against the
+clock at its own pin with no outside delay, so that its slack gives setup,
+hold or clock to output. The table gives the largest difference in each
+group, model less flat (``make handoff``, ``reports/ports_SS.txt`` and
+``ports_FF.txt``).
+
+.. list-table:: Largest difference, model less flat (ps)
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS
+     - FF
+   * - stream inputs
+     - setup / hold
+     - -6.2 / +7.1
+     - -3.5 / +3.2
+   * - ``strmN_credit``
+     - clock to output, late / early
+     - +10.4 / +8.6
+     - +4.8 / +3.1
+   * - ``strm_oldest_tag``, ``out_ready``
+     - setup / hold
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+   * - output beat
+     - clock to output, late / early
+     - +0.8 / -0.6
+     - +0.5 / -0.4
+   * - ring inputs
+     - setup / hold
+     - +0.3 / 0.0
+     - +0.1 / 0.0
+   * - ring outputs
+     - clock to output, late / early
+     - +0.1 / -0.2
+     - +0.2 / -0.1
+   * - ``scan_in``, ``scan_out``
+     - setup / hold, clock to output
+     - +2.2 / +2.2, +0.5 / -0.8
+     - +1.6 / -1.1, +0.6 / -0.5
+
+The largest difference is +10.4 ps at SS, on the late clock to output of
+``strm3_credit`` (model 831.1 ps, flat 820.7 ps). The stream ports pass
+straight through the top into a partition, where the model uses the
+partition's own timing view. There the model is pessimistic for setup on
+the credits and optimistic by up to 8.6 ps for hold at their receiver, and
+it lets stream inputs arrive up to 6.2 ps later than flat timing does.
+Every other group agrees within 2.2 ps.
+
+The model leaves out exceptions with ``-through`` or ``-to``. The resets
+therefore have no hold arc in the model, and flat timing of the block's
+register paths is the reference for them.
+
+Partition budgets
+-----------------
+
+The partition is timed alone with one constraint set for both rows, given
+as ``scu_partition_func.sdc`` and ``scu_partition_shift.sdc`` with every
+value resolved. The
+lower row is mirrored about the horizontal axis (MX), which changes no x
+offset and no delay, so the same set holds for the R0 and MX copies. Budgets
+count from the mean clock arrival at the partition's own registers, with the
+same drivers and loads as at the block. In the routed partition (run P4)
+that is the clock pin of ``u_in_port.g_entry[1].storage[98]$_DFF_P_``, at
+230.9, 174.4 and 143.2 ps at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - max / min (ps)
+     - derivation
+   * - ``in_valid``, ``in_lanes``, ``in_alive``, ``in_tag``, ``in_end``
+     - input 460 / 10
+     - the block's 425 ps, plus 35 ps for the top's port buffer and the
+       5.4 um edge band. The buffer takes at least 10.4 ps at FF with the
+       early derate.
+   * - ``in_credit``
+     - output 460 / 0
+     - as the stream inputs
+   * - ``rst_n``, ``throttle``, ``desc_credit``, ``rd_grant``
+     - input 620 / 0
+     - launched by top registers; the top keeps 620 ps for its wiring
+   * - ``desc_*``, ``bound_*``, ``rd_lanes``, ``rd_alive``, ``rd_last``
+     - output 620 / 0
+     - captured by top registers, through the OR tree and the spine
+   * - ``scan_in``, ``scan_out``
+     - 620 / 0
+     - chains run from register to register between neighbouring partitions
+
+Every partition output comes straight from a register, so the 291 ps left
+inside the period (941.17 - 620 - 30 of uncertainty) covers a flop's clock
+to output, the port buffer and up to 40 um of wire. The same delays hold in
+shift mode, because wires and top logic do not follow the period.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
+at any time. Each passes a two-flop synchronizer of its own domain, so the
+domain's clock must run while its reset is low, for at least four cycles. The
+core registers take the reset at the fifth ``clk`` edge after the pin falls,
+and the ring registers at the third ``ring_clk`` edge.
+
+- A core reset alone discards every staged lane, descriptor, grant and beat
+  in flight. ``out_valid`` and every ``strmN_credit`` stay low until each
+  partition returns its eight credits, one a cycle, after the reset. The cull
+  stages share ``rst_n`` and must count credits from zero. Ring registers keep
+  their values.
+- A ring reset alone returns the ring registers to their defaults (monitor
+  disabled, trim 0x80, alarm throttling enabled) and drops any ring word that
+  arrives while it lasts. Core traffic and alarm throttling continue.
 
 What the engine must do
 -----------------------
 
-- Send a beat on ``strmN_*`` only with a credit, and count credits from zero
-  after every core reset. The cull stages share ``rst_n`` with the block.
+- Send a beat on ``strmN_*`` only with a credit.
 - Give every beat its own tag from one 12-bit counter, and send each stream's
   beats in tag order.
 - Drive ``strm_oldest_tag`` with the oldest tag issued and not yet sent on any
   link by the end of the cycle, never moving backwards, and keep every issued
   tag within 128 of it. The block retires no wave newer than this tag, so a
-  stalled engine output stalls retirement.
+  stalled engine stalls retirement.
 - End a stream's work with ``end`` when it goes idle. A wave that is left open
-  waits for the stream's next beat; it does not block other streams.
+  waits for the stream's next beat and does not block other streams.
 
-What the monitor must do
-------------------------
+Power
+-----
 
-- Hold the droop alarm high for at least one core period (1 ns). A shorter
-  glitch may be missed by the core-domain synchronizer.
-- Meet the data sheet's arcs on the ring clock: setup 120 ps and hold 40 ps
-  on ``enable`` and ``trim``, clock to output 300 ps on ``code`` and
-  ``code_valid``. The same figures are used at every corner, because the data
-  sheet gives one set.
+The block has one supply, VDD and VSS, fed on its M9 straps. At the
+testbench's sustained workload the top's sign-off (run T6, TT) gives
+634.5 mW, which each rail carries (0.91 A at 0.7 V).
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-- ``clk`` at 1.0625 GHz and ``ring_clk`` at 200 MHz are asynchronous. Both run
-  at 10 ns in scan shift.
-- ``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, but
-  the clock of the domain must run while the reset is low, for at least four
-  cycles. The block does nothing on a reset without a clock.
+   * - part
+     - power (mW)
+     - from
+   * - each partition
+     - 76.2, of which the eight banks 59.6
+     - run P4 and its sign-off
+   * - the monitor
+     - 0.4
+     - data sheet
+   * - the top's own cells
+     - 24.5
+     - run T6
+   * - block
+     - 634.5
+     - run T6
+   * - block, each bank at 1.6 mW
+     - 260.1
+     - run T6, ``crewel_scu_bank_power``
 
-Physical view
--------------
+The bank figure of 59.6 mW adds the register file's Liberty power (5.85 mW a
+bank) to the 1.6 mW a bank that the requirements assume in all. The chip's
+power plan should take the lower figure for the banks once their real model
+is known.
 
-- Stream inputs 0 to 3 enter on the north edge and 4 to 7 on the south edge,
-  each group over its partition. ``out_*`` leaves on the east edge. Clocks,
-  resets, the ring and scan are on the west edge.
-- Signals use M1 to M7. M8 and M9 carry power only. The block is fed at bump
-  sites on M9, each rail on a 50 um pitch; the feed points used for sign-off
-  are listed in ``flow/crewel_scu/bump_sources.toml``.
-- The static drop is shared out between the levels: 1.0% inside a partition
-  and 1.5% in the top, for 2.5% a rail; 1.5% at the monitor's supply pins.
+The static drop is shared out between the levels: 1.0% inside a partition
+and 1.5% in the top, for 2.5% a rail counted from the M9 points under the
+bumps, and 1.5% at the monitor's supply pins. The drop in the bumps and the
+package is the chip's. Sign-off feeds each rail at bump sites on a 50 um
+pitch, as points on the M9 straps under each 16 um pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - partition
+     - 1.0%
+     - 0.95% (worst rail)
+     -
+     - P4
+   * - top
+     - 1.5%
+     - 2.54%
+     - 3.08%
+     - T6, open
+   * - top, banks at 1.6 mW
+     - 1.5%
+     - 0.98%
+     - 1.19%
+     - T6, ``crewel_scu_bank_power``
+   * - monitor pins
+     - 1.5%
+     - 0.19%
+     -
+     - ``make check-targets`` on T6
+
+Monitor
+-------
+
+The monitor (18 x 14 um) sits in the spine a third of the way in from the
+west edge, at (237.24, 103.92) um with its pins north, under a 4 um placement
+halo on every side. Its LEF blocks M1 to M5 over its body, and signals pass
+over it on M6 and M7. Its layout comes from the analog team: the block's GDS
+holds an empty cell ``tv_monitor``, which the chip must replace with that
+team's GDS. Its timing and abstract views are the ones the block was built
+with, written from the data sheet. They give one set of arcs for every
+corner (setup 120 ps, hold 40 ps, clock to output 300 ps on ``ring_clk``),
+which the constraints derate by 10% both ways.
+
+The monitor must hold the droop alarm high for at least one core period
+(1 ns), or the core's synchronizer may miss it.
+
+Alarm path
+----------
+
+The droop alarm passes a two-flop synchronizer in the core domain (edges 1
+and 2), the broadcast register ``throttle`` (edge 3), each partition's port
+register (edge 4) and its credit register (edge 5). No credit pulse leaves
+from edge 5 on, so the latency from the alarm to the last credit at any
+``strmN_credit`` is 5 core cycles against a limit of 6. The top-level
+testbench measures 5 (run T6). The ring domain sees the alarm as a live bit
+and a sticky bit in the ``ALARM`` register.
 
 Scan
 ----
 
-- Eight core chains run from ``scan_in[k]`` through chain *k* of partitions 0
-  to 7 and then the top's own segment *k* to ``scan_out[k]``. The top's
-  segment comes last so that every partition's scan inputs keep the nets
-  that the RTL gives them, which lets the equivalence check compare them.
-  The ring domain has one chain from ``ring_scan_in`` to ``ring_scan_out``.
-- The kit's scan flop has only an inverted output, so each chain inverts at
-  every flop; the test patterns must allow for it.
-- ``scan_en`` is held at 0 in functional mode and at 1 in shift mode by the
-  constraints, so its own transitions are not timed at the top. The tester
-  must let it settle for a shift period before the first capture or shift
-  edge.
+Eight core chains run from ``scan_in[k]`` through chain *k* of partitions 0
+to 7 and then the top's own segment *k* to ``scan_out[k]``. The ring domain
+has one chain from ``ring_scan_in`` to ``ring_scan_out``. The kit's scan flop
+has only an inverted output, so a chain with an odd number of flops inverts.
 
-Hand-off views
---------------
+.. list-table:: Chains of the routed netlists (run T6)
+   :header-rows: 1
 
-``make handoff`` writes the block's GDS, LEF abstract, Liberty at SS, TT and
-FF, netlist, SPEF and SDC of each mode, the monitor's views and the
-partition's port budgets. Figures that rest on the register file's
-typical-only Liberty or on the monitor's data-sheet arcs are estimates.
+   * - chain
+     - flops
+     - inverts
+   * - 0
+     - 8,378
+     - no
+   * - 1
+     - 8,555
+     - yes
+   * - 2
+     - 8,482
+     - no
+   * - 3
+     - 8,427
+     - yes
+   * - 4
+     - 8,395
+     - yes
+   * - 5
+     - 8,458
+     - no
+   * - 6
+     - 8,419
+     - yes
+   * - 7
+     - 8,475
+     - yes
+   * - ring
+     - 65
+     - yes
+
+What was not checked
+--------------------
+
+- The register files have a typical Liberty only, and the monitor's views
+  rest on its data sheet. Figures that depend on either are estimates.
+- The GDS holds no layout for the monitor or the register files. The kit's
+  register file model is an abstract with no layout, so the chip must supply
+  the banks' GDS as well as the monitor's.
+- Library cells that the top and the partition share are merged by name in
+  the GDS and hold each shape twice. The geometry is the same.
+- DRC of the top ran on 370 of the die's 1,850 windows (run T6).
+- The top's static drop is open, at 3.08% against 1.5% (run T6).
+- The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
+  synchronizers is rejected by OpenROAD, which takes that pin for no start
+  point, so the sign-off does not time that wire.
+- In shift mode an OpenSTA session on the stock Liberty leaves the registers
+  behind clock gates unclocked, the partition's reference register among
+  them. The shift SDCs were read on the netlists, but their budgets were
+  timed only by the sign-off command.
+- With ports counted against the mean of all registers, partitions included,
+  flat timing finds ``out_lanes`` missing hold by up to 2.3 ps at FF (run T6).
+  The budgets count from the top's own registers, where the ports pass.
