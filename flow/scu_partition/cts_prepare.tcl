@@ -33,19 +33,22 @@ source $::env(PROJECT_ROOT)/flow/common/clock_gate_copies.tcl
 
 # PORT BUFFERS
 # Stitching put some scan outputs straight on the last flop of their chain,
-# whose output also feeds logic. Each such port gets a buffer of its own,
-# and a net of its own named after it, like the ports buffered in placement.
+# whose output also feeds logic. Each such port gets a buffer that drives it
+# alone, and a net of its own named after it, like the ports buffered in
+# placement.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
     continue
   }
+  # A repair buffer that also drives logic is no port buffer: restitching
+  # would move its input to the new chain end and take that logic along.
   set net [$bterm getNet]
   set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
-    }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] \
+      && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set buffered 1
   }
   if {$buffered} {
     continue

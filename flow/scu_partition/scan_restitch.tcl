@@ -14,12 +14,12 @@ proc chain_source {port_name} {
 
 proc chain_sink {port_name} {
   set bterm [[ord::get_db_block] findBTerm $port_name]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
+  set iterms [[$bterm getNet] getITerms]
+  set iterm [lindex $iterms 0]
+  if {[llength $iterms] != 1 || ![$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    utl::error FLW 932 "$port_name has no buffer that drives it alone"
   }
-  utl::error FLW 932 "$port_name has no port buffer"
+  return [$iterm getInst]
 }
 
 # LEAVES
