@@ -23,9 +23,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
+# Ports count from the top's own register nearest the mean clock arrival of
+# the top's own registers, which the helper finds while the partitions are
+# macros. Flat timing sets port_reference to the pins that the top's sign-off
+# chose, because there the partitions' registers would join the mean.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+if {[info exists ::port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference ring_clk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # The functional ports keep their functional budgets during shift.
 
