@@ -679,29 +679,40 @@ A session fails when:
 - more than 20 drivers have no parasitics or only part of them;
 - the timer reports that a later SPEF replaced a net that an earlier one gave
   in part, because one level's wires are then lost;
-- one of its six path sections is empty;
-- setup or hold slack of a register-to-register path is negative.
+- the top's sign-off names no port reference for the session's mode and
+  corner, or one that the flat netlist lacks or that lies in a partition;
+- one of its ten path sections is empty;
+- setup or hold slack of any path is negative, ports included.
 
 ``build/targets/flat_timing.txt`` begins with one summary line per session
-(setup and hold WNS and TNS, and the drivers without parasitics). The worst
-register-to-register paths through the partitions' inputs and outputs follow,
-for setup and hold, and then the worst paths overall, ports included. The
-last line reads ``FLAT TIMING PASS`` only when all four sessions pass.
+(setup and hold WNS, the register-to-register WNS beside each, and the
+drivers without parasitics). The port references and their clock arrival
+follow. Then come the worst register-to-register paths through the
+partitions' inputs and outputs, the worst paths from input ports and to
+output ports, and the worst paths overall, each for setup and hold. The last
+line reads ``FLAT TIMING PASS`` only when all four sessions pass.
 
 A net across a partition port is joined from both levels' SPEF. It is
 counted as partly annotated when one level lacks its side, which is the case
 for every such net in a dry run.
 
-The port budgets in the constraints count from the mean clock arrival of
-the registers. In a flat session that mean includes the partitions'
-registers, which the clock reaches later than the top's own registers, so
-port paths read differently from the top's sign-off. Port paths are
-therefore printed in the flat report but judged by the top's sign-off,
-which holds them to the specification's budgets.
+The port budgets count from one register of the top for each clock and
+corner. It is the top's own register whose clock arrival lies nearest the
+mean arrival of the top's own registers, as the sign-off command's helper
+finds it in the top's sign-off, where the partitions are macros. In a flat
+session the helper would also count the partitions' registers, which the
+clock reaches later. The flat session therefore takes the pins from the
+top's sign-off run, from that run's constraints as read
+(``timing/MODE/CORNER/effective.sdc``), and passes them to the constraints
+in ``port_reference``. The top's sign-off never sets that variable. A flat
+run needs a top sign-off run that finished after the top's final DEF was
+written, and fails without one.
 
 Before the top is routed, ``make flat-timing-dry-run`` writes the top's
 netlist from its latest database and times it without the top's parasitics.
-Its last line reads ``FLAT TIMING DRY RUN``, and it is never a sign-off result.
+Its ports count from the helper's own choice among all registers, since no
+top sign-off exists yet. Its last line reads ``FLAT TIMING DRY RUN``, and it
+is never a sign-off result.
 
 Targets outside sign-off
 ------------------------
@@ -750,11 +761,12 @@ SLVT, 2.01% of drop at the monitor and 2.8% for both levels). The second run
 names files that don't exist, and the third gives each input a file of the
 wrong kind. Every check must fail in every run.
 
-``make flat-timing-bad`` runs a functional session at SS four times: with
+``make flat-timing-bad`` runs a functional session at SS five times: with
 a missing SPEF, with a partition netlist in which one cell's master is
 unknown, with constraints that have no clock together with parasitics that
-name none of the top's nets, and with a 600 ps clock. Each session must fail
-for its own reason.
+name none of the top's nets, with a 600 ps clock, and on the routed top with
+the core clock's port reference moved to a register in ``u_part0``. Each
+session must fail for its own reason.
 
 Timing exceptions inside one clock
 ----------------------------------

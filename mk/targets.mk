@@ -8,7 +8,7 @@ TARGET_THREADS ?= 2
 # each copy reads the partition's parasitics under its own instance path. One
 # session for each mode and corner, each with that corner's Liberty alone.
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
-FLAT_SECTIONS := 6
+FLAT_SECTIONS := 10
 FLAT_UNANNOTATED_LIMIT := 20
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -27,12 +27,15 @@ flat_libs = $(foreach vt,LVT SLVT RVT,$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_,S
 flat_from_signoff = $(shell test -e build/$(1)/final/$(1).def -a build/signoff/$(1)/report.json -nt build/$(1)/final/$(1).def && echo yes)
 flat_netlist = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/orfs/results/asap7/$(1)/base/6_final.v)
 flat_spef = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/orfs/results/asap7/$(1)/base/6_final.spef)
+flat_reference = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/timing)
 
 # Time every session, then gather the summary lines ahead of the paths. The
 # verdict needs each session to pass with all of its path sections. Where the
 # log tells that a later SPEF replaced a net that an earlier one gave in part,
 # one level's wires are lost, so that session fails.
-# $(call flat_timing,REPORT,TOP_NETLIST,TOP_SPEF_OR_EMPTY)
+# Port budgets count from the registers that the top's sign-off chose, which
+# its constraints as read name for each mode and corner.
+# $(call flat_timing,REPORT,TOP_NETLIST,TOP_SPEF_OR_EMPTY,TOP_SIGNOFF_TIMING_OR_EMPTY)
 flat_timing = mkdir -p $(TARGETS_BUILD)/flat; \
 	test -n "$(ROUTER_EXE)" || { echo "the router is not installed"; false; }; \
 	for session in $(FLAT_SESSIONS); do \
@@ -41,9 +44,10 @@ flat_timing = mkdir -p $(TARGETS_BUILD)/flat; \
 	  rm -f $$result; \
 	  case $$corner in SS) libs="$(call flat_libs,SS)";; FF) libs="$(call flat_libs,FF)";; esac; \
 	  partition_spef=$(call flat_spef,scu_partition,CORNER); top_spef=$(3); \
+	  reference=$(if $(4),$(4)/$$mode/$$corner/effective.sdc); \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/crewel_scu_$$mode.sdc FLAT_REPORT=$$result \
 	  FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$$libs" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
-	  FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$${top_spef/CORNER/$$corner} \
+	  FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$${top_spef/CORNER/$$corner} FLAT_REFERENCE=$$reference \
 	  FLAT_PARTITION_NETLIST=$(call flat_netlist,scu_partition) FLAT_PARTITION_SPEF=$${partition_spef/CORNER/$$corner} \
 	    $(ROUTER_EXE) -exit -no_splash -threads $(TARGET_THREADS) scripts/flat_timing.tcl > $${result%.txt}.log 2>&1; \
 	  test -s $$result || echo "$$mode $$corner  FAIL the session stopped, see $${result%.txt}.log" > $$result; \
@@ -53,6 +57,7 @@ flat_timing = mkdir -p $(TARGETS_BUILD)/flat; \
 	{ for session in $(FLAT_SESSIONS); do head -1 $(TARGETS_BUILD)/flat/$(notdir $(1:.txt=))_$$session.txt; done; \
 	  echo "partition: $(call flat_netlist,scu_partition), $(call flat_spef,scu_partition,CORNER)"; \
 	  echo "top: $(2), $(if $(3),$(3),no parasitics)"; \
+	  echo "port reference: $(if $(4),$(4)/MODE/CORNER/effective.sdc,none)"; \
 	  echo "parasitics warnings:"; \
 	  for session in $(FLAT_SESSIONS); do tools/flat_timing_log.sh \
 	    $(TARGETS_BUILD)/flat/$(notdir $(1:.txt=))_$$session.log | sed "s/^/  $$session /"; done; \
@@ -61,7 +66,7 @@ flat_timing = mkdir -p $(TARGETS_BUILD)/flat; \
 	if [ -z "$(3)" ]; then echo "FLAT TIMING DRY RUN, not a sign-off result" >> $(1); \
 	elif [ $$passed -eq 4 -a $$sections -eq $$(( 4 * $(FLAT_SECTIONS) )) ]; then echo "FLAT TIMING PASS" >> $(1); \
 	else echo "FLAT TIMING FAIL ($$passed of 4 sessions pass, $$sections of $$(( 4 * $(FLAT_SECTIONS) )) path sections)" >> $(1); fi; \
-	head -6 $(1); tail -1 $(1); tail -1 $(1) | grep -qx "FLAT TIMING PASS"
+	head -7 $(1); tail -1 $(1); tail -1 $(1) | grep -qx "FLAT TIMING PASS"
 
 # The top's netlist and parasitics come from its sign-off run or the router,
 # as the partition's do. The top must have been laid out after the partition's
@@ -71,7 +76,7 @@ flat-timing:
 	@test ! -e $(TOP_FINAL)/crewel_scu.def -o $(TOP_FINAL)/crewel_scu.def -nt $(PARTITION_FINAL)/scu_partition.def \
 		|| { echo "FLAT TIMING FAIL, the top's final DEF is older than the partition's, so it holds another layout" \
 		| tee $(TARGETS_BUILD)/flat_timing.txt; false; }
-	@$(call flat_timing,$(TARGETS_BUILD)/flat_timing.txt,$(call flat_netlist,crewel_scu),$(call flat_spef,crewel_scu,CORNER))
+	@$(call flat_timing,$(TARGETS_BUILD)/flat_timing.txt,$(call flat_netlist,crewel_scu),$(call flat_spef,crewel_scu,CORNER),$(call flat_reference,crewel_scu))
 
 # Before the top is routed, its netlist is written from its latest database
 # and its nets have no parasitics. Such a run is never a pass: its sessions
@@ -140,10 +145,11 @@ check-targets-bad:
 # clock, and on a clock too short for the layout.
 FLAT_BAD := $(TARGETS_BUILD)/flat_bad
 
-# One functional session at the slow corner: $(call flat_bad_session,NAME,SDC,PARTITION_NETLIST,TOP_SPEF)
+# One functional session at the slow corner, on the top's placed netlist unless another is given:
+# $(call flat_bad_session,NAME,SDC,PARTITION_NETLIST,TOP_SPEF,PORT_REFERENCE,TOP_NETLIST)
 flat_bad_session = FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=$(2) FLAT_REPORT=$(FLAT_BAD)/$(1).txt \
 	FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call flat_libs,SS)" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
-	FLAT_TOP_NETLIST=$(FLAT_DRY_NETLIST) FLAT_TOP_SPEF=$(4) \
+	FLAT_TOP_NETLIST=$(if $(6),$(6),$(FLAT_DRY_NETLIST)) FLAT_TOP_SPEF=$(4) FLAT_REFERENCE=$(5) \
 	FLAT_PARTITION_NETLIST=$(3) FLAT_PARTITION_SPEF=$(call flat_spef,scu_partition,SS) \
 	$(ROUTER_EXE) -exit -no_splash -threads $(TARGET_THREADS) scripts/flat_timing.tcl > $(FLAT_BAD)/$(1).log 2>&1
 
@@ -162,4 +168,9 @@ flat-timing-bad:
 	! cmp -s constraints/crewel_scu_func.sdc $(FLAT_BAD)/short_clock.sdc
 	! $(call flat_bad_session,short_clock,$(FLAT_BAD)/short_clock.sdc,$(call flat_netlist,scu_partition),)
 	grep "FAIL setup" $(FLAT_BAD)/short_clock.txt
-	@echo "the flat timing session failed the missing file, the broken inputs and the short clock"
+	test -n "$(call flat_reference,crewel_scu)" || { echo "the top's sign-off has not timed its layout"; false; }
+	sed 's|\(get_clocks {clk}\].*-reference_pin \[get_pins {\)[^}]*|\1u_part0/u_in_port.fill[0]$$_DFF_P_/CLK|' \
+		$(call flat_reference,crewel_scu)/func/SS/effective.sdc > $(FLAT_BAD)/partition_reference.sdc
+	! $(call flat_bad_session,partition_reference,constraints/crewel_scu_func.sdc,$(call flat_netlist,scu_partition),$(call flat_spef,crewel_scu,SS),$(FLAT_BAD)/partition_reference.sdc,$(call flat_netlist,crewel_scu))
+	grep "FAIL port reference u_part0/u_in_port.fill\[0\]\$$_DFF_P_/CLK lies in u_part0" $(FLAT_BAD)/partition_reference.txt
+	@echo "the flat timing session failed the missing file, the broken inputs, the short clock and a partition's register as port reference"

@@ -2,6 +2,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report_file $::env(FLAT_REPORT)
 set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
+set reference_file $::env(FLAT_REFERENCE)
 set dry_run [expr {$::env(FLAT_TOP_SPEF) eq ""}]
 set failures {}
 
@@ -21,7 +22,7 @@ proc finish {summary} {
 
 # INPUTS
 set inputs [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TOP_NETLIST) \
-  $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_PARTITION_SPEF) $::env(FLAT_TOP_SPEF)]
+  $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_PARTITION_SPEF) $::env(FLAT_TOP_SPEF) $reference_file]
 foreach file $inputs {
   if {![file readable $file]} {
     lappend failures "missing $file"
@@ -84,9 +85,44 @@ if {!$dry_run} {
   read_spef $::env(FLAT_TOP_SPEF)
 }
 
+# PORT REFERENCE
+# Ports count from the register that the top's sign-off chose for this mode
+# and corner, taken from the constraints as it read them. Flat, the helper
+# would take the partitions' registers into the mean as well. A dry run has no
+# such sign-off and keeps the helper's flat choice.
+if {$reference_file ne ""} {
+  set text [open $reference_file]
+  set sdc_read [read $text]
+  close $text
+  set references {}
+  foreach clock {clk ring_clk} {
+    set pattern {-clock \[get_clocks \{CLOCK\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+    set pattern [string map [list CLOCK $clock] $pattern]
+    set names [lsort -unique [lmap {line name} [regexp -all -inline -- $pattern $sdc_read] { set name }]]
+    if {[llength $names] != 1} {
+      lappend failures "[llength $names] port references for $clock in $reference_file"
+      continue
+    }
+    set pin [get_pins -quiet [lindex $names 0]]
+    if {$pin eq ""} {
+      lappend failures "port reference [lindex $names 0] not found"
+      continue
+    }
+    foreach partition $partitions {
+      if {[string match "[get_full_name $partition]/*" [get_full_name $pin]]} {
+        lappend failures "port reference [get_full_name $pin] lies in [get_full_name $partition]"
+      }
+    }
+    dict set references $clock [get_full_name $pin]
+  }
+  if {[dict size $references] == 2} {
+    set ::port_reference $references
+  }
+} elseif {!$dry_run} {
+  lappend failures "no port reference, since the top's sign-off has not timed this layout"
+}
+
 # CONSTRAINTS
-# The port budgets of the constraints count from the mean clock arrival once
-# the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
@@ -139,16 +175,15 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
 }
 
 # SLACK
-# Register-to-register paths are judged here. Port paths keep their budgets from
-# the mean arrival of the top's own registers, which the top's sign-off judges;
-# flat, that mean also takes in the partitions' registers, so port paths are
-# printed below but not judged.
+# Every path is judged, ports included. The register-to-register figure is
+# given beside it.
 set registers [all_registers]
 set slack {}
 foreach {side name} {max setup min hold} {
-  set worst 1e30
+  set worst [worst_slack -$side]
+  set internal 1e30
   foreach path [find_timing_paths -path_delay $side -from $registers -to $registers -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
+    set internal [expr {min($internal, [get_property $path slack])}]
   }
   if {$worst < 0} {
     lappend failures $name
@@ -158,19 +193,26 @@ foreach {side name} {max setup min hold} {
   } else {
     append slack [format "  %s WNS %.1f ps" $name $worst]
   }
-  append slack [format " (ports included %.1f ps)" [worst_slack -$side]]
+  if {$internal < 1e20} {
+    append slack [format " (register to register %.1f ps)" $internal]
+  }
 }
 
-# PATHS ACROSS THE PARTITION BOUNDARY
-# Register to register, so that the port budgets, which the overall paths
-# show, don't hide them.
+# PATH SECTIONS
+# Paths across the partition boundary are register to register, so that the
+# port budgets don't hide them.
 set partition_inputs [get_pins -of_objects $partitions -filter "direction == input"]
 set partition_outputs [get_pins -of_objects $partitions -filter "direction == output"]
+set data_inputs [all_inputs -no_clocks]
 set sections [list \
   "setup, top into the partitions" [list -path_delay max -from $registers -through $partition_inputs -to $registers] \
   "setup, partitions into the top" [list -path_delay max -from $registers -through $partition_outputs -to $registers] \
   "hold, top into the partitions" [list -path_delay min -from $registers -through $partition_inputs -to $registers] \
   "hold, partitions into the top" [list -path_delay min -from $registers -through $partition_outputs -to $registers] \
+  "setup, input ports" [list -path_delay max -from $data_inputs] \
+  "setup, output ports" [list -path_delay max -to [all_outputs]] \
+  "hold, input ports" [list -path_delay min -from $data_inputs] \
+  "hold, output ports" [list -path_delay min -to [all_outputs]] \
   "worst setup paths" [list -path_delay max] \
   "worst hold paths" [list -path_delay min]]
 set paths [open $report_file.paths w]
@@ -178,6 +220,14 @@ if {[catch {format %.1f [mean_clock_arrival clk]} mean_arrival]} {
   set mean_arrival unknown
 }
 puts $paths "\n$mode $corner: clk mean register arrival $mean_arrival ps, the partitions' registers included"
+if {[info exists ::port_reference]} {
+  dict for {clock name} $::port_reference {
+    sta::with_output_to_variable text {report_arrival -digits 1 [get_pins $name]}
+    set arrival unknown
+    regexp "\\($clock \\^\\) r (\\S+:\\S+)" $text -> arrival
+    puts $paths "$mode $corner: $clock ports count from $name, clock arrival $arrival ps"
+  }
+}
 foreach {title options} $sections {
   sta::with_output_to_variable text {report_checks {*}$options -group_path_count 3 -fields {fanout cap slew} -digits 1}
   if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
