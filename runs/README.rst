@@ -119,3 +119,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc)
      - 6,579 top cells and taps
      - `t6_top_signoff_whole.rst`
+   * - T9
+     - top
+     - flat timing against the top's port reference
+     - +22.0 (flat)
+     - 0
+     - +8.3 (flat)
+     - 
+     - 
+     - 
+     - `t9_flat_port_reference.rst`
