@@ -129,3 +129,13 @@ macros and taps.
      - 
      - 6,516 (44.2%)
      - `p5_partition_floorplan.rst`
+   * - T9
+     - top
+     - flat timing against the top's port reference
+     - +22.0 (flat)
+     - 0
+     - +8.3 (flat)
+     - 
+     - 
+     - 
+     - `t9_flat_port_reference.rst`
