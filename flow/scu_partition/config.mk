@@ -61,6 +61,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # mean arrival (ps, SS). The gate and its wire take it back, so the banks are
 # clocked at about the mean, not a leaf level after it.
 export SCU_BANK_CLOCK_LEAD = 60
+export SCU_BANK_CLOCK_GATE = ICGx5_ASAP7_75t_L
 # Registers a copy of a clock gate drives.
 export SCU_CLOCK_GATE_FANOUT = 24
 export SCU_SDC_FILE = $(PROJECT_ROOT)/constraints/scu_partition_func.sdc

@@ -81,13 +81,22 @@ proc clock_net_parent {net} {
   return ""
 }
 
+# The RTL's gate is the smallest, whose edges at a bank's clock pin took
+# 232 ps at SS, beyond the register file's tables. Resizing skips clock
+# gates, so each bank gate takes SCU_BANK_CLOCK_GATE here.
 set target [expr {[mean_clock_arrival clk slow] - $::env(SCU_BANK_CLOCK_LEAD)}]
+set gate_master [[ord::get_db] findMaster $::env(SCU_BANK_CLOCK_GATE)]
 foreach gate $::scu_bank_clock_gates {
+  set box ""
   foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$load getInst] getMaster] isBlock]} {
       set box [$load getBBox]
     }
   }
+  if {$box eq ""} {
+    utl::error FLW 953 "[$gate getName] drives no bank"
+  }
+  $gate swapMaster $gate_master
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
