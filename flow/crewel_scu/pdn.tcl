@@ -26,17 +26,25 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # M7 straps cross each partition's M6 pins and join them to every M8 strap
-# above. One pair stands either side of the partition's vertical centre line,
-# where sign-off's drop analysis draws a hardened block's current, and the
-# rest follow every 5.4 um. The straps end at the partition's edges, so that
-# no M7 or V7 of the grid reaches the bands and the spine.
+# above. Sign-off's drop analysis draws a hardened block's whole current at
+# the centre of its M6 pins, so a VDD strap stands on the partition's
+# vertical centre line with a VSS strap either side, and both rails meet the
+# pins within 0.5 um of that point. The other straps follow in pairs every
+# 5.4 um. The straps end at the partition's edges, so that no M7 or V7 of the
+# grid reaches the bands and the spine.
 set partition_master [[ord::get_db] findMaster scu_partition]
 set partition_centre [expr {[$partition_master getWidth] / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set partition_strap_offset [expr {fmod($partition_centre - 0.272 - 0.544, 5.4)}]
 define_pdn_grid -name partitions -macro -cells scu_partition -voltage_domains CORE \
   -halo {0 0.6 0 0.6}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 \
-  -offset $partition_strap_offset
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 \
+  -offset [expr {fmod($partition_centre + 2.364, 5.4)}] -starts_with POWER
+
+# The centre straps stand 0.192 um apart. With a VSS strap 0.128 um from the
+# VDD strap, pdngen left it out without a message.
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch 5.4 -nets VDD \
+  -offset $partition_centre -number_of_straps 1
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -pitch 1.472 -nets VSS \
+  -offset [expr {$partition_centre - 0.736}] -number_of_straps 2
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.114
 
