@@ -46,8 +46,9 @@ Physical view
   each group over its partition. ``out_*`` leaves on the east edge. Clocks,
   resets, the ring and scan are on the west edge.
 - Signals use M1 to M7. M8 and M9 carry power only. The block is fed at bump
-  sites on M9, each rail on a 50 um pitch; the feed points used for sign-off
-  are listed in ``flow/crewel_scu/bump_sources.toml``.
+  sites on M9, in one array of 25 um columns and 50 um rows in which VDD and
+  VSS alternate along both. The feed points used for sign-off are listed in
+  ``flow/crewel_scu/bump_sources.toml``.
 - The static drop is shared out between the levels: 1.0% inside a partition
   and 1.5% in the top, for 2.5% a rail; 1.5% at the monitor's supply pins.
 

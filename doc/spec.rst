@@ -530,17 +530,21 @@ Power
   M6. The top has M5 straps for its own cells and a mesh of 1.6 um M8 and M9
   straps, each rail every 5.4 um on both. Over each partition, M7 straps
   (0.544 um, a pair every 5.4 um) cross its M6 pins and join them to every M8
-  strap. They end 0.2 um beyond the partition's outermost supply pins, clear
-  of its signal pins on both edges, and the top's own grid keeps 0.6 um off
-  the partitions' north and south edges. The monitor's M5 pins meet the M8
-  straps by via stacks.
+  strap. A VDD strap stands on the partition's vertical centre line with a
+  VSS strap 0.736 um to either side, because sign-off draws the partition's
+  current at the centre of its pins. The straps end 0.2 um beyond the
+  partition's outermost supply pins, clear of its signal pins on both edges,
+  and the top's own grid keeps 0.6 um off the partitions' north and south
+  edges. The monitor's M5 pins meet the M8 straps by via stacks.
 - Stacks from M5 to M8 are at most four cuts tall, because their M6 and M7
   pads take the size of the cut array and M6 may be no wider than 640 nm
   across its direction.
 - The static drop is shared out: 1.0% inside a partition and 1.5% in the top,
   for 2.5% a rail, and 1.5% at the monitor's supply pins. Each bank counts
   1.6 mW and the monitor 0.4 mW. Sign-off feeds each rail at bump sites on
-  M9, a 50 um pitch apart, as points on the straps under each 16 um pad.
+  M9, as points on the straps under each 16 um pad. The bumps form one array
+  of 25 um columns and 50 um rows, and the rails alternate along both, so
+  that each rail has a bump in every column.
 
 Throughput
 ----------
