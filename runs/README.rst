@@ -119,3 +119,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc)
      - 6,579 top cells and taps
      - `t6_top_signoff_whole.rst`
+   * - T7
+     - top
+     - GDS; routing, slack, electrical, grid, lvs; ir at 38 mW a partition
+     - +15.4
+     - 0
+     - +10.7
+     - 
+     - 0 (router)
+     - 
+     - `t7_top_grid_gated.rst`
