@@ -351,8 +351,10 @@ is known.
 The static drop is shared out between the levels: 1.0% inside a partition
 and 1.5% in the top, for 2.5% a rail counted from the M9 points under the
 bumps, and 1.5% at the monitor's supply pins. The drop in the bumps and the
-package is the chip's. Sign-off feeds each rail at bump sites on a 50 um
-pitch, as points on the M9 straps under each 16 um pad.
+package is the chip's. The block is fed at bump sites on M9, in one array of
+25 um columns and 50 um rows in which VDD and VSS alternate along both.
+Sign-off takes points on the M9 straps under each 16 um pad, listed in
+``flow/crewel_scu/bump_sources.toml``.
 
 .. list-table::
    :header-rows: 1

@@ -139,3 +139,13 @@ macros and taps.
      - 
      - 
      - `t9_flat_port_reference.rst`
+   * - T7
+     - top
+     - GDS; routing, slack, electrical, grid, lvs; ir at 38 mW a partition
+     - +15.4
+     - 0
+     - +10.7
+     - 
+     - 0 (router)
+     - 
+     - `t7_top_grid_gated.rst`
