@@ -213,6 +213,79 @@ reader with only the requirements and the specification.
        cycles) is stated.
      - ``alarm``
 
+Review of the bank clock gates
+------------------------------
+
+Each bank's write clock is gated by its write enable and its read clock by the
+read enable (``scu_sram``), after the RTL freeze, because the banks' clock
+pins drew 46.8 mW of each partition's 76.2 mW in the top's ir check (run T6).
+The change was reviewed once by a reader who had no part in it, with the
+requirements, the specification, the RTL and flow change, the partition's
+routed layout and its sign-off run (P6a, banks gated, row centred). The review
+ran the testbench with a shadow of every bank on the free-running clock
+(now ``tb/scu_bank_check.sv`` in ``make bench``), a unit test of ``scu_sram``
+alone in scan shift, and static timing of the routed partition one corner a
+session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - G1
+     - Read data held while the read clock is stopped. The read-out register
+       samples the banks only at the edge after a read, and zeros them in
+       every other cycle through ``fetch_alive``.
+     - none
+     - Holds, no change needed.
+     - bank check in all ten runs: 0 mismatches in 350,000 cycles, 300,000
+       of them with the read clock stopped
+   * - G2
+     - The first read after each reset. The grant register resets to 0, so
+       the read gate is closed during reset. The partition has no ring reset,
+       so both resets act on the banks as the core reset does.
+     - none
+     - Holds, no change needed.
+     - ``resets`` (45 first reads checked), bank check
+   * - G3
+     - A same-row read and write at one edge. Read edges come exactly when
+       ``ren_in`` is 1, as before, and the model's collision test reads
+       ``wen_in``. A collision in a lane that is not alive would be masked at
+       the read-out.
+     - minor
+     - The bank check flags a collision in any bank; the interface table says
+       so.
+     - bank check (0 collisions in all ten runs)
+   * - G4
+     - Scan shift with the gates overridden. The banks take every edge and
+       read or write only where their enable pins are 1, which scan data
+       drives. Nothing depends on the banks' contents across a reset.
+     - none
+     - Holds, no change needed. Shift-mode hold at the bank pins is at least
+       10.3 ps at FF.
+     - ``scu_sram`` unit test (10,000 cycles each way), sign-off shift mode
+   * - G5
+     - The gated branches in the tree. The RTL's ``ICGx1`` drove each bank
+       clock pin with a 232 ps edge at SS (150 ps at TT), beyond the register
+       file's tables, and clocked the banks 50 to 63 ps after the registers'
+       mean. Sign-off's clocks check does not count macros, so it passed.
+     - major
+     - The flow sizes each bank gate to ``ICGx5_ASAP7_75t_L`` after hanging
+       it on the tree (estimated 54/36/27 ps at SS/TT/FF, banks 25 to 38 ps
+       before the mean).
+     - run P6
+   * - G6
+     - Hold at the bank pins at FF and setup at SS. The later bank clock cost
+       up to 29 ps of hold on ``ren_in`` and ``raddr_in``, which repair made
+       up with 764 more hold buffers; every pin still passed.
+     - none
+     - Holds. Sizing the gates (G5) moves the banks early again.
+     - partition sign-off, run P6
+
 Later changes
 -------------
 

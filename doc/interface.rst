@@ -336,7 +336,8 @@ Conflicts and their outcome
      - both carry the beat's tag; the dense one leaves first
    * - a bank row read and written at one edge
      - never issued (the read follows the wave's last write by at least one
-       edge); the SRAM model returns X so that the testbench sees it
+       edge); the testbench's bank check flags one in any bank, since the
+       SRAM model's X reaches the output only in live lanes
    * - a spill and the next beat in one bank
      - written together when the beat starts at the spill's row; otherwise
        the spill is written alone and the beat waits one cycle
