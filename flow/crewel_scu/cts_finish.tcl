@@ -15,13 +15,13 @@ estimate_parasitics -placement
 # PARTITION CLOCK PINS
 # A partition's registers are clocked at its pin's arrival plus the insertion
 # delay of its view, midway between the view's earliest and latest sink. They
-# are aimed 40 ps ahead of the top's registers at the slow corner (about 25
-# at the fast one). The stream ports reach 4,300 FIFO registers a partition
-# with no minimum input delay, across the derated difference of two clock
-# paths of 600 ps, and balanced clocks left them 45 ps short of hold at the
-# fast corner, which took 20,000 hold buffers. A partition that comes early
-# gets a buffer in front of its pin, one a round; one that comes late moves
-# to the net above its driver.
+# are aimed 15 ps ahead of the top's registers at the slow corner, which is
+# where the tree builder puts them. The stream ports reach 4,300 FIFO
+# registers a partition with no minimum input delay, across the derated
+# difference of two clock paths of 600 ps, and each 10 ps that a partition
+# comes later costs about 2,000 hold buffers in the edge bands. A partition
+# that comes early gets a buffer in front of its pin, one a round; one that
+# comes late moves to the net above its driver.
 proc view_insertion_delay {library slew} {
   set file [open $library]
   set text [read $file]
@@ -45,8 +45,13 @@ proc view_insertion_delay {library slew} {
   return [expr {$total / 2}]
 }
 
+# The pin is read in the slow scene alone, as the registers' mean is. With
+# both corners loaded, its arrival_min_rise property is the fast corner's,
+# which read every pin about 70 ps early.
 proc partition_offset {pin register_mean} {
-  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  sta::with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late
+  set arrival [expr {($early + $late) / 2}]
   if {[catch {get_property $pin slew_max_rise} slew]} {
     set slew 30.0
   }
@@ -54,7 +59,7 @@ proc partition_offset {pin register_mean} {
   return [list [expr {$arrival + $delay - $register_mean}] $arrival $delay]
 }
 
-set aim -40
+set aim -15
 set tolerance 12
 set centre_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
 set register_mean [mean_clock_arrival clk slow]
