@@ -119,3 +119,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc)
      - 6,579 top cells and taps
      - `t6_top_signoff_whole.rst`
+   * - T8
+     - top
+     - GDS, sign-off of slack, electrical, routing and power (clocks unfinished)
+     - +23.3
+     - 0
+     - +5.0
+     - 
+     - 0 (router)
+     - 
+     - `t8_top_clock_trunk.rst`
