@@ -121,8 +121,8 @@ macros and taps.
      - `t6_top_signoff_whole.rst`
    * - T8
      - top
-     - GDS, sign-off of slack, electrical, routing and power (clocks unfinished)
-     - +23.3
+     - GDS, sign-off of slack, clocks, electrical, routing and power
+     - +18.2
      - 0
      - +5.0
      - 

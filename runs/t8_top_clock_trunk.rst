@@ -137,11 +137,12 @@ Results
 Trial f was taken to the final layout with ``make cts-top grt-top`` and the
 final report, and signed off with ``signoff run signoff/crewel_scu.toml
 --only slack,clocks,electrical,routing,power -j 4``. The router left no
-violation. slack, electrical, routing and power passed. The clocks check
-was still in its timing audit after 55 minutes and had not reported when
-this record was written, so the port registers' spread around the mean is
-not yet known. The top's own tree is the builder's, as in T6, whose port
-registers lay within 12 ps of the mean.
+violation. All five checks passed in 62 minutes, the clocks check's timing
+audit 58 of them::
+
+    PASS  clocks       16 of 16 items passed, 3736 s
+    port_skew/func/SS/clk pass 0.013139 ns (at most 0.047059), u_merge.skid_count[2]$_DFF_P_/CLK at 0.572, mean 0.5589
+    figures: wire_length_um=1.0474e+06 power_mw=630.64 period_ns=0.94117 setup_slack_ns=0.018248 hold_slack_ns=0.005029
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +170,13 @@ registers lay within 12 ps of the mean.
      - +1.1 / +4.9
    * - setup / hold WNS, sign-off (ps)
      - +21.5 / +8.7
-     - +23.3 / +5.0
+     - +18.2 / +5.0
    * - port registers from the mean, SS / FF (ps)
      - 12.0 / 8.8
-     - not finished
+     - 13.1 / 10.1
+   * - sign-off power, partitions at 76.2 mW each (mW)
+     - 634.46
+     - 630.64
    * - top's own cells at sign-off's workload activity, TT (mW)
      - 24.46
      - 20.64
@@ -202,7 +206,6 @@ read-out path is among the worst.
 Not checked
 -----------
 
-- The clocks check had not ended (see above).
 - drc, ir and the rest of the whole sign-off run, equivalence and flat timing
   (``make flat-timing``) were not run on this layout.
 - The partition's views are those of T6; the partition rebuild that was
