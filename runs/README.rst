@@ -149,3 +149,13 @@ macros and taps.
      - 0 (router)
      - 
      - `t7_top_grid_gated.rst`
+   * - T8
+     - top
+     - GDS, sign-off of slack, clocks, electrical, routing and power
+     - +18.2
+     - 0
+     - +5.0
+     - 
+     - 0 (router)
+     - 
+     - `t8_top_clock_trunk.rst`
