@@ -218,8 +218,11 @@ TOP_SIGNOFF_INPUTS = $(TOP_NETLIST) $(TOP_FINAL)/crewel_scu.def $(TOP_FINAL)/cre
 $(TOP_BUILD)/signoff/inputs.sha: $(TOP_FINAL)/crewel_scu.gds FORCE
 	@$(STAMP) $@ $(TOP_SIGNOFF_INPUTS) -- "$(shell signoff --version 2>/dev/null)"
 
+# Sign-off's threads change no figure, only its time.
+TOP_SIGNOFF_CORES := 10
+
 $(TOP_SIGNOFF)/report.json: $(TOP_BUILD)/signoff/inputs.sha
-	signoff run signoff/crewel_scu.toml -j $(TOP_LAYOUT_CORES) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/signoff/signoff.log 2>&1 \
+	signoff run signoff/crewel_scu.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/signoff/signoff.log 2>&1 \
 		|| { tail -40 $(TOP_BUILD)/signoff/signoff.log; false; }
 
 signoff-top: $(TOP_SIGNOFF)/report.json
