@@ -77,6 +77,9 @@ export SCU_SDC_FILE = $(PROJECT_ROOT)/constraints/crewel_scu_func.sdc
 export SCU_CLOCK_GATE_FANOUT = 24
 # Scan enable tree, from the registers up: fanout and cell of each level.
 export SCU_SCAN_ENABLE_TREE = 16 BUFx4f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L 4 BUFx16f_ASAP7_75t_L
+# Repeaters on the lines from the scan_en port to the tree's root buffers.
+export SCU_SCAN_ENABLE_REACH = 150
+export SCU_SCAN_ENABLE_REPEATER = BUFx12f_ASAP7_75t_L
 
 # REPAIR
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than by its

@@ -4,6 +4,48 @@ set dbu [$block getDbUnitsPerMicron]
 # SCAN ENABLE
 # Built behind the tree, so that it reaches the copies of the clock gates.
 source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+
+# SCAN ENABLE REPEATERS
+# The tree's root buffers stand at the centres of their thirds of the die, up
+# to 600 um from the port, and on the routed wire the port's net read 1.48 ns
+# of slew at SS against 0.32 ns. No repair sees it, because the functional
+# constraints hold scan_en at 0, and a repair of every net on the global
+# routes added 15,000 buffers. Each root buffer therefore gets its own line
+# of repeaters from the port, one every SCU_SCAN_ENABLE_REACH um.
+set port_net [[$block findBTerm scan_en] getNet]
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set reach [expr {$::env(SCU_SCAN_ENABLE_REACH) * $dbu}]
+set repeater_master [[ord::get_db] findMaster $::env(SCU_SCAN_ENABLE_REPEATER)]
+set line 0
+set repeaters 0
+foreach load [$port_net getITerms] {
+  lassign [[$load getInst] getLocation] load_x load_y
+  set distance [expr {abs($load_x - $port_x) + abs($load_y - $port_y)}]
+  set steps [expr {int(ceil($distance / double($reach)))}]
+  set net $port_net
+  for {set step 1} {$step < $steps} {incr step} {
+    set name "scan_en_repeater_${line}_$step"
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set output [odb::dbNet_create $block "${name}_out"]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    set fraction [expr {double($step) / $steps}]
+    $repeater setLocation [expr {int($port_x + $fraction * ($load_x - $port_x))}] \
+      [expr {int($port_y + $fraction * ($load_y - $port_y))}]
+    $repeater setPlacementStatus PLACED
+    set net $output
+    incr repeaters
+  }
+  if {$net ne $port_net} {
+    $load disconnect
+    $load connect $net
+  }
+  incr line
+}
+global_connect
+utl::info FLW 945 "scan enable: $repeaters repeaters on $line lines from the port"
 detailed_placement
 
 # CONSTRAINTS AGAIN
