@@ -129,16 +129,6 @@ macros and taps.
      - 
      - 6,516 (44.2%)
      - `p5_partition_floorplan.rst`
-   * - T9
-     - top
-     - flat timing against the top's port reference
-     - +22.0 (flat)
-     - 0
-     - +8.3 (flat)
-     - 
-     - 
-     - 
-     - `t9_flat_port_reference.rst`
    * - T7
      - top
      - GDS; routing, slack, electrical, grid, lvs; ir at 38 mW a partition
@@ -159,3 +149,33 @@ macros and taps.
      - 0 (router)
      - 
      - `t8_top_clock_trunk.rst`
+   * - T9
+     - top
+     - flat timing against the top's port reference
+     - +22.0 (flat)
+     - 0
+     - +8.3 (flat)
+     - 
+     - 
+     - 
+     - `t9_flat_port_reference.rst`
+   * - P6
+     - partition
+     - whole sign-off, gated bank clocks (P6a, P6b, P6)
+     - +82.5
+     - 0
+     - +7.9
+     - 0
+     - 0 (router), none beyond stock rules (drc)
+     - 6,983 (47.4%)
+     - `p6_partition_gated_banks.rst`
+   * - T10
+     - top
+     - GDS; ir, slack, electrical, routing, power
+     - +59.6
+     - 0
+     - +6.3
+     - 
+     - 0 (router)
+     - 
+     - `t10_top_gated_partitions.rst`
