@@ -497,10 +497,17 @@ clock) face the spine at the same x offsets in every partition, so the two
 partitions of a column line up bit for bit. The vertical channels between
 columns are plain and under 11 um wide.
 
-Inside a partition the data flows north to south: stream pins, FIFO and
-crossbar in the north half, the eight banks in one row across the middle as
-four facing pairs (MY then R0, pins on a shared channel), and the read-out
-register in the south band.
+Inside a partition the data flows north to south: stream pins, FIFO, slot
+allocation and crossbar in the north, the eight banks in one row of four
+facing pairs (MY then R0, pins on a shared 26.2 um channel), and the read-out
+register and output buffers in a band under the row. The row stands at
+y = 8.64 um, which leaves 4.48 um of core below its 2 um halo: the read-out
+register and output buffers take about 310 um2 at placement, 2.9 um of the
+core's width at the placement density of 0.62, and the M4 track phase of the
+bank pins lifts the row by whole rows from there. Each bank's read data then
+run straight down to the read-out register. Placed with the row centred, the
+cells crowded the northern half and the banks' read data crossed a nearly
+empty southern band (run P5).
 
 The spine between the rows carries the top's logic and the OR-reduced
 read-out bus from west to east, with the ring node and monitor interface at
@@ -535,8 +542,9 @@ Clocking
 Power
 -----
 
-- Rails on M1 and M2. Partition straps on M5 and M6, with the supply pins on
-  M6. The top has M5 straps for its own cells and a mesh of 1.6 um M8 and M9
+- Rails on M1 and M2. Partition straps on M5 (a pair every 2.7 um) and M6
+  (every 5.4 um), with the supply pins on M6. At 5.4 um a row that ends at a
+  bank's halo could miss the M5 strap that falls in the halo (run P6). The top has M5 straps for its own cells and a mesh of 1.6 um M8 and M9
   straps, each rail every 5.4 um on both. Over each partition, M7 straps
   (0.544 um, a pair every 5.4 um) cross its M6 pins and join them to every M8
   strap. A VDD strap stands on the partition's vertical centre line with a
@@ -549,8 +557,11 @@ Power
   pads take the size of the cut array and M6 may be no wider than 640 nm
   across its direction.
 - The static drop is shared out: 1.0% inside a partition and 1.5% in the top,
-  for 2.5% a rail, and 1.5% at the monitor's supply pins. Each bank counts
-  1.6 mW and the monitor 0.4 mW. Sign-off feeds each rail at bump sites on
+  for 2.5% a rail, and 1.5% at the monitor's supply pins. Sign-off counts
+  each bank at its Liberty power plus the 1.6 mW that the requirements give
+  a bank, because the sign-off command can only add to a macro's Liberty
+  power, so the addition never counts a bank below that figure. The monitor
+  counts 0.4 mW. Sign-off feeds each rail at bump sites on
   M9, as points on the straps under each 16 um pad. The bumps form one array
   of 25 um columns and 50 um rows, and the rails alternate along both, so
   that each rail has a bump in every column.

@@ -110,6 +110,15 @@ Start-up
   a cleared alarm count. No output is judged before the resets have acted,
   which lets the same runs start a netlist from any state.
 
+Bank check
+  In ``make bench`` each partition also carries a bound checker
+  (``tb/scu_bank_check.sv``) that keeps a copy of the eight banks on the
+  free-running clock. In every cycle it compares each bank's read data with
+  the last row read, also while the bank's read clock is gated off, and it
+  flags a row of any bank read and written at one edge. It looks inside the
+  partition, so it is not part of the testbench that sign-off and the netlist
+  runs use.
+
 Checks
 ------
 
@@ -468,6 +477,9 @@ the full-rate check failed on a mutant of the sign-off check.
    * - credit forced during the core reset
      - ``resets``
      - credit during the core reset
+   * - a copy of ``scu_sram`` whose read gate takes the write enable
+     - every run, bank check
+     - 73 read-data mismatches in partition 0 from the first read
    * - ``ring_out_valid`` forced during the ring reset
      - ``resets``
      - ``ring_out_valid`` high for a dropped word
