@@ -289,7 +289,7 @@ session.
 Later changes
 -------------
 
-Three later changes touch the plan but not its function, and were checked by
+These later changes touch the plan but not its function, and were checked by
 the runs named here rather than by another review:
 
 - The top's scan segment *k* follows chain *k* of the partitions instead of
@@ -304,3 +304,15 @@ the runs named here rather than by another review:
   and its M9 straps stand every 5.4 um. With a partition's 76.2 mW drawn at
   the centre of its pins, the stacks alone dropped 11.9% (run T4). The top's
   ir check in the whole sign-off run (T6) judges the new grid.
+- The partition's bank row stands low in the core, with the read-out
+  register in a 4.48 um band under it, in place of the middle. The signal
+  wire fell by 8% at placement and the banks' read data by 63% (run P5), and
+  the partition's sign-off passes on it (run P6).
+- The bump array alternates VDD and VSS along its rows as well as its
+  columns, and a VDD strap stands on each partition's centre line with a VSS
+  strap either side. The top's drop fell from 1.54% to 0.93% at 38 mW a
+  partition (run T7) and is 0.88% at the partitions' own 35.8 mW (run T10).
+  The feed points that chip integration takes change with it.
+- The block's port clock reference is the clock pin of the top's own
+  register nearest the mean arrival of the top's own registers, in the top's
+  sign-off and in flat timing alike (run T9).
