@@ -3,7 +3,8 @@
 # SIGN-OFF
 # Every level from the checkout to GDS, the sign-off command on each, then our
 # own checks. Every step runs, and the target fails after if any step failed.
-SIGNOFF_STEPS ?= signoff-partition signoff-top flat-timing check-targets scan-shift four-state
+# No top target makes the partition's views, so they are a step of their own.
+SIGNOFF_STEPS ?= signoff-partition views-partition signoff-top flat-timing check-targets scan-shift four-state
 
 signoff:
 	@mkdir -p build/release
