@@ -211,8 +211,9 @@ views-partition: $(PARTITION_VIEW_FILES)
 # that fails keeps its report for reading, and the target fails until the
 # run's verdict is a pass.
 PARTITION_SIGNOFF := build/signoff/scu_partition
-# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_RECORD ?=
+# Flags of both sign-off runs: --record writes the figures to runs/signoff.csv,
+# --release applies the release bars.
+SIGNOFF_FLAGS ?=
 PARTITION_SIGNOFF_INPUTS = $(PARTITION_NETLIST) $(PARTITION_FINAL)/scu_partition.def $(PARTITION_FINAL)/scu_partition.gds \
 	signoff/scu_partition.toml signoff/scu_partition.limits.toml signoff/scu_partition.budget.toml signoff/pending \
 	designs/scu_partition.json $(PARTITION_SDC) $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv ip/*/*.lef ip/*/*.lib tests/cases/*))
@@ -221,7 +222,7 @@ $(PARTITION_BUILD)/signoff/inputs.sha: $(PARTITION_FINAL)/scu_partition.gds FORC
 	@$(STAMP) $@ $(PARTITION_SIGNOFF_INPUTS) -- "$(shell signoff --version 2>/dev/null)"
 
 $(PARTITION_SIGNOFF)/report.json: $(PARTITION_BUILD)/signoff/inputs.sha
-	signoff run signoff/scu_partition.toml -j $(PARTITION_LAYOUT_CORES) $(SIGNOFF_RECORD) --out $(PARTITION_SIGNOFF) > $(PARTITION_BUILD)/signoff/signoff.log 2>&1 \
+	signoff run signoff/scu_partition.toml -j $(PARTITION_LAYOUT_CORES) $(SIGNOFF_FLAGS) --out $(PARTITION_SIGNOFF) > $(PARTITION_BUILD)/signoff/signoff.log 2>&1 \
 		|| test -s $@
 
 signoff-partition: $(PARTITION_SIGNOFF)/report.json

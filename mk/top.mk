@@ -222,7 +222,7 @@ $(TOP_BUILD)/signoff/inputs.sha: $(TOP_FINAL)/crewel_scu.gds FORCE
 TOP_SIGNOFF_CORES := 10
 
 $(TOP_SIGNOFF)/report.json: $(TOP_BUILD)/signoff/inputs.sha
-	signoff run signoff/crewel_scu.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/signoff/signoff.log 2>&1 \
+	signoff run signoff/crewel_scu.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) > $(TOP_BUILD)/signoff/signoff.log 2>&1 \
 		|| { tail -40 $(TOP_BUILD)/signoff/signoff.log; false; }
 
 signoff-top: $(TOP_SIGNOFF)/report.json

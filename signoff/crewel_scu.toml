@@ -1,5 +1,9 @@
 include = ["signoff/crewel_scu.limits.toml", "flow/crewel_scu/bump_sources.toml"]
 design = "designs/crewel_scu.json"
+# The timing audit of the clocks, sdc, constrained and exceptions checks runs
+# about 55 minutes on its own at this size, and passed the 60-minute time-out
+# only on an idle machine.
+patience = 3
 
 # The layout's build folder; another can be judged with -D build=NAME.
 [vars]
