@@ -107,10 +107,14 @@ set texts {}
 set output {}
 set references {}
 proc resolve {file} {
-  global texts output references helper
   set channel [open $file]
   set lines [split [read $channel] "\n"]
   close $channel
+  resolve_lines $lines
+}
+
+proc resolve_lines {lines} {
+  global texts output references helper
   set command ""
   set comments {}
   foreach line $lines {
@@ -139,6 +143,19 @@ proc resolve {file} {
     }
     lappend output {*}$comments
     set comments {}
+
+    # A choice between constraint sets is resolved to the branch taken.
+    if {$verb eq "if"} {
+      if {[llength $trimmed] != 5 || [lindex $trimmed 3] ne "else"} {
+        error "unsupported if: $trimmed"
+      }
+      if {[uplevel #0 [list expr [lindex $trimmed 1]]]} {
+        resolve_lines [split [lindex $trimmed 2] "\n"]
+      } else {
+        resolve_lines [split [lindex $trimmed 4] "\n"]
+      }
+      continue
+    }
     if {$verb eq "source"} {
       set path [lindex $words 1]
       if {[file normalize $path] eq [file normalize $helper]} {
