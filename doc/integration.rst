@@ -8,10 +8,11 @@ node in the spine between the rows, and the thermal and voltage monitor
 ``u_tvmon``. Behaviour at the ports is specified in *Crewel-SCU interface*,
 and the timing inside the block in *Crewel-SCU specification*.
 
-The figures below come from the layout of run T6 (top) and run P4
-(partition), as judged by their sign-off runs, and from ``make handoff`` on
-that layout. The block is not signed off: the top's static drop is open (see
-*Power*).
+The figures below come from the layouts of run P6 (partition) and run T10
+(top), as judged by run T11, the ``make signoff`` of a clean checkout, and
+from ``make handoff`` on that layout. The block is signed off: in run T11
+both levels give SIGNOFF PASS, and flat timing, the target checks, the scan
+shift and the four-state simulation pass.
 
 What the chip gets
 ------------------
@@ -59,7 +60,7 @@ edge and 4 to 7 on the south edge. The output leaves on the east edge.
 Clocks, resets, the ring, scan and ``strm_oldest_tag`` are on the west edge.
 Every pin of the west and east edges is on M4, and every stream pin on M5.
 
-.. list-table::
+.. list-table:: Pins of the routed layout (run T10)
    :header-rows: 1
 
    * - pins
@@ -130,6 +131,11 @@ Shift mode uses the same pins. With ``scan_en`` held at 1 the kit's clock
 gate passes no clock edge in OpenSTA, so a session on the stock Liberty
 leaves the gated registers unclocked in shift mode and would move the mean.
 The sign-off command times those registers.
+
+Flat timing of both levels in run T11 reads the same constraints on the
+flat netlist, counts the ports from the pins that the top's sign-off chose,
+and passes in both modes. Its worst slack with ports included is +60.8 ps
+for setup at SS and +6.3 ps for hold at FF.
 
 .. list-table:: Port budgets (outside delay, ps)
    :header-rows: 1
@@ -318,8 +324,8 @@ Power
 -----
 
 The block has one supply, VDD and VSS, fed on its M9 straps. At the
-testbench's sustained workload the top's sign-off (run T6, TT) gives
-634.5 mW, which each rail carries (0.91 A at 0.7 V).
+testbench's sustained workload the top's sign-off (run T11, TT) gives
+308.5 mW, which each rail carries (0.44 A at 0.7 V).
 
 .. list-table::
    :header-rows: 1
@@ -328,25 +334,23 @@ testbench's sustained workload the top's sign-off (run T6, TT) gives
      - power (mW)
      - from
    * - each partition
-     - 76.2, of which the eight banks 59.6
-     - run P4 and its sign-off
+     - 35.8, of which the eight banks 20.0
+     - run P6, sign-off in run T11
    * - the monitor
      - 0.4
      - data sheet
    * - the top's own cells
-     - 24.5
-     - run T6
+     - 21.8
+     - run T11
    * - block
-     - 634.5
-     - run T6
-   * - block, each bank at 1.6 mW
-     - 260.1
-     - run T6, ``crewel_scu_bank_power``
+     - 308.5
+     - run T11
 
-The bank figure of 59.6 mW adds the register file's Liberty power (5.85 mW a
-bank) to the 1.6 mW a bank that the requirements assume in all. The chip's
-power plan should take the lower figure for the banks once their real model
-is known.
+The bank clocks are gated by the banks' read and write enables, so a bank's
+Liberty power at the workload is 0.86 to 0.93 mW. Sign-off counts each bank
+at that Liberty power plus the 1.6 mW that the requirements assume for a
+bank, because the sign-off command can only add to a macro's Liberty power.
+The addition therefore never counts a bank below the requirements' figure.
 
 The static drop is shared out between the levels: 1.0% inside a partition
 and 1.5% in the top, for 2.5% a rail counted from the M9 points under the
@@ -366,24 +370,24 @@ Sign-off takes points on the M9 straps under each 16 um pad, listed in
      - run
    * - partition
      - 1.0%
-     - 0.95% (worst rail)
-     -
-     - P4
+     - 0.26%
+     - 0.30%
+     - P6, sign-off in T11
    * - top
      - 1.5%
-     - 2.54%
-     - 3.08%
-     - T6, open
-   * - top, banks at 1.6 mW
-     - 1.5%
-     - 0.98%
-     - 1.19%
-     - T6, ``crewel_scu_bank_power``
+     - 0.85%
+     - 0.88%
+     - T10, sign-off in T11
+   * - both levels, worst rails added
+     - 2.5%
+     - 1.18% (0.30% + 0.88%)
+     -
+     - ``make check-targets`` in T11
    * - monitor pins
      - 1.5%
-     - 0.19%
-     -
-     - ``make check-targets`` on T6
+     - 0.13%
+     - 0.09%
+     - ``make check-targets`` in T11
 
 Monitor
 -------
@@ -409,7 +413,7 @@ and 2), the broadcast register ``throttle`` (edge 3), each partition's port
 register (edge 4) and its credit register (edge 5). No credit pulse leaves
 from edge 5 on, so the latency from the alarm to the last credit at any
 ``strmN_credit`` is 5 core cycles against a limit of 6. The top-level
-testbench measures 5 (run T6). The ring domain sees the alarm as a live bit
+testbench measures 5 (run T11). The ring domain sees the alarm as a live bit
 and a sticky bit in the ``ALARM`` register.
 
 Scan
@@ -420,35 +424,35 @@ to 7 and then the top's own segment *k* to ``scan_out[k]``. The ring domain
 has one chain from ``ring_scan_in`` to ``ring_scan_out``. The kit's scan flop
 has only an inverted output, so a chain with an odd number of flops inverts.
 
-.. list-table:: Chains of the routed netlists (run T6)
+.. list-table:: Chains of the routed netlists (runs P6 and T10)
    :header-rows: 1
 
    * - chain
      - flops
      - inverts
    * - 0
-     - 8,378
+     - 8,450
      - no
    * - 1
-     - 8,555
+     - 8,451
      - yes
    * - 2
-     - 8,482
+     - 8,490
      - no
    * - 3
-     - 8,427
+     - 8,475
      - yes
    * - 4
-     - 8,395
-     - yes
-   * - 5
-     - 8,458
-     - no
-   * - 6
      - 8,419
      - yes
+   * - 5
+     - 8,370
+     - no
+   * - 6
+     - 8,523
+     - yes
    * - 7
-     - 8,475
+     - 8,411
      - yes
    * - ring
      - 65
@@ -464,8 +468,11 @@ What was not checked
   the banks' GDS as well as the monitor's.
 - Library cells that the top and the partition share are merged by name in
   the GDS and hold each shape twice. The geometry is the same.
-- DRC of the top ran on 370 of the die's 1,850 windows (run T6).
-- The top's static drop is open, at 3.08% against 1.5% (run T6).
+- DRC in run T11 ran on 370 of the top's 1,850 windows and on 36 of the
+  partition's 180. The other windows are unchecked.
+- The scan shift simulation of run T11 ran on the placed netlists. The
+  chains of the routed netlists, restitched by clock leaf after the tree,
+  were traced in the netlists but not shifted.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
   synchronizers is rejected by OpenROAD, which takes that pin for no start
   point, so the sign-off does not time that wire.
@@ -473,6 +480,4 @@ What was not checked
   behind clock gates unclocked, the partition's reference register among
   them. The shift SDCs were read on the netlists, but their budgets were
   timed only by the sign-off command.
-- With ports counted against the mean of all registers, partitions included,
-  flat timing finds ``out_lanes`` missing hold by up to 2.3 ps at FF (run T6).
-  The budgets count from the top's own registers, where the ports pass.
+- Flat timing runs at SS and FF only.
