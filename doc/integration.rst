@@ -102,8 +102,8 @@ Clocks and port budgets
 ``clk`` runs at 941.17 ps (1.0625 GHz) and ``ring_clk`` at 5 ns, and the two
 are asynchronous. Both run at 10 ns in scan shift. The block's timing model
 gives the clock tree's insertion from each clock pin to the registers (at SS
-with a sharp edge, 519 to 618 ps on ``clk`` and 132 to 140 ps on
-``ring_clk``).
+with a sharp rising edge, 456 to 569 ps on ``clk`` and 135 to 141 ps on
+``ring_clk``, ``make handoff`` on run T10).
 
 Every port budget counts from the clock pin of one register of the top, the
 one nearest the mean clock arrival of the top's own registers at SS, TT and
@@ -111,22 +111,24 @@ FF, with the partitions taken as macros. An input delay of 425 ps means that
 the data reach the pin at most 425 ps after the clock edge reaches that
 register.
 
-.. list-table:: Reference registers of the routed layout (``make handoff`` on run T6)
+.. list-table:: Reference registers of the routed layout (``make handoff`` on run T10)
    :header-rows: 1
 
    * - clock
      - reference pin
      - mean arrival SS / TT / FF (ps)
    * - ``clk``
-     - ``u_merge.g_skid[2].entry_lanes[80]$_DFF_P_/CLK``
-     - 558.1 / 425.9 / 350.4
+     - ``u_merge.g_skid[0].entry_lanes[230]$_DFF_P_/CLK``
+     - 545.3 / 420.2 / 347.9
    * - ``ring_clk``
-     - ``u_ring_node.monitor_trim[5]$_DFFE_PP_/CLK``
-     - 149.3 / 115.0 / 95.7
+     - ``u_ring_node.ring_out_data[17]$_DFF_P_/CLK``
+     - 152.4 / 116.7 / 96.5
 
 Each reference pin lies within 0.1 ps of the mean at every corner. The
-sign-off run, which loads one corner a session, picks a neighbour of it at
-each corner (at SS ``u_merge.g_skid[6].entry_lanes[154]$_DFF_P_/CLK``).
+sign-off run, which loads one corner a session, picks a register of nearly
+the same arrival at each corner (in run T11 at SS
+``u_merge.g_skid[0].entry_lanes[488]$_DFF_P_/CLK`` and
+``u_ring_node.monitor_trim[2]$_DFFE_PP_/CLK``).
 Shift mode uses the same pins. With ``scan_en`` held at 1 the kit's clock
 gate passes no clock edge in OpenSTA, so a session on the stock Liberty
 leaves the gated registers unclocked in shift mode and would move the mean.
@@ -199,7 +201,7 @@ hold or clock to output. The table gives the largest difference in each
 group, model less flat (``make handoff``, ``reports/ports_SS.txt`` and
 ``ports_FF.txt``).
 
-.. list-table:: Largest difference, model less flat (ps)
+.. list-table:: Largest difference, model less flat (ps), ``make handoff`` on run T10
    :header-rows: 1
 
    * - ports
@@ -208,40 +210,40 @@ group, model less flat (``make handoff``, ``reports/ports_SS.txt`` and
      - FF
    * - stream inputs
      - setup / hold
-     - -6.2 / +7.1
-     - -3.5 / +3.2
+     - -5.1 / +4.2
+     - -2.7 / +3.1
    * - ``strmN_credit``
      - clock to output, late / early
-     - +10.4 / +8.6
-     - +4.8 / +3.1
+     - +8.2 / +6.4
+     - +3.7 / +2.9
    * - ``strm_oldest_tag``, ``out_ready``
      - setup / hold
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - output beat
      - clock to output, late / early
-     - +0.8 / -0.6
-     - +0.5 / -0.4
+     - +0.9 / -0.6
+     - +0.6 / -0.4
    * - ring inputs
      - setup / hold
-     - +0.3 / 0.0
-     - +0.1 / 0.0
+     - 0.0 / 0.0
+     - 0.0 / 0.0
    * - ring outputs
      - clock to output, late / early
      - +0.1 / -0.2
      - +0.2 / -0.1
    * - ``scan_in``, ``scan_out``
      - setup / hold, clock to output
-     - +2.2 / +2.2, +0.5 / -0.8
-     - +1.6 / -1.1, +0.6 / -0.5
+     - -2.3 / +2.3, +0.8 / -0.6
+     - +1.2 / +1.0, +0.6 / -0.6
 
-The largest difference is +10.4 ps at SS, on the late clock to output of
-``strm3_credit`` (model 831.1 ps, flat 820.7 ps). The stream ports pass
+The largest difference is +8.2 ps at SS, on the late clock to output of
+``strm5_credit`` (model 770.0 ps, flat 761.8 ps). The stream ports pass
 straight through the top into a partition, where the model uses the
 partition's own timing view. There the model is pessimistic for setup on
-the credits and optimistic by up to 8.6 ps for hold at their receiver, and
-it lets stream inputs arrive up to 6.2 ps later than flat timing does.
-Every other group agrees within 2.2 ps.
+the credits and optimistic by up to 6.4 ps for hold at their receiver, and
+it lets stream inputs arrive up to 5.1 ps later than flat timing does.
+Every other group agrees within 2.3 ps.
 
 The model leaves out exceptions with ``-through`` or ``-to``. The resets
 therefore have no hold arc in the model, and flat timing of the block's
@@ -256,9 +258,10 @@ value resolved. The
 lower row is mirrored about the horizontal axis (MX), which changes no x
 offset and no delay, so the same set holds for the R0 and MX copies. Budgets
 count from the mean clock arrival at the partition's own registers, with the
-same drivers and loads as at the block. In the routed partition (run P4)
-that is the clock pin of ``u_in_port.g_entry[1].storage[98]$_DFF_P_``, at
-230.9, 174.4 and 143.2 ps at SS, TT and FF.
+same drivers and loads as at the block. In the routed partition (run P6,
+``make handoff``) that is the clock pin of
+``u_in_port.g_entry[0].storage[453]$_DFF_P_``, at 209.0, 157.1 and 128.6 ps
+at SS, TT and FF, within 0.3 ps of the mean at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +354,8 @@ Liberty power at the workload is 0.86 to 0.93 mW. Sign-off counts each bank
 at that Liberty power plus the 1.6 mW that the requirements assume for a
 bank, because the sign-off command can only add to a macro's Liberty power.
 The addition therefore never counts a bank below the requirements' figure.
+Of the banks' 20.0 mW in each partition, 7.2 mW is Liberty power and
+12.8 mW the addition.
 
 The static drop is shared out between the levels: 1.0% inside a partition
 and 1.5% in the top, for 2.5% a rail counted from the M9 points under the
