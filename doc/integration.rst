@@ -398,8 +398,8 @@ Monitor
 -------
 
 The monitor (18 x 14 um) sits in the spine a third of the way in from the
-west edge, at (237.24, 103.92) um with its pins north, under a 4 um placement
-halo on every side. Its LEF blocks M1 to M5 over its body, and signals pass
+west edge, at (237.24, 103.92) um in run T10 with its pins north, under a
+4 um placement halo on every side. Its LEF blocks M1 to M5 over its body, and signals pass
 over it on M6 and M7. Its layout comes from the analog team: the block's GDS
 holds an empty cell ``tv_monitor``, which the chip must replace with that
 team's GDS. Its timing and abstract views are the ones the block was built
