@@ -43,8 +43,9 @@ The drop is judged with each partition at the 76.2 mW of its own run. Of
 that, 59.6 mW is the eight banks: the register file's Liberty gives
 5.85 mW a bank at the workload's activity, and the check adds the limits'
 1.6 mW a bank to it. The requirements assume 1.6 mW a bank in all. The
-configuration ``signoff/crewel_scu_bank_power.toml`` sets each partition to
-29.4 mW (76.2 - 8 x 5.85) and runs power and ir on the same layout::
+configuration ``signoff/crewel_scu_bank_power.toml`` (removed once the bank
+clocks were gated, run P6) set each partition to 29.4 mW (76.2 - 8 x 5.85)
+and ran power and ir on the same layout::
 
     PASS  power        4 of 4 items passed, 200 s
     PASS  ir           2 of 2 items passed, 688 s
