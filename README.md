@@ -13,84 +13,83 @@ voltage monitor. The block is 738.72 x 247.86 um.
 
 ## Status
 
-The design is not signed off. The partition passes every check of the
-sign-off command (SIGNOFF PASS). The top's whole sign-off run passes every
-check but one, ir, which is open in `signoff/pending` (SIGNOFF OPEN): its
-static drop is 2.54% (VDD) and 3.08% (VSS) against 1.5%. The RTL is frozen.
-The block holds 259,928 placed cells: 26,294 in each partition and 49,576 in
-the top.
-
-Figures are from the layouts that this commit builds: the partition's has
-not changed since run P4, the top's since commit b04da1a (run T6); the runs
-are recorded in [runs/](runs/README.rst). Every stage runs at a fixed thread
-count, so the same checkout gives the same databases on any machine.
-`make signoff` was run as one command on this checkout, with the build
-folders in place, so that it rebuilt nothing and reran both sign-off runs
-and our own checks in 96 minutes: the partition PASS, the top OPEN on ir,
-flat timing, scan shift and four-state pass, and check-targets fails on the
-drop of both levels.
+Both levels are signed off. In a clean clone with an empty build folder,
+`make signoff` built both levels from the RTL to GDS at commit 8ee5122, and
+the partition passed every check. The top's timing audit then stopped at its
+60-minute time-out on a loaded machine, so commit d5c4553 triples the top's
+time-outs, and `make signoff` ran again in the same clone: the stamps kept
+every build stage, and the top's sign-off and our own checks ran anew. It
+gave SIGNOFF PASS for `scu_partition` and for `crewel_scu`, and flat timing,
+the targets, scan shift and four-state reset passed (7 of 7 steps, run T11).
+The figures below are from that run, which recorded them in
+`runs/signoff.csv`. `signoff/pending` is empty. The commits after d5c4553
+change only documents, `runs/signoff.csv` and the hand-off's constraint
+resolver. CI (`.ci/run` on a
+clean clone with an empty `HOME`) passed 7 of 7 steps at d5c4553.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, partition | 941.17 ps at SS, hold at FF | setup +33.6 ps, hold +8.9 ps | partition sign-off |
-| core clock, top | 941.17 ps at SS, hold at FF | setup +21.5 ps, hold +8.7 ps | top sign-off |
-| flat timing across both levels | no negative slack | register to register: setup +25.8 ps at SS, hold +8.9 ps at FF | `make flat-timing` |
+| core clock, partition | 941.17 ps at SS, hold at FF | setup +82.5 ps, hold +7.9 ps | partition sign-off |
+| core clock, top | 941.17 ps at SS, hold at FF | setup +59.6 ps, hold +6.3 ps | top sign-off |
+| flat timing across both levels | no negative slack | every path, ports included: setup +60.8 ps at SS, hold +6.3 ps at FF | `make flat-timing` |
 | accepted beats a cycle, slowest stream | 1,000,000 ppm | 1,000,000 | testbench `workload` |
 | output beats a cycle, saturated | 1,000,000 ppm | 1,000,000 | testbench `saturate` |
 | dense-wave latency | 12 cycles | 11 | testbench `latency` |
 | alarm to last credit | 6 cycles | 5 | testbench `alarm` |
-| partition utilization | 48% | 48.27% | partition sign-off |
+| partition utilization | 48% | 47.4% | partition sign-off |
+| die area | partition 15,876 um2, block 183,100 um2 | 15,875 and 183,099 um2 | sign-off goals |
 | plain channel width | 12 um | 10.82 um | `make check-targets` |
-| SLVT share | 35% of cells | partition 0.1%, top 11.8%, block 2.4% | `make check-targets` |
-| static drop in a partition | 1.0% | 0.95% | partition sign-off |
-| static drop in the top | 1.5% | **3.08% (open)**; 1.19% with banks at 1.6 mW | top sign-off; `crewel_scu_bank_power` |
-| static drop at the monitor's pins | 1.5% | 0.19% | `make check-targets` |
-| static drop, both levels | 2.5% | **4.03% (open)**; 2.14% with banks at 1.6 mW | `make check-targets` |
-| DRC | no rule beyond a stock block's | none beyond, in the 370 of 1,850 windows that the check samples | top sign-off |
+| SLVT share | 35% of cells | partition 0.2%, top 16.7%, block 3.1% | `make check-targets` |
+| static drop in a partition | 1.0% | 0.30% | partition sign-off |
+| static drop in the top | 1.5% | 0.88% (VSS; VDD 0.85%) | top sign-off |
+| static drop at the monitor's pins | 1.5% | 0.13% | `make check-targets` |
+| static drop, both levels | 2.5% | 1.18% (0.30% + 0.88%) | `make check-targets` |
+| power at the workload | none | partition 35.8 mW, block 308.5 mW | sign-off power |
+| DRC | no rule beyond a stock block's | none beyond, in the sampled windows of three draws in the partition and two in the top | sign-off drc, run T11 |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
-### Open items
+The register file's Liberty is typical only, so paths through a bank and the
+banks' power are estimates, and so are the monitor's, whose views come from
+its data sheet. Sign-off counts each bank at its Liberty power plus the
+1.6 mW that the requirements give a bank, since the sign-off command can
+only add to a macro's Liberty power. The addition never counts a bank below
+the requirements' figure, so the drop is judged on the safe side.
 
-Each stands in `signoff/pending` with its figure and cause.
+### Limits of what was checked
 
-- Top static drop. The check draws each partition's 76.2 mW at the centre
-  of its M6 pins. Of that, 59.6 mW is the banks': the register file's
-  Liberty gives 5.85 mW a bank at the workload, and the check adds the
-  limits' 1.6 mW a bank on top of it, where the requirements assume 1.6 mW
-  a bank in all. We read this as a limit that misstates the requirement.
-  With each partition at 29.4 mW (the banks at 1.6 mW), the same check on
-  the same layout gives 0.98% (VDD) and 1.19% (VSS), which pass
-  (`signoff/crewel_scu_bank_power.toml`, run T6).
-- The drop of both levels therefore adds to 4.03% against 2.5%
-  (`make check-targets`); at the specified bank power it is 2.14%.
+- drc draws a fifth of the windows in each run. The partition was judged on
+  three draws and the top on two (the run's own and seed 2), none with a
+  rule beyond a stock block's. The top's seed-3 run was stopped at 68 of 370
+  windows to free the machine (run T11).
+- The sign-off command's release bars passed the partition. The top's
+  release run was stopped early for the same reason and has not been run.
+- The monitor and the register files are empty cells in the block's GDS, so
+  drc and lvs see only their abstracts.
+- Flat timing ran at SS and FF, not at TT.
+- The block's M8 straps are not in the hand-off abstract, which obstructs M1
+  to M7, so the chip must put no wire of its own on M8 over the block.
 
-One weakness stands outside the pending list. Flat timing counts output
-ports against the mean clock arrival of all registers, the partitions'
-included, and there the merge's `out_lanes` outputs miss hold by up to
-2.3 ps at FF. The sign-off judges ports against the top's own registers and
-passes them; the register-to-register paths pass in flat timing too.
+## Hand-off
 
-Our own checks that stand in for what the sign-off command does not measure
-are `make flat-timing`, `make check-targets`, `make scan-shift`,
-`make four-state` and the floorplan check.
+Release 1.0 is not tagged yet, because the top has not passed the release
+bars. `make handoff` builds the hand-off in `build/handoff` from the
+signed-off layouts:
 
-## Size and placed timing
+- the block's GDS with the partitions merged in, its LEF abstract, and its
+  Liberty timing model at SS, TT and FF;
+- the routed netlists and SPEF of both levels;
+- the constraints of both modes and both levels, with every value resolved;
+- the monitor's views and the partition's budgets;
+- a `MANIFEST` with each file's size and SHA-256.
 
-| level | unit | cells at synthesis | registers |
-|---|---|---|---|
-| partition | `scu_xbar` | 6,078 | 1,073 |
-| partition | `scu_in_port` | 4,504 | 4,378 |
-| partition | `scu_slot_alloc` | 4,227 | 1,224 |
-| partition | `scu_readout` | 1,239 | 585 |
-| partition | `scu_wave_builder` | 1,142 | 337 |
-| partition | `scu_ring_write` | 342 | 88 |
-| partition | partition level, bank wrappers | 1,352 | 1 |
-| partition | total (first synthesis) | 18,884 | 7,686 |
-| top | own logic, partitions and monitor as black boxes | 15,167 | 6,358 |
-
-The partition's synthesized count at the signed-off commit is 18,830. After
-placement at SS with wires estimated from placement, the worst setup slack
-was +121.9 ps in the partition (run P3) and +29.6 ps in the top (run T2).
+In the clean clone, `make handoff` ran on the signed-off build with the
+constraint resolver of commit e5127f1, which follows the port reference's
+`if` that the first try stopped on, and wrote 23 files with their
+`MANIFEST`; its checks of the GDS, the abstract and the constraints passed.
+[Integration notes](doc/integration.rst) describe the pins,
+clocks, budgets, resets, power and drop, the monitor and the scan chains for
+the chip's integrators. To rebuild, run `make signoff
+SIGNOFF_FLAGS=--record`, then `make handoff`.
 
 ## Use
 
@@ -105,14 +104,33 @@ The test command is `make ci`.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: sign-off of function, coverage and mutants, the partition flow through global placement, equivalence, early sign-off, the floorplan check, four-state reset and scan shift |
-| `make bench`, `make bench-w8` | the ten testbench runs on the RTL, and the width-8 build |
+| `make bench`, `make bench-w8` | the ten testbench runs on the RTL with the bank check, and the width-8 build |
 | `make model` | the Murphi models of the protocols (outside CI) |
 | `make gds-partition`, `make gds-top` | each level from its RTL to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of the block, the monitor's views and the partition's budgets, in `build/handoff` |
+| `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks; `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv` |
+| `make handoff` | the hand-off views of the signed-off layouts, in `build/handoff` |
 
 `build/` may be a link to a larger disk. Every stage reruns only when the
-content of its inputs changes.
+content of its inputs changes, and runs at a fixed thread count, so the same
+checkout gives the same databases on any machine.
+
+## Size
+
+| level | unit | cells at synthesis | registers |
+|---|---|---|---|
+| partition | `scu_xbar` | 6,109 | 1,073 |
+| partition | `scu_in_port` | 4,422 | 4,354 |
+| partition | `scu_slot_alloc` | 4,225 | 1,224 |
+| partition | `scu_readout` | 1,239 | 585 |
+| partition | `scu_wave_builder` | 1,143 | 337 |
+| partition | bank wrappers and clock gates | 608 | 0 |
+| partition | `scu_ring_write` | 340 | 88 |
+| partition | partition level | 756 | 1 |
+| partition | total | 18,842 | 7,662 |
+| top | own logic, partitions and monitor as black boxes | 15,408 | 6,358 |
+
+The routed block holds 238,612 placed cells: 24,643 in each partition
+and 41,468 in the top.
 
 ## Documents
 
@@ -121,3 +139,4 @@ content of its inputs changes.
 - [Design review](doc/design_review.rst),
   [verification plan](doc/verification.rst) and
   [model checking](doc/model_checking.rst)
+- [Runs](runs/README.rst), one record for each run that decided something
