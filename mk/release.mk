@@ -257,6 +257,13 @@ handoff-bad: $(HANDOFF_VIEWS)/crewel_scu.lef $(HANDOFF_SDC)/scu_partition_func.s
 	RESOLVE_OUTPUT=$(HANDOFF_BAD)/variable_resolved.sdc RESOLVE_LIBS_SS="$(call handoff_libs,scu_partition,SS)" \
 		openroad -exit -no_splash -threads 1 scripts/resolve_sdc.tcl > $(HANDOFF_BAD)/variable.log 2>&1
 	grep -q "^RESOLVE FAIL .*setup_margin has no value" $(HANDOFF_BAD)/variable.log
+	printf 'if {1} {\n  set_load 5 [all_outputs]\n}\n' > $(HANDOFF_BAD)/if.sdc
+	! RESOLVE_DESIGN=scu_partition RESOLVE_HELPER=$(SIGNOFF_HELPER) RESOLVE_CORNERS=SS \
+	RESOLVE_LEFS="$(call handoff_lefs,scu_partition)" RESOLVE_NETLIST=$(PARTITION_SIGNOFF_NETLIST) \
+	RESOLVE_SPEF=$(PARTITION_SIGNOFF)/parasitics/SS.spef RESOLVE_SDC=$(HANDOFF_BAD)/if.sdc \
+	RESOLVE_OUTPUT=$(HANDOFF_BAD)/if_resolved.sdc RESOLVE_LIBS_SS="$(call handoff_libs,scu_partition,SS)" \
+		openroad -exit -no_splash -threads 1 scripts/resolve_sdc.tcl > $(HANDOFF_BAD)/if.log 2>&1
+	grep -q "^RESOLVE FAIL unsupported if" $(HANDOFF_BAD)/if.log
 	sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {u_no_such_register\/CLK}]/' \
 		$(HANDOFF_SDC)/scu_partition_func.sdc > $(HANDOFF_BAD)/unmatched.sdc
 	! cmp -s $(HANDOFF_SDC)/scu_partition_func.sdc $(HANDOFF_BAD)/unmatched.sdc
