@@ -85,7 +85,8 @@ signed-off layouts:
 In the clean clone, `make handoff` ran on the signed-off build with the
 constraint resolver of commit e5127f1, which follows the port reference's
 `if` that the first try stopped on, and wrote 23 files with their
-`MANIFEST`; its checks of the GDS, the abstract and the constraints passed.
+`MANIFEST`. Its checks of the GDS, the abstract and the constraints passed,
+and `make handoff-bad` saw each of them fail on a bad input.
 [Integration notes](doc/integration.rst) describe the pins,
 clocks, budgets, resets, power and drop, the monitor and the scan chains for
 the chip's integrators. To rebuild, run `make signoff
