@@ -12,7 +12,9 @@ The figures below come from the layouts of run P6 (partition) and run T10
 (top), as judged by run T11, the ``make signoff`` of a clean checkout, and
 from ``make handoff`` on that layout. The block is signed off: in run T11
 both levels give SIGNOFF PASS, and flat timing, the target checks, the scan
-shift and the four-state simulation pass.
+shift and the four-state simulation pass. Release 1.0 (run T12) rebuilt the
+same layouts from a clean checkout in one ``make signoff``, with the same
+figures, and passed the sign-off command's release bars.
 
 What the chip gets
 ------------------
@@ -473,8 +475,10 @@ What was not checked
   the banks' GDS as well as the monitor's.
 - Library cells that the top and the partition share are merged by name in
   the GDS and hold each shape twice. The geometry is the same.
-- DRC in run T11 ran on 370 of the top's 1,850 windows and on 36 of the
-  partition's 180. The other windows are unchecked.
+- DRC ran on three draws at each level (runs T11 and T12), each of 370 of
+  the top's 1,850 windows and 36 of the partition's 180. Together they
+  cover at most three fifths of each level's windows; the others are
+  unchecked.
 - The scan shift simulation of run T11 ran on the placed netlists. The
   chains of the routed netlists, restitched by clock leaf after the tree,
   were traced in the netlists but not shifted.

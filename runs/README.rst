@@ -189,3 +189,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc, seeds in the record)
      - 6,983 (47.4%) partition
      - `t11_clean_signoff.rst`
+   * - T12
+     - both
+     - release: one make signoff from a clean checkout, SIGNOFF PASS at both levels, own checks pass; release bars; third drc draw of the top
+     - +82.5 (partition), +59.6 (top)
+     - 0
+     - +7.9 (partition), +6.3 (top)
+     - 
+     - 0 (router), none beyond stock rules (drc, three draws a level)
+     - 6,983 (47.4%) partition
+     - `t12_release.rst`

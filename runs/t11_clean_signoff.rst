@@ -121,7 +121,7 @@ Release bars
 build (SIGNOFF PASS, 28 checks), whose partition is the one signed off
 above. The top's release run was started beside the third attempt and
 stopped after 9 of its 370 drc windows to give the sign-off run the machine,
-so the top has not run under the release bars.
+so the top has not run under the release bars here (see run T12).
 
 
 DRC of other seeds
@@ -174,3 +174,6 @@ of the clean clone.
 The top's seed-3 run was stopped at 68 of its 370 windows, with the release
 run, to free the machine for the sign-off run, so the top has two draws
 judged and the partition three.
+
+Later runs: the top's seed-3 draw ran in full on this build and passed, and
+the top passed the release bars on it (run T12).

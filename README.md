@@ -13,19 +13,20 @@ voltage monitor. The block is 738.72 x 247.86 um.
 
 ## Status
 
-Both levels are signed off. In a clean clone with an empty build folder,
-`make signoff` built both levels from the RTL to GDS at commit 8ee5122, and
-the partition passed every check. The top's timing audit then stopped at its
-60-minute time-out on a loaded machine, so commit d5c4553 triples the top's
-time-outs, and `make signoff` ran again in the same clone: the stamps kept
-every build stage, and the top's sign-off and our own checks ran anew. It
-gave SIGNOFF PASS for `scu_partition` and for `crewel_scu`, and flat timing,
-the targets, scan shift and four-state reset passed (7 of 7 steps, run T11).
-The figures below are from that run, which recorded them in
-`runs/signoff.csv`. `signoff/pending` is empty. The commits after d5c4553
-change only documents, `runs/signoff.csv` and the hand-off's constraint
-resolver. CI (`.ci/run` on a
-clean clone with an empty `HOME`) passed 7 of 7 steps at d5c4553.
+Both levels are signed off, and this is release 1.0 (tag `v1.0`). In a clean
+clone of commit 4b1e3f9 with an empty build folder and an empty `HOME`, one
+`make signoff SIGNOFF_FLAGS=--record` built both levels from the RTL to GDS,
+gave SIGNOFF PASS for `scu_partition` and for `crewel_scu`, and passed flat
+timing, the targets, scan shift and four-state reset: 7 of 7 steps in 84.5
+minutes (run T12). The figures below are from that run. It rebuilt the
+layouts of run T11 byte for byte (the GDS files' date fields aside) and
+wrote `runs/signoff.csv` unchanged. The sign-off command's release bars
+(`signoff run --release`) passed at both levels on that build: SIGNOFF
+PASS, 28 checks for the partition and 29 for the top. `signoff/pending` is
+empty. The release commit differs from 4b1e3f9 only in documents: this
+README, the integration notes' status lines and the run records in
+`runs/`. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of 7
+steps at 4b1e3f9 in 12 minutes.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -45,7 +46,7 @@ clean clone with an empty `HOME`) passed 7 of 7 steps at d5c4553.
 | static drop at the monitor's pins | 1.5% | 0.13% | `make check-targets` |
 | static drop, both levels | 2.5% | 1.18% (0.30% + 0.88%) | `make check-targets` |
 | power at the workload | none | partition 35.8 mW, block 308.5 mW | sign-off power |
-| DRC | no rule beyond a stock block's | none beyond, in the sampled windows of three draws in the partition and two in the top | sign-off drc, run T11 |
+| DRC | no rule beyond a stock block's | none beyond, in the sampled windows of three draws at each level | sign-off drc, runs T11 and T12 |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
 The register file's Liberty is typical only, so paths through a bank and the
@@ -57,23 +58,27 @@ the requirements' figure, so the drop is judged on the safe side.
 
 ### Limits of what was checked
 
-- drc draws a fifth of the windows in each run. The partition was judged on
-  three draws and the top on two (the run's own and seed 2), none with a
-  rule beyond a stock block's. The top's seed-3 run was stopped at 68 of 370
-  windows to free the machine (run T11).
-- The sign-off command's release bars passed the partition. The top's
-  release run was stopped early for the same reason and has not been run.
+- drc draws a fifth of the windows in each run. Each level was judged on
+  three draws (the run's own, seeds 2 and 3), none with a rule beyond a
+  stock block's; together they cover at most three fifths of each level's
+  windows, and the rest was not run through the deck (runs T11 and T12).
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
 - Flat timing ran at SS and FF, not at TT.
+- `make signoff` shifts the scan chains of the placed netlists. The routed
+  netlists' chains, restitched by clock leaf after the tree, were traced
+  but not shifted.
 - The block's M8 straps are not in the hand-off abstract, which obstructs M1
   to M7, so the chip must put no wire of its own on M8 over the block.
 
-## Hand-off
+## Release 1.0
 
-Release 1.0 is not tagged yet, because the top has not passed the release
-bars. `make handoff` builds the hand-off in `build/handoff` from the
-signed-off layouts:
+Release 1.0 is the commit tagged `v1.0`. Its design, constraints, flow and
+checks are those of commit 4b1e3f9, on which run T12 made every figure in
+this README; the tagged commit adds only documents and run records.
+
+`make handoff` builds the hand-off in `build/handoff` from the signed-off
+layouts:
 
 - the block's GDS with the partitions merged in, its LEF abstract, and its
   Liberty timing model at SS, TT and FF;
@@ -82,15 +87,22 @@ signed-off layouts:
 - the monitor's views and the partition's budgets;
 - a `MANIFEST` with each file's size and SHA-256.
 
-In the clean clone, `make handoff` ran on the signed-off build with the
-constraint resolver of commit e5127f1, which follows the port reference's
-`if` that the first try stopped on, and wrote 23 files with their
-`MANIFEST`. Its checks of the GDS, the abstract and the constraints passed,
-and `make handoff-bad` saw each of them fail on a bad input.
-[Integration notes](doc/integration.rst) describe the pins,
-clocks, budgets, resets, power and drop, the monitor and the scan chains for
-the chip's integrators. To rebuild, run `make signoff
-SIGNOFF_FLAGS=--record`, then `make handoff`.
+In run T12's clone, `make handoff` wrote those 23 files and their
+`MANIFEST` in 6.5 minutes, and its checks of the GDS, the abstract and the
+constraints, and the timing model against flat timing at SS and FF, passed.
+`make handoff-bad` sees each of those checks fail on a bad input.
+[Integration notes](doc/integration.rst) describe the pins, clocks, budgets,
+resets, power and drop, the monitor and the scan chains for the chip's
+integrators.
+
+To rebuild the release from a clean checkout:
+
+    git checkout v1.0
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+`build/` may be a link to a larger disk; the two commands take about an
+hour and a half on 15 cores.
 
 ## Use
 
@@ -108,7 +120,7 @@ The test command is `make ci`.
 | `make bench`, `make bench-w8` | the ten testbench runs on the RTL with the bank check, and the width-8 build |
 | `make model` | the Murphi models of the protocols (outside CI) |
 | `make gds-partition`, `make gds-top` | each level from its RTL to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks; `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars |
 | `make handoff` | the hand-off views of the signed-off layouts, in `build/handoff` |
 
 `build/` may be a link to a larger disk. Every stage reruns only when the
