@@ -674,11 +674,12 @@ with the clock tree taken as built, and the clocks are propagated. The
 register file has only a typical view, so it gets the same 10% derate as in
 the partition's constraints.
 
-There is one session for each mode (func, shift) and corner (SS, FF), and
-each session loads only that corner's Liberty. A level's netlist and SPEF
+There is one session for each mode (func, shift) and corner (SS, TT, FF),
+and each session loads only that corner's Liberty. Setup and hold are read
+in every session. A level's netlist and SPEF
 come from its sign-off run when that run finished after the level's final
 DEF was written. Otherwise they come from the router's last step. The kit has
-one set of extraction rules, so that SPEF serves both corners. The top's
+one set of extraction rules, so that SPEF serves every corner. The top's
 final DEF must be newer than the partition's, or the top was built on an
 older abstract.
 
@@ -702,7 +703,7 @@ drivers without parasitics). The port references and their clock arrival
 follow. Then come the worst register-to-register paths through the
 partitions' inputs and outputs, the worst paths from input ports and to
 output ports, and the worst paths overall, each for setup and hold. The last
-line reads ``FLAT TIMING PASS`` only when all four sessions pass.
+line reads ``FLAT TIMING PASS`` only when all six sessions pass.
 
 A net across a partition port is joined from both levels' SPEF. It is
 counted as partly annotated when one level lacks its side, which is the case

@@ -6,8 +6,10 @@ TARGET_THREADS ?= 2
 # FLAT TIMING
 # Both levels' routed netlists are linked with the partition as a module, and
 # each copy reads the partition's parasitics under its own instance path. One
-# session for each mode and corner, each with that corner's Liberty alone.
-FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+# session for each mode and corner, each with that corner's Liberty alone. The
+# sign-off corners are SS, TT and FF, and setup and hold are read at each.
+FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+FLAT_SESSION_COUNT := $(words $(FLAT_SESSIONS))
 FLAT_SECTIONS := 10
 FLAT_UNANNOTATED_LIMIT := 20
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -23,7 +25,7 @@ flat_libs = $(foreach vt,LVT SLVT RVT,$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_,S
 # A level's netlist and parasitics come from its sign-off run when that run
 # finished after the level's final DEF was written, else from the router's
 # last step. The kit has one set of extraction rules, so the router's one
-# SPEF serves both corners.
+# SPEF serves every corner.
 flat_from_signoff = $(shell test -e build/$(1)/final/$(1).def -a build/signoff/$(1)/report.json -nt build/$(1)/final/$(1).def && echo yes)
 flat_netlist = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/orfs/results/asap7/$(1)/base/6_final.v)
 flat_spef = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/orfs/results/asap7/$(1)/base/6_final.spef)
@@ -42,7 +44,7 @@ flat_timing = mkdir -p $(TARGETS_BUILD)/flat; \
 	  mode=$${session%_*}; corner=$${session/*_/}; \
 	  result=$(TARGETS_BUILD)/flat/$(notdir $(1:.txt=))_$$session.txt; \
 	  rm -f $$result; \
-	  case $$corner in SS) libs="$(call flat_libs,SS)";; FF) libs="$(call flat_libs,FF)";; esac; \
+	  case $$corner in SS) libs="$(call flat_libs,SS)";; TT) libs="$(call flat_libs,TT)";; FF) libs="$(call flat_libs,FF)";; esac; \
 	  partition_spef=$(call flat_spef,scu_partition,CORNER); top_spef=$(3); \
 	  reference=$(if $(4),$(4)/$$mode/$$corner/effective.sdc); \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/crewel_scu_$$mode.sdc FLAT_REPORT=$$result \
@@ -62,11 +64,11 @@ flat_timing = mkdir -p $(TARGETS_BUILD)/flat; \
 	  for session in $(FLAT_SESSIONS); do tools/flat_timing_log.sh \
 	    $(TARGETS_BUILD)/flat/$(notdir $(1:.txt=))_$$session.log | sed "s/^/  $$session /"; done; \
 	  for session in $(FLAT_SESSIONS); do tail -n +2 $(TARGETS_BUILD)/flat/$(notdir $(1:.txt=))_$$session.txt; done; } > $(1); \
-	passed=$$(head -4 $(1) | grep -c "  PASS$$"); sections=$$(grep -c "^=== " $(1)); \
+	passed=$$(head -$(FLAT_SESSION_COUNT) $(1) | grep -c "  PASS$$"); sections=$$(grep -c "^=== " $(1)); \
 	if [ -z "$(3)" ]; then echo "FLAT TIMING DRY RUN, not a sign-off result" >> $(1); \
-	elif [ $$passed -eq 4 -a $$sections -eq $$(( 4 * $(FLAT_SECTIONS) )) ]; then echo "FLAT TIMING PASS" >> $(1); \
-	else echo "FLAT TIMING FAIL ($$passed of 4 sessions pass, $$sections of $$(( 4 * $(FLAT_SECTIONS) )) path sections)" >> $(1); fi; \
-	head -7 $(1); tail -1 $(1); tail -1 $(1) | grep -qx "FLAT TIMING PASS"
+	elif [ $$passed -eq $(FLAT_SESSION_COUNT) -a $$sections -eq $$(( $(FLAT_SESSION_COUNT) * $(FLAT_SECTIONS) )) ]; then echo "FLAT TIMING PASS" >> $(1); \
+	else echo "FLAT TIMING FAIL ($$passed of $(FLAT_SESSION_COUNT) sessions pass, $$sections of $$(( $(FLAT_SESSION_COUNT) * $(FLAT_SECTIONS) )) path sections)" >> $(1); fi; \
+	head -$$(( $(FLAT_SESSION_COUNT) + 3 )) $(1); tail -1 $(1); tail -1 $(1) | grep -qx "FLAT TIMING PASS"
 
 # The top's netlist and parasitics come from its sign-off run or the router,
 # as the partition's do. The top must have been laid out after the partition's
