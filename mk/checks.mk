@@ -1,5 +1,5 @@
 .PHONY: check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
-	scan-shift scan-shift-partition scan-shift-top scan-shift-bad checks-bad
+	scan-shift scan-shift-partition scan-shift-top scan-shift-routed scan-shift-bad checks-bad
 
 include tools/four_state.mk
 
@@ -161,6 +161,24 @@ scan-shift-top: check-partition-placed $(CHECK_CELL_MODELS)
 # The top is shifted once its placed database exists.
 scan-shift: scan-shift-partition
 	$(if $(wildcard $(CHECK_TOP_DB)),$(MAKE) --no-print-directory scan-shift-top,@echo "the top is not placed: its chains are not shifted")
+
+# ROUTED CHAINS
+# After the clock tree the flow restitches the chains by clock leaf, so the
+# routed netlists hold other chains than the placed ones. These are the
+# netlists that each level's sign-off run wrote of its final layout.
+SCAN_ROUTED_PARTITION := build/signoff/scu_partition/layout/final.v
+SCAN_ROUTED_TOP := build/signoff/crewel_scu/layout/final.v
+
+scan-shift-routed: $(CHECK_CELL_MODELS)
+	@for netlist in $(SCAN_ROUTED_PARTITION) $(SCAN_ROUTED_TOP); do \
+	  test -s $$netlist || { echo "SCAN FAIL $$netlist is missing: run each level's sign-off first"; exit 1; }; done
+	mkdir -p $(SCAN_BUILD)/routed
+	$(call scan_shift_run,routed/scu_partition,scu_partition_scan_tb,$(SCAN_ROUTED_PARTITION),--chains 8,\
+		$(SCAN_COMMON_FILES) $(SCAN_ROUTED_PARTITION) $(SCAN_BENCH_FILES) tests/scan_shift/scu_partition_scan_tb.sv)
+	$(call scan_shift_run,routed/crewel_scu,crewel_scu_scan_tb,$(SCAN_ROUTED_TOP),\
+		--chains 8 --ring --block scu_partition=$(SCAN_ROUTED_PARTITION),\
+		$(SCAN_COMMON_FILES) tb/tv_monitor_stim.sv ip/tv_monitor/tv_monitor.sv $(SCAN_ROUTED_PARTITION) \
+		$(SCAN_ROUTED_TOP) $(SCAN_BENCH_FILES) tests/scan_shift/crewel_scu_scan_tb.sv)
 
 # A copy of the partition's netlist with one scan input tied low must fail
 # both the trace and the shift.
