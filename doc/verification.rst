@@ -587,6 +587,14 @@ Scan shift
   traced length. The kit's SDFH flops have QN only, so a chain with an odd
   number of flops inverts.
 
+  ``make scan-shift`` runs on the placed netlists. After the clock tree the
+  flow restitches the chains by clock leaf, so ``make scan-shift-routed``
+  traces and shifts the chains again in the netlists that each level's
+  sign-off run wrote of its final layout (``layout/final.v``). It needs both
+  sign-off runs and fails with ``SCAN FAIL`` when either netlist is
+  missing. Both targets are steps of ``make signoff``. The bank clock gates
+  are ``ICGx5`` there, which gets the same model as ``ICGx1``.
+
   .. list-table:: Chain lengths (flops), after placement
      :header-rows: 1
 
@@ -608,7 +616,8 @@ Scan shift
 
 Seen to fail
   Each check failed once on a bad input that ``make checks-bad`` makes again
-  from the current netlists.
+  from the current netlists. The routed case needs both sign-off runs'
+  netlists.
 
   .. list-table::
      :header-rows: 1
@@ -629,6 +638,11 @@ Seen to fail
        - placed netlist with one SI pin tied low
        - the trace breaks on chain 7, 958 flops are on no chain, and the
          shift finds no length for chain 7
+     * - scan shift of the routed netlists
+       - routed partition with one SI pin tied low; a missing top netlist
+       - the trace breaks on chain 7, 953 flops are on no chain, and the
+         shift finds no length for chain 7; ``SCAN FAIL`` for the missing
+         netlist (run T13)
 
   The capture cycle between shifts and test patterns are not simulated,
   and the four-state runs start no traffic.

@@ -1,5 +1,5 @@
 .PHONY: check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
-	scan-shift scan-shift-partition scan-shift-top scan-shift-routed scan-shift-bad checks-bad
+	scan-shift scan-shift-partition scan-shift-top scan-shift-routed scan-shift-routed-bad scan-shift-bad checks-bad
 
 include tools/four_state.mk
 
@@ -168,17 +168,34 @@ scan-shift: scan-shift-partition
 # netlists that each level's sign-off run wrote of its final layout.
 SCAN_ROUTED_PARTITION := build/signoff/scu_partition/layout/final.v
 SCAN_ROUTED_TOP := build/signoff/crewel_scu/layout/final.v
+SCAN_ROUTED_DIR := routed
 
 scan-shift-routed: $(CHECK_CELL_MODELS)
 	@for netlist in $(SCAN_ROUTED_PARTITION) $(SCAN_ROUTED_TOP); do \
 	  test -s $$netlist || { echo "SCAN FAIL $$netlist is missing: run each level's sign-off first"; exit 1; }; done
-	mkdir -p $(SCAN_BUILD)/routed
-	$(call scan_shift_run,routed/scu_partition,scu_partition_scan_tb,$(SCAN_ROUTED_PARTITION),--chains 8,\
+	mkdir -p $(SCAN_BUILD)/$(SCAN_ROUTED_DIR)
+	$(call scan_shift_run,$(SCAN_ROUTED_DIR)/scu_partition,scu_partition_scan_tb,$(SCAN_ROUTED_PARTITION),--chains 8,\
 		$(SCAN_COMMON_FILES) $(SCAN_ROUTED_PARTITION) $(SCAN_BENCH_FILES) tests/scan_shift/scu_partition_scan_tb.sv)
-	$(call scan_shift_run,routed/crewel_scu,crewel_scu_scan_tb,$(SCAN_ROUTED_TOP),\
+	$(call scan_shift_run,$(SCAN_ROUTED_DIR)/crewel_scu,crewel_scu_scan_tb,$(SCAN_ROUTED_TOP),\
 		--chains 8 --ring --block scu_partition=$(SCAN_ROUTED_PARTITION),\
 		$(SCAN_COMMON_FILES) tb/tv_monitor_stim.sv ip/tv_monitor/tv_monitor.sv $(SCAN_ROUTED_PARTITION) \
 		$(SCAN_ROUTED_TOP) $(SCAN_BENCH_FILES) tests/scan_shift/crewel_scu_scan_tb.sv)
+
+# A missing routed netlist, and a copy of the routed partition with one SI
+# pin tied low, must each stop the routed shift.
+SCAN_ROUTED_BAD := $(SCAN_BUILD)/routed_bad
+
+scan-shift-routed-bad: $(CHECK_CELL_MODELS)
+	mkdir -p $(SCAN_ROUTED_BAD)
+	! $(MAKE) --no-print-directory scan-shift-routed SCAN_ROUTED_DIR=routed_bad/missing \
+		SCAN_ROUTED_TOP=$(SCAN_ROUTED_BAD)/missing.v > $(SCAN_ROUTED_BAD)/missing.log 2>&1
+	grep "^SCAN FAIL .*missing" $(SCAN_ROUTED_BAD)/missing.log
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_ROUTED_PARTITION) > $(SCAN_ROUTED_BAD)/scu_partition.v
+	! cmp -s $(SCAN_ROUTED_PARTITION) $(SCAN_ROUTED_BAD)/scu_partition.v
+	! $(MAKE) --no-print-directory scan-shift-routed SCAN_ROUTED_DIR=routed_bad/tied \
+		SCAN_ROUTED_PARTITION=$(SCAN_ROUTED_BAD)/scu_partition.v > $(SCAN_ROUTED_BAD)/tied.log 2>&1
+	grep "^FAIL" $(SCAN_ROUTED_BAD)/tied.log
+	@echo "the routed scan shift caught the missing netlist and the broken link"
 
 # A copy of the partition's netlist with one scan input tied low must fail
 # both the trace and the shift.
@@ -197,4 +214,4 @@ scan-shift-bad: check-partition-placed $(CHECK_CELL_MODELS)
 	grep "SCAN-SHIFT FAIL" $(SCAN_BUILD)/bad/shift.log
 	@echo "the scan shift caught the broken link"
 
-checks-bad: equivalence-bad four-state-bad scan-shift-bad early-bad
+checks-bad: equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad early-bad
