@@ -139,7 +139,8 @@ The sign-off command times those registers.
 Flat timing of both levels in run T11 reads the same constraints on the
 flat netlist, counts the ports from the pins that the top's sign-off chose,
 and passes in both modes. Its worst slack with ports included is +60.8 ps
-for setup at SS and +6.3 ps for hold at FF.
+for setup at SS and +6.3 ps for hold at FF. At TT (run T13, the same
+layouts) it is +166.8 ps for setup and +12.4 ps for hold.
 
 .. list-table:: Port budgets (outside delay, ps)
    :header-rows: 1
@@ -465,6 +466,10 @@ has only an inverted output, so a chain with an odd number of flops inverts.
      - 65
      - yes
 
+Each of these chains was shifted in simulation on the routed netlists from
+an unknown start, and repeated its input after exactly the length above
+(run T13). The capture cycle and test patterns were not simulated.
+
 What was not checked
 --------------------
 
@@ -479,9 +484,6 @@ What was not checked
   the top's 1,850 windows and 36 of the partition's 180. Together they
   cover at most three fifths of each level's windows; the others are
   unchecked.
-- The scan shift simulation of run T11 ran on the placed netlists. The
-  chains of the routed netlists, restitched by clock leaf after the tree,
-  were traced in the netlists but not shifted.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
   synchronizers is rejected by OpenROAD, which takes that pin for no start
   point, so the sign-off does not time that wire.
@@ -489,4 +491,3 @@ What was not checked
   behind clock gates unclocked, the partition's reference register among
   them. The shift SDCs were read on the netlists, but their budgets were
   timed only by the sign-off command.
-- Flat timing runs at SS and FF only.

@@ -199,3 +199,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc, three draws a level)
      - 6,983 (47.4%) partition
      - `t12_release.rst`
+   * - T13
+     - both
+     - after release 1.0: flat timing at TT and scan shift of the routed netlists, on the T12 layouts; make signoff with eight steps
+     - +60.8 (flat, SS); +166.8 (flat, TT)
+     - 0
+     - +6.3 (flat, FF); +12.4 (flat, TT)
+     - 
+     - 
+     - 
+     - `t13_after_release.rst`

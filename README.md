@@ -13,7 +13,7 @@ voltage monitor. The block is 738.72 x 247.86 um.
 
 ## Status
 
-Both levels are signed off, and this is release 1.0 (tag `v1.0`). In a clean
+Both levels are signed off, and release 1.0 is tagged `v1.0`. In a clean
 clone of commit 4b1e3f9 with an empty build folder and an empty `HOME`, one
 `make signoff SIGNOFF_FLAGS=--record` built both levels from the RTL to GDS,
 gave SIGNOFF PASS for `scu_partition` and for `crewel_scu`, and passed flat
@@ -27,6 +27,12 @@ empty. The release commit differs from 4b1e3f9 only in documents: this
 README, the integration notes' status lines and the run records in
 `runs/`. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of 7
 steps at 4b1e3f9 in 12 minutes.
+
+After the release, `make signoff` gained two of our own checks: flat timing
+at TT, and the scan shift of the routed netlists. Neither changes a design
+file, constraint or flow setting. In run T12's clone, moved to the commit
+that added them, `make signoff` kept both levels' builds and sign-off runs,
+whose inputs had not changed, and passed all 8 steps (run T13).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -64,10 +70,11 @@ the requirements' figure, so the drop is judged on the safe side.
   windows, and the rest was not run through the deck (runs T11 and T12).
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
-- Flat timing ran at SS and FF, not at TT.
-- `make signoff` shifts the scan chains of the placed netlists. The routed
-  netlists' chains, restitched by clock leaf after the tree, were traced
-  but not shifted.
+- At the release, flat timing ran at SS and FF only, and the scan chains
+  were shifted in the placed netlists only. Both were added after the
+  release and ran on the release's layouts (run T13): flat timing at TT
+  passes (setup +166.8 ps, hold +12.4 ps), and the chains of the routed
+  netlists shift at their traced lengths.
 - The block's M8 straps are not in the hand-off abstract, which obstructs M1
   to M7, so the chip must put no wire of its own on M8 over the block.
 
