@@ -1,4 +1,4 @@
-.PHONY: flat-timing flat-timing-dry-run flat-timing-bad check-targets check-targets-bad
+.PHONY: flat-timing flat-timing-dry-run flat-timing-bad check-targets check-targets-bad alarm-wire alarm-wire-bad
 
 TARGETS_BUILD := build/targets
 TARGET_THREADS ?= 2
@@ -176,3 +176,39 @@ flat-timing-bad:
 	! $(call flat_bad_session,partition_reference,constraints/crewel_scu_func.sdc,$(call flat_netlist,scu_partition),$(call flat_spef,crewel_scu,SS),$(FLAT_BAD)/partition_reference.sdc,$(call flat_netlist,crewel_scu))
 	grep "FAIL port reference u_part0/u_in_port.fill\[0\]\$$_DFF_P_/CLK lies in u_part0" $(FLAT_BAD)/partition_reference.txt
 	@echo "the flat timing session failed the missing file, the broken inputs, the short clock and a partition's register as port reference"
+
+# ALARM WIRE
+# The constraints bound the wire from the monitor's alarm to the core's and
+# the ring's synchronizers, but the pin is no start point, so sign-off times
+# nothing there. This session gives it one, on the top's routed netlist and
+# parasitics at SS, and holds both paths to the constraints' own figure.
+ALARM_BUILD := $(TARGETS_BUILD)/alarm
+ALARM_SDC := constraints/crewel_scu_func.sdc
+alarm_bound = $(shell sed -n 's/^set_max_delay \([0-9.]*\) .*get_pins u_tvmon\/alarm.*/\1/p' $(1))
+
+# $(call alarm_wire,REPORT,SDC)
+alarm_wire = mkdir -p $(ALARM_BUILD); \
+	test -n "$(ROUTER_EXE)" || { echo "the router is not installed"; false; }; \
+	ALARM_CORNER=SS ALARM_REPORT=$(1) ALARM_BOUND_PS=$(or $(call alarm_bound,$(ALARM_SDC)),missing) ALARM_SDC=$(2) \
+	ALARM_LEFS="$(FLAT_LEFS) $(PARTITION_VIEWS_DIR)/scu_partition.lef" \
+	ALARM_LIBS="$(call flat_libs,SS) $(PARTITION_VIEWS_DIR)/scu_partition_SS.lib" \
+	ALARM_NETLIST=$(call flat_netlist,crewel_scu) ALARM_SPEF=$(call flat_spef,crewel_scu,SS) \
+	  $(ROUTER_EXE) -exit -no_splash -threads $(TARGET_THREADS) scripts/alarm_wire.tcl > $(1:.txt=.log) 2>&1; \
+	test -s $(1) || echo "ALARM WIRE SS FAIL the session stopped, see $(1:.txt=.log)" > $(1); \
+	cat $(1)
+
+alarm-wire:
+	@$(call alarm_wire,$(ALARM_BUILD)/alarm_wire.txt,$(ALARM_SDC))
+	@head -1 $(ALARM_BUILD)/alarm_wire.txt | grep -q "^ALARM WIRE SS PASS"
+
+# The constraints without their bound on the alarm, and a missing netlist,
+# must each fail.
+alarm-wire-bad:
+	mkdir -p $(ALARM_BUILD)/bad
+	grep -v "get_pins u_tvmon/alarm" $(ALARM_SDC) > $(ALARM_BUILD)/bad/no_bound.sdc
+	! cmp -s $(ALARM_SDC) $(ALARM_BUILD)/bad/no_bound.sdc
+	@$(call alarm_wire,$(ALARM_BUILD)/bad/no_bound.txt,$(ALARM_BUILD)/bad/no_bound.sdc)
+	grep -q "^ALARM WIRE SS FAIL .*does not hold it" $(ALARM_BUILD)/bad/no_bound.txt
+	@$(call alarm_wire,$(ALARM_BUILD)/bad/missing.txt,tests/cases/missing.sdc)
+	grep -q "^ALARM WIRE SS FAIL missing tests/cases/missing.sdc" $(ALARM_BUILD)/bad/missing.txt
+	@echo "the alarm wire check failed without the bound and without its constraints"
