@@ -485,8 +485,12 @@ What was not checked
   cover at most three fifths of each level's windows; the others are
   unchecked.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
-  synchronizers is rejected by OpenROAD, which takes that pin for no start
-  point, so the sign-off does not time that wire.
+  synchronizers names a pin that OpenSTA takes for no start point, so the
+  sign-off command does not time that wire. Our own check gives the pin a
+  start point and times both paths against the bound at SS (run T13): the
+  ring's first stage is reached in 140.5 ps and the core's in 80.4 ps
+  against 940 ps. An OpenSTA run of the chip with the hand-off constraints
+  will not time this wire either.
 - In shift mode an OpenSTA session on the stock Liberty leaves the registers
   behind clock gates unclocked, the partition's reference register among
   them. The shift SDCs were read on the netlists, but their budgets were

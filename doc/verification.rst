@@ -741,6 +741,28 @@ Its ports count from the helper's own choice among all registers, since no
 top sign-off exists yet. Its last line reads ``FLAT TIMING DRY RUN``, and it
 is never a sign-off result.
 
+Alarm wire
+----------
+
+The constraints bound the wire from the monitor's alarm pin to the core's
+and the ring's synchronizer first stages by one core period (940 ps), but
+the pin has no timing arc and OpenSTA takes it for no start point, so the
+sign-off command times nothing there. ``make alarm-wire`` reads the top's
+routed netlist and parasitics at SS with the committed functional
+constraints, gives ``u_tvmon/alarm`` a start point of its own (an input
+delay of 0 on a virtual clock whose period is ten times the bound, which no
+other constraint names), and checks that:
+
+- the alarm reaches exactly two registers, both synchronizer first stages;
+- each path is timed by the constraints' own ``set_max_delay``, not by the
+  clocks' edges;
+- each path meets that bound.
+
+The bound is read from the constraints, so the check follows a change
+there. ``build/targets/alarm/alarm_wire.txt`` gives each path's arrival,
+required time and slack, and the worst path in full. It is a step of
+``make signoff``.
+
 Targets outside sign-off
 ------------------------
 
@@ -787,6 +809,10 @@ target (a partition at 63.9%, a 13.02 um channel, two thirds of the cells in
 SLVT, 2.01% of drop at the monitor and 2.8% for both levels). The second run
 names files that don't exist, and the third gives each input a file of the
 wrong kind. Every check must fail in every run.
+
+``make alarm-wire-bad`` runs the alarm check twice: with a copy of the
+constraints that lacks the bound, where both paths are timed by their
+clocks and fail, and with constraints that don't exist. Both must fail.
 
 ``make flat-timing-bad`` runs a functional session at SS five times: with
 a missing SPEF, with a partition netlist in which one cell's master is

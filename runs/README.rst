@@ -201,7 +201,7 @@ macros and taps.
      - `t12_release.rst`
    * - T13
      - both
-     - after release 1.0: flat timing at TT and scan shift of the routed netlists, on the T12 layouts; make signoff with eight steps
+     - after release 1.0: flat timing at TT, scan shift of the routed netlists and the alarm wire, on the T12 layouts; make signoff with nine steps
      - +60.8 (flat, SS); +166.8 (flat, TT)
      - 0
      - +6.3 (flat, FF); +12.4 (flat, TT)

@@ -1,9 +1,9 @@
-T13: flat timing at TT and the routed scan chains, after release 1.0
-=====================================================================
+T13: flat timing at TT, the routed scan chains and the alarm wire, after release 1.0
+====================================================================================
 
-Two of the limits that release 1.0 lists were taken up on its layouts. No
-design file, constraint or flow setting changed, so both levels' layouts
-and sign-off runs are those of run T12.
+Three of the limits that release 1.0 lists were taken up on its layouts with
+checks of our own. No design file, constraint or flow setting changed, so
+both levels' layouts and sign-off runs are those of run T12.
 
 Changes
 -------
@@ -17,7 +17,13 @@ Changes
   the placed netlists' chains, which ``make scan-shift`` shifts. The bank
   clock gates are ``ICGx5`` in the routed partition, and the project's
   clock gate model now has that cell too.
-- Both are steps of ``make signoff``, which now has eight.
+- ``make alarm-wire`` times the wire from the monitor's alarm pin to the
+  core's and the ring's synchronizer first stages, which the constraints
+  bound by one core period but the sign-off command does not time, since
+  OpenSTA takes the pin for no start point. The session gives the pin a
+  start point on a virtual clock of its own, on the top's routed netlist
+  and parasitics at SS.
+- All three are steps of ``make signoff``, which now has nine.
 
 Result
 ------
@@ -40,6 +46,15 @@ Flat timing::
 
 TT lies between the other two corners for setup and for hold, as the top's
 sign-off found at TT (setup +166.8 ps, hold +12.4 ps).
+
+Alarm wire (``build/targets/alarm/alarm_wire.txt``)::
+
+    ALARM WIRE SS PASS worst slack 780.8 ps against a bound of 940 ps, 2 first stages
+    u_mon_if.u_live_sync.stage1$_DFF_P_/D         arrival  140.5 ps  required  921.3 ps  slack  780.8 ps
+    u_alarm.u_alarm_sync.stage1$_DFF_P_/D         arrival   80.4 ps  required  916.5 ps  slack  836.1 ps
+
+The ring's path runs through two repair buffers and the synchronizer's
+input gate; both paths are timed under the constraints' ``set_max_delay``.
 
 Scan shift of the routed netlists (``SCAN-SHIFT PASS`` at each level):
 
@@ -81,19 +96,22 @@ Every chain repeated its input after exactly its traced length, and the
 chains together hold every scan flop: 7,662 in the partition and 67,654 in
 the block.
 
-``make signoff`` at ac65b6b, in the same clone::
+``make signoff`` at ac65b6b (flat timing at TT and the routed scan shift),
+in the same clone, passed 8 of 8 steps in 9 minutes. With the alarm wire
+added, ``make signoff`` at 09eacea, in the same clone::
 
     PASS signoff-partition
     PASS views-partition
     PASS signoff-top
     PASS flat-timing
+    PASS alarm-wire
     PASS check-targets
     PASS scan-shift
     PASS scan-shift-routed
     PASS four-state
-    signoff: 8 passed, 0 failed
+    signoff: 9 passed, 0 failed
 
-It took 9 minutes. The sign-off reports are those of run T12 (written at
+It took 10 minutes. The sign-off reports are those of run T12 (written at
 07:46, unchanged).
 
 Seen to fail
@@ -111,6 +129,11 @@ In the same clone:
   of the routed partition with one SI pin tied low broke the trace (``FAIL
   chain scan_in[7]: ... the chain reaches nothing``, 953 flops on no chain)
   and the shift (``chain 7 passes no pattern within 967 cycles``).
+- ``make alarm-wire-bad`` failed the check on a copy of the constraints
+  without the alarm's bound (both paths ``timed by its clocks (required at
+  446.2 ps / 291.9 ps), so the constraints' bound of 940 ps does not hold
+  it``) and on constraints that don't exist (``ALARM WIRE SS FAIL missing
+  tests/cases/missing.sdc``).
 - ``make flat-timing`` with a seventh session at a corner that has no
   parasitics failed that session (``missing .../XX.spef``) and the verdict
   (``FLAT TIMING FAIL (6 of 7 sessions pass, 60 of 70 path sections)``).

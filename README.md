@@ -28,11 +28,13 @@ README, the integration notes' status lines and the run records in
 `runs/`. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of 7
 steps at 4b1e3f9 in 12 minutes.
 
-After the release, `make signoff` gained two of our own checks: flat timing
-at TT, and the scan shift of the routed netlists. Neither changes a design
-file, constraint or flow setting. In run T12's clone, moved to the commit
-that added them, `make signoff` kept both levels' builds and sign-off runs,
-whose inputs had not changed, and passed all 8 steps (run T13).
+After the release, `make signoff` gained three of our own checks: flat
+timing at TT, the scan shift of the routed netlists, and the timing of the
+wire from the monitor's alarm to its synchronizers, which the constraints
+bound but the sign-off command does not time. None changes a design file,
+constraint or flow setting. In run T12's clone, moved to the commit that
+added them, `make signoff` kept both levels' builds and sign-off runs, whose
+inputs had not changed, and passed all 9 steps (run T13).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -70,11 +72,13 @@ the requirements' figure, so the drop is judged on the safe side.
   windows, and the rest was not run through the deck (runs T11 and T12).
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
-- At the release, flat timing ran at SS and FF only, and the scan chains
-  were shifted in the placed netlists only. Both were added after the
-  release and ran on the release's layouts (run T13): flat timing at TT
-  passes (setup +166.8 ps, hold +12.4 ps), and the chains of the routed
-  netlists shift at their traced lengths.
+- At the release, flat timing ran at SS and FF only, the scan chains were
+  shifted in the placed netlists only, and no check timed the alarm's wire
+  to its synchronizers. All three were added after the release and ran on
+  the release's layouts (run T13): flat timing at TT passes (setup
+  +166.8 ps, hold +12.4 ps), the chains of the routed netlists shift at
+  their traced lengths, and the alarm reaches both first stages with
+  780.8 ps to spare against its 940 ps bound.
 - The block's M8 straps are not in the hand-off abstract, which obstructs M1
   to M7, so the chip must put no wire of its own on M8 over the block.
 
@@ -127,7 +131,7 @@ The test command is `make ci`.
 | `make bench`, `make bench-w8` | the ten testbench runs on the RTL with the bank check, and the width-8 build |
 | `make model` | the Murphi models of the protocols (outside CI) |
 | `make gds-partition`, `make gds-top` | each level from its RTL to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, flat timing and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars |
+| `make signoff` | both levels to GDS, the sign-off command on each, flat timing, the alarm wire and the project's other checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars |
 | `make handoff` | the hand-off views of the signed-off layouts, in `build/handoff` |
 
 `build/` may be a link to a larger disk. Every stage reruns only when the
