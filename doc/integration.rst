@@ -480,10 +480,10 @@ What was not checked
   the banks' GDS as well as the monitor's.
 - Library cells that the top and the partition share are merged by name in
   the GDS and hold each shape twice. The geometry is the same.
-- DRC ran on three draws at each level (runs T11 and T12), each of 370 of
-  the top's 1,850 windows and 36 of the partition's 180. Together they
-  cover at most three fifths of each level's windows; the others are
-  unchecked.
+- DRC ran on three draws of the top (runs T11 and T12), each of 370 of its
+  1,850 windows, and on five of the partition (runs T11 to T13), each of 36
+  of its 180. The top's three cover at most three fifths of its windows;
+  the others are unchecked.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
   synchronizers names a pin that OpenSTA takes for no start point, so the
   sign-off command does not time that wire. Our own check gives the pin a

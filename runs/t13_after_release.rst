@@ -114,6 +114,17 @@ added, ``make signoff`` at 09eacea, in the same clone::
 It took 10 minutes. The sign-off reports are those of run T12 (written at
 07:46, unchanged).
 
+DRC of two more partition draws
+-------------------------------
+
+``signoff run signoff/scu_partition.toml --only drc --seed N -j 3`` on run
+T12's partition, for seeds 4 and 5, ran side by side in 10 minutes. Each
+drew 36 of the partition's 180 windows and passed with no rule beyond a
+stock block's (22,176 markers in 11 rules and 22,020 in 10 rules that stock
+blocks break too, not judged). The partition now has five draws judged and
+the top three. Two more top draws were started and stopped after a minute
+to give the machine to the clean-checkout run of the release commit.
+
 Seen to fail
 ------------
 

@@ -54,7 +54,7 @@ inputs had not changed, and passed all 9 steps (run T13).
 | static drop at the monitor's pins | 1.5% | 0.13% | `make check-targets` |
 | static drop, both levels | 2.5% | 1.18% (0.30% + 0.88%) | `make check-targets` |
 | power at the workload | none | partition 35.8 mW, block 308.5 mW | sign-off power |
-| DRC | no rule beyond a stock block's | none beyond, in the sampled windows of three draws at each level | sign-off drc, runs T11 and T12 |
+| DRC | no rule beyond a stock block's | none beyond, in the sampled windows of three draws in the top and five in the partition | sign-off drc, runs T11 to T13 |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
 The register file's Liberty is typical only, so paths through a bank and the
@@ -66,10 +66,11 @@ the requirements' figure, so the drop is judged on the safe side.
 
 ### Limits of what was checked
 
-- drc draws a fifth of the windows in each run. Each level was judged on
-  three draws (the run's own, seeds 2 and 3), none with a rule beyond a
-  stock block's; together they cover at most three fifths of each level's
-  windows, and the rest was not run through the deck (runs T11 and T12).
+- drc draws a fifth of the windows in each run. The top was judged on three
+  draws (the run's own, seeds 2 and 3) and the partition on five (seeds 4
+  and 5 as well, run T13), none with a rule beyond a stock block's. Draws
+  can overlap, so the top's three cover at most three fifths of its
+  windows; the rest was not run through the deck.
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
 - At the release, flat timing ran at SS and FF only, the scan chains were
