@@ -25,8 +25,12 @@ wrote `runs/signoff.csv` unchanged. The sign-off command's release bars
 PASS, 28 checks for the partition and 29 for the top. `signoff/pending` is
 empty. The release commit differs from 4b1e3f9 only in documents: this
 README, the integration notes' status lines and the run records in
-`runs/`. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of 7
-steps at 4b1e3f9 in 12 minutes.
+`runs/`. A clean clone of `v1.0` itself then ran `make signoff` once more,
+with the sign-off command comparing its figures with `runs/signoff.csv`:
+7 of 7 steps in 79 minutes, SIGNOFF PASS at both levels, and every figure
+the same. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of
+7 steps at 4b1e3f9, and again after the release at a4894cf, in 12 minutes
+each.
 
 After the release, `make signoff` gained three of our own checks: flat
 timing at TT, the scan shift of the routed netlists, and the timing of the
@@ -86,8 +90,9 @@ the requirements' figure, so the drop is judged on the safe side.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its design, constraints, flow and
-checks are those of commit 4b1e3f9, on which run T12 made every figure in
-this README; the tagged commit adds only documents and run records.
+checks are those of commit 4b1e3f9, on which run T12 made the figures of
+the targets table; the tagged commit adds only documents and run records,
+and a clean checkout of it gave the same figures (run T12).
 
 `make handoff` builds the hand-off in `build/handoff` from the signed-off
 layouts:
