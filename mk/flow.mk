@@ -39,7 +39,7 @@ synth-partition: $(PARTITION_NETLIST) $(PARTITION_BUILD)/synth/cells_by_unit.txt
 $(PARTITION_BUILD)/floorplan/inputs.sha: $(PARTITION_NETLIST) FORCE
 	@$(STAMP) $@ $(PARTITION_NETLIST) $(PARTITION_SDC) $(PARTITION_CONFIG) \
 		flow/scu_partition/pins.tcl flow/scu_partition/macros.tcl flow/scu_partition/pdn.tcl \
-		flow/common/scan_swap.tcl -- "$(ROUTER_VERSION)" "$(PARTITION_PLACE_CORES)"
+		flow/common/scan_swap.tcl flow/common/spares.tcl flow/common/spares.mk -- "$(ROUTER_VERSION)" "$(PARTITION_PLACE_CORES)"
 
 $(PARTITION_RESULTS)/2_floorplan.odb: $(PARTITION_BUILD)/floorplan/inputs.sha
 	$(PARTITION_FLOW) do-yosys do-1_synth do-floorplan

@@ -69,6 +69,7 @@ synth-top: $(TOP_NETLIST)
 $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) FORCE
 	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(PARTITION_LEF) \
 		flow/crewel_scu/floorplan.tcl flow/crewel_scu/pdn.tcl flow/crewel_scu/pdn_finish.tcl flow/common/scan_swap.tcl \
+		flow/common/spares.tcl flow/common/spares.mk \
 		-- "$(ROUTER_VERSION)" "$(TOP_PLACE_CORES)"
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan/inputs.sha

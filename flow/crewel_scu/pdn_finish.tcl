@@ -96,3 +96,7 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 970 "partition grid: $cut_straps M7 straps cut back, $removed_vias M7 to M8 vias removed"
+
+# SPARE CELLS
+# Made once the grid stands, before any cell is placed.
+source $::env(FLOW_DIR)/../common/spares.tcl
