@@ -30,6 +30,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS := 3
 HANDOFF_TOP_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *?*= *//p' flow/crewel_scu/config.mk)
 HANDOFF_SUPPLY_LAYER := M9
+HANDOFF_STRAP_LAYER := M8
 SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 
 # The top's make file is read after this one, so its paths are spelled out.
@@ -161,13 +162,14 @@ $(HANDOFF_VIEWS)/crewel_scu_%.lib: $(HANDOFF_SDC)/crewel_scu_func.sdc scripts/bl
 
 $(HANDOFF_VIEWS)/crewel_scu.lef: $(TOP_DEF) scripts/block_abstract.tcl scripts/check_abstract.py $(HANDOFF_PARTITION_LEF)
 	mkdir -p $(@D)
-	ABSTRACT_DESIGN=crewel_scu ABSTRACT_TOP_LAYER=$(HANDOFF_TOP_LAYER) ABSTRACT_LEF=$@.tmp \
+	ABSTRACT_DESIGN=crewel_scu ABSTRACT_TOP_LAYER=$(HANDOFF_TOP_LAYER) ABSTRACT_STRAP_LAYER=$(HANDOFF_STRAP_LAYER) ABSTRACT_LEF=$@.tmp \
 	ABSTRACT_LEFS="$(call handoff_lefs,crewel_scu)" ABSTRACT_DEF=$(TOP_DEF) \
 		$(ROUTER_EXE) -exit -no_splash -threads 1 scripts/block_abstract.tcl > $(@:.lef=.log) 2>&1 \
 		|| { grep -v "^\[INFO\|^read " $(@:.lef=.log) | tail -20; false; }
 	grep -q "^ABSTRACT PASS" $(@:.lef=.log)
 	python3 scripts/check_abstract.py --lef $@.tmp --def $(TOP_DEF) --macro crewel_scu \
-		--top-layer $(HANDOFF_TOP_LAYER) --supply-layer $(HANDOFF_SUPPLY_LAYER) | tee $(@:.lef=.check)
+		--top-layer $(HANDOFF_TOP_LAYER) --supply-layer $(HANDOFF_SUPPLY_LAYER) --strap-layer $(HANDOFF_STRAP_LAYER) \
+		| tee $(@:.lef=.check)
 	grep -q "^ABSTRACT CHECK PASS" $(@:.lef=.check)
 	mv $@.tmp $@
 
@@ -232,9 +234,9 @@ handoff: $(HANDOFF_WORK)/judged.txt $(HANDOFF_WORK)/spef.txt handoff-sdc views-t
 
 # CHECKS ON BAD INPUTS
 # Each check of the hand-off must fail on a bad input: a GDS other than the
-# judged one, an abstract that obstructs the supply layers, constraints with a
-# variable left or a pin that the netlist lacks, and a port missing from the
-# flat figures.
+# judged one, an abstract that obstructs the supply layers or leaves out the
+# M8 straps, constraints with a variable left or a pin that the netlist
+# lacks, and a port missing from the flat figures.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 handoff-bad: $(HANDOFF_VIEWS)/crewel_scu.lef $(HANDOFF_SDC)/scu_partition_func.sdc $(HANDOFF_COMPARE)/ports_SS.txt
@@ -246,8 +248,16 @@ handoff-bad: $(HANDOFF_VIEWS)/crewel_scu.lef $(HANDOFF_SDC)/scu_partition_func.s
 	sed 's/^    LAYER M7 ;$$/&\n      RECT 0 0 1 1 ;\n    LAYER M8 ;/' $(HANDOFF_VIEWS)/crewel_scu.lef > $(HANDOFF_BAD)/m8.lef
 	! cmp -s $(HANDOFF_VIEWS)/crewel_scu.lef $(HANDOFF_BAD)/m8.lef
 	! python3 scripts/check_abstract.py --lef $(HANDOFF_BAD)/m8.lef --def $(TOP_DEF) --macro crewel_scu \
-		--top-layer $(HANDOFF_TOP_LAYER) --supply-layer $(HANDOFF_SUPPLY_LAYER) > $(HANDOFF_BAD)/abstract.txt
+		--top-layer $(HANDOFF_TOP_LAYER) --supply-layer $(HANDOFF_SUPPLY_LAYER) --strap-layer $(HANDOFF_STRAP_LAYER) \
+		> $(HANDOFF_BAD)/abstract.txt
 	grep -q "^FAIL obstructions" $(HANDOFF_BAD)/abstract.txt
+	python3 -c 'import re, sys; sys.stdout.write(re.sub(r"    PORT\n      LAYER $(HANDOFF_STRAP_LAYER) ;\n.*?\n    END\n", "", \
+		open(sys.argv[1]).read(), flags=re.S))' $(HANDOFF_VIEWS)/crewel_scu.lef > $(HANDOFF_BAD)/no_straps.lef
+	! cmp -s $(HANDOFF_VIEWS)/crewel_scu.lef $(HANDOFF_BAD)/no_straps.lef
+	! python3 scripts/check_abstract.py --lef $(HANDOFF_BAD)/no_straps.lef --def $(TOP_DEF) --macro crewel_scu \
+		--top-layer $(HANDOFF_TOP_LAYER) --supply-layer $(HANDOFF_SUPPLY_LAYER) --strap-layer $(HANDOFF_STRAP_LAYER) \
+		> $(HANDOFF_BAD)/no_straps.txt
+	grep -q "^FAIL VDD pin: .* 0 on $(HANDOFF_STRAP_LAYER)" $(HANDOFF_BAD)/no_straps.txt
 	sed 's/^set_clock_uncertainty -setup 30 /set_clock_uncertainty -setup $$setup_margin /' constraints/scu_partition_func.sdc \
 		> $(HANDOFF_BAD)/variable.sdc
 	! cmp -s constraints/scu_partition_func.sdc $(HANDOFF_BAD)/variable.sdc

@@ -53,6 +53,37 @@ def read_def(path):
     return pins, rounded([int(value) / scale for value in die.groups()])
 
 
+# DEF STRAPS
+# The supply nets' straps on one layer, from the special wiring: a path of
+# two points and a width, with no extension at its ends. Vias are left out.
+def read_straps(path, layer):
+    text = read_text(path, "DEF")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not units or not section:
+        raise Failure(f"{path} has no UNITS or SPECIALNETS")
+    scale = float(units.group(1))
+    straps = {}
+    for entry in section.group(1).split("\n    - ")[1:]:
+        net = entry.split()[0]
+        if net not in SUPPLY_NETS:
+            continue
+        for width, x0, y0, x1, y1 in re.findall(
+                rf"(?:ROUTED|NEW) {layer} (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", entry):
+            half = int(width) / 2
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            if y0 == y1:
+                box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            elif x0 == x1:
+                box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            else:
+                raise Failure(f"{path}: a {layer} strap of {net} is neither horizontal nor vertical")
+            straps.setdefault(net, []).append((layer, rounded([value / scale for value in box])))
+    return {net: sorted(shapes) for net, shapes in straps.items()}
+
+
 # LEF ABSTRACT
 def read_lef(path, macro):
     text = read_text(path, "LEF")
@@ -100,7 +131,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--top-layer", required=True, help="the highest layer that the abstract obstructs")
-    parser.add_argument("--supply-layer", required=True, help="the only layer of the supply pins")
+    parser.add_argument("--supply-layer", required=True, help="the layer of the supply pins in the DEF")
+    parser.add_argument("--strap-layer", required=True,
+                        help="the layer of the supply straps that the abstract gives as further supply pin shapes")
     args = parser.parse_args()
 
     failed = False
@@ -112,6 +145,7 @@ def main():
 
     try:
         placed, die = read_def(args.def_path)
+        straps = read_straps(args.def_path, args.strap_layer)
         pins, blocked, size = read_lef(args.lef, args.macro)
 
         check(size == (die[2] - die[0], die[3] - die[1]), f"size {size} is the die's")
@@ -140,11 +174,19 @@ def main():
               + (f"; {len(wrong)} misplaced, first {wrong[0]}" if wrong else ""))
 
         # SUPPLY PINS
+        # The DEF's supply pins, and its straps below them as further shapes.
         for net in SUPPLY_NETS:
-            layers = {layer for layer, _ in pins.get(net, [])}
-            check(net in pins and layers == {args.supply_layer} and pins[net] == placed.get(net),
-                  f"{net} pin: {len(pins.get(net, []))} rectangles on {', '.join(sorted(layers)) or 'no layer'}, "
-                  f"the DEF's {len(placed.get(net, []))} on {args.supply_layer}")
+            shapes = pins.get(net, [])
+            layers = {layer for layer, _ in shapes}
+            pin_shapes = sorted(shape for shape in shapes if shape[0] == args.supply_layer)
+            strap_shapes = sorted(shape for shape in shapes if shape[0] == args.strap_layer)
+            wanted_straps = straps.get(net, [])
+            check(net in pins and layers == {args.supply_layer, args.strap_layer}
+                  and pin_shapes == placed.get(net) and strap_shapes == wanted_straps and wanted_straps,
+                  f"{net} pin: {len(pin_shapes)} rectangles on {args.supply_layer} and {len(strap_shapes)} on "
+                  f"{args.strap_layer}, all on {', '.join(sorted(layers)) or 'no layer'}; the DEF has "
+                  f"{len(placed.get(net, []))} pin rectangles on {args.supply_layer} and "
+                  f"{len(wanted_straps)} straps on {args.strap_layer}")
 
         # OBSTRUCTIONS
         wanted = ROUTING_LAYERS[:ROUTING_LAYERS.index(args.top_layer) + 1]
