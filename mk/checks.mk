@@ -214,4 +214,4 @@ scan-shift-bad: check-partition-placed $(CHECK_CELL_MODELS)
 	grep "SCAN-SHIFT FAIL" $(SCAN_BUILD)/bad/shift.log
 	@echo "the scan shift caught the broken link"
 
-checks-bad: equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad
+checks-bad: equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad placement-checks-bad

@@ -1,4 +1,4 @@
-.PHONY: synth-partition floorplan-partition ci-partition place-partition
+.PHONY: synth-partition floorplan-partition ci-partition placement-checks-bad place-partition
 
 STAMP := python3 flow/common/stamp.py
 PARTITION_BUILD := build/scu_partition
@@ -74,6 +74,23 @@ $(PARTITION_BUILD)/ci/checks.log: $(PARTITION_RESULTS)/3_3_place_gp.odb flow/com
 	@grep "^CHECK" $@
 
 ci-partition: $(PARTITION_BUILD)/ci/checks.log
+
+# The same checks must fail with a clock that reaches no register: the func
+# constraints with the clock made virtual leave every register but the
+# spares, whose clocks are tied, unclocked.
+PARTITION_CHECK_BAD := $(PARTITION_BUILD)/ci/bad
+
+placement-checks-bad: $(PARTITION_RESULTS)/3_3_place_gp.odb flow/common/placement_checks.tcl
+	mkdir -p $(PARTITION_CHECK_BAD)
+	sed 's/^\(create_clock -name clk -period [0-9.]*\) \[get_ports clk\]$$/\1/' constraints/scu_partition_func.sdc \
+		> $(PARTITION_CHECK_BAD)/virtual_clock.sdc
+	! cmp -s constraints/scu_partition_func.sdc $(PARTITION_CHECK_BAD)/virtual_clock.sdc
+	! CHECK_DESIGN=3_3_place_gp.odb CHECK_DIR=$(CURDIR)/$(PARTITION_CHECK_BAD) CHECK_MODE=func \
+		CHECK_SDC=$(PARTITION_CHECK_BAD)/virtual_clock.sdc $(PARTITION_FLOW) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/placement_checks.tcl RUN_LOG_NAME_STEM=ci_bad > $(PARTITION_CHECK_BAD)/checks.log 2>&1
+	grep "^CHECK FAIL constraint gaps in func mode" $(PARTITION_CHECK_BAD)/checks.log
+	grep "unclocked register" $(PARTITION_CHECK_BAD)/check_setup_virtual_clock.txt
+	@echo "the placement checks failed the constraints whose clock reaches no register"
 
 # DETAILED PLACEMENT
 $(PARTITION_BUILD)/place/inputs.sha: $(PARTITION_RESULTS)/3_3_place_gp.odb FORCE

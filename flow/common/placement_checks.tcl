@@ -16,13 +16,46 @@ proc fail {text} {
 # the make rule looks for those in this log.
 set gaps $::env(CHECK_DIR)/check_setup_[file rootname [file tail $::env(CHECK_SDC)]].txt
 if {$::env(CHECK_MODE) eq "func"} {
-  check_setup -verbose > $gaps
+  check_setup -verbose > $gaps.all
 } else {
   # With scan_en held at 1 the timer passes no edge through the clock gates,
   # so the gated registers look unclocked in shift mode. Sign-off times them,
   # and only the other gaps are checked here.
-  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks > $gaps
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks > $gaps.all
 }
+
+# The spare flops' clocks are tied low by design (specification, Spare
+# cells), so their clock pins leave the list of unclocked register pins.
+# Every other gap stays, and so does that list's heading if any other pin is
+# left on it.
+set channel [open $gaps.all]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+set kept {}
+set heading ""
+set items {}
+set spare_clocks 0
+foreach line [concat $lines [list "END"]] {
+  if {$line eq "" || [string match {[ \t]*} $line]} {
+    if {[string match "*unclocked register*" $heading] && [regexp {^\s+spare_c[0-9]+_[0-9]+_dffhqnx1/CLK$} $line]} {
+      incr spare_clocks
+    } else {
+      lappend items $line
+    }
+    continue
+  }
+  if {$heading ne "" && ([llength $items] || ![string match "*unclocked register*" $heading])} {
+    lappend kept $heading {*}$items
+  }
+  set heading $line
+  set items {}
+}
+set channel [open $gaps w]
+if {[llength $kept]} {
+  puts $channel [join $kept "\n"]
+}
+close $channel
+puts "CHECK $::env(CHECK_MODE): $spare_clocks spare flop clock pins, tied by design, left out of the unclocked pins"
 if {[file size $gaps] > 0} {
   fail "constraint gaps in $::env(CHECK_MODE) mode, see $gaps"
 }
