@@ -43,8 +43,7 @@ check-spares: $(SPARE_WORK)/scu_partition.txt $(SPARE_WORK)/crewel_scu.txt
 # The same check on each level's placed layout with one cluster taken out: a
 # corner cluster of the partition and a cluster of the top's south band. Each
 # must fail on the spread alone.
-SPARE_BAD_CLUSTERS := scu_partition:00 crewel_scu:$(SPARE_TOP_BAD_CLUSTER)
-SPARE_TOP_BAD_CLUSTER ?= 13
+SPARE_BAD_CLUSTERS := scu_partition:00 crewel_scu:13
 
 check-spares-bad: $(SPARE_DEFS) scripts/check_spares.py
 	mkdir -p $(SPARE_WORK)/bad
