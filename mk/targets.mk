@@ -10,7 +10,7 @@ TARGET_THREADS ?= 2
 # sign-off corners are SS, TT and FF, and setup and hold are read at each.
 FLAT_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 FLAT_SESSION_COUNT := $(words $(FLAT_SESSIONS))
-FLAT_SECTIONS := 10
+FLAT_SECTIONS := 12
 FLAT_UNANNOTATED_LIMIT := 20
 FLAT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef

@@ -204,6 +204,14 @@ foreach {side name} {max setup min hold} {
 set partition_inputs [get_pins -of_objects $partitions -filter "direction == input"]
 set partition_outputs [get_pins -of_objects $partitions -filter "direction == output"]
 set data_inputs [all_inputs -no_clocks]
+# The stream inputs are listed apart, since the other inputs' paths can fill
+# the input section: they enter each partition through the top's edge band.
+set stream_inputs {}
+foreach port $data_inputs {
+  if {[string match strm* [get_full_name $port]]} {
+    lappend stream_inputs $port
+  }
+}
 set sections [list \
   "setup, top into the partitions" [list -path_delay max -from $registers -through $partition_inputs -to $registers] \
   "setup, partitions into the top" [list -path_delay max -from $registers -through $partition_outputs -to $registers] \
@@ -212,6 +220,8 @@ set sections [list \
   "setup, input ports" [list -path_delay max -from $data_inputs] \
   "setup, output ports" [list -path_delay max -to [all_outputs]] \
   "hold, input ports" [list -path_delay min -from $data_inputs] \
+  "setup, stream inputs" [list -path_delay max -from $stream_inputs] \
+  "hold, stream inputs" [list -path_delay min -from $stream_inputs] \
   "hold, output ports" [list -path_delay min -to [all_outputs]] \
   "worst setup paths" [list -path_delay max] \
   "worst hold paths" [list -path_delay min]]
