@@ -316,3 +316,69 @@ the runs named here rather than by another review:
 - The block's port clock reference is the clock pin of the top's own
   register nearest the mean arrival of the top's own registers, in the top's
   sign-off and in flat timing alike (run T9).
+
+Findings on release 1.0
+-----------------------
+
+A reading of release 1.0 after its sign-off found the following. Release 1.1
+answers each; none changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - outcome
+     - covered by
+   * - F1
+     - The block's abstract left out its M8 straps, and the integration notes
+       asked the chip to keep its own wires off M8 over the block instead.
+     - minor
+     - The abstract gives the M8 straps as further ports of the VDD and VSS
+       pins, beside the M9 straps; the notes drop the restriction.
+     - ``make handoff`` (the abstract check holds the M8 shapes to the
+       DEF's straps); ``make handoff-bad`` (an abstract without them fails)
+   * - F2
+     - Only the branch ``main`` reaches a clone, so the tag of release 1.0
+       and the README's ``git checkout`` of it were not there.
+     - minor
+     - The README names each release by its commit, and rebuilds both from
+       a clone of ``main``.
+     - README, Releases
+   * - F3
+     - The top's drc had been judged on three draws, at most three fifths of
+       its windows.
+     - minor
+     - Further draws of both levels with other seeds on the 1.1 layouts; the
+       README gives each level's draws and the share of its windows that
+       they are known to cover.
+     - run T15
+   * - F4
+     - A clean clone of the release commit took 2 h 12 min for ``make
+       signoff`` on 15 cores, the top's drc alone 90 minutes, against the
+       README's "about an hour and a half".
+     - minor
+     - The README gives the run time as the range of the runs that measured
+       it.
+     - runs T12, T14 and T15
+   * - F5
+     - The worst flat setup path (+60.8 ps) runs from ``strm0_valid``
+       through two hold buffers and the partition's input buffer into the
+       enables of the input FIFO's clock gates, whose clock arrives at
+       444.5 ps at SS against the port reference register's 585.3 ps.
+     - none
+     - No change; the integration notes name it as the path that bounds the
+       stream inputs.
+     - ``make flat-timing`` (runs T12 and T14)
+
+Spare cells
+-----------
+
+Release 1.1 adds clusters of spare cells to both levels (*Crewel-SCU
+specification*, Spare cells), for changes of function in metal alone on its
+base layers. They change no function and were checked by runs rather than by
+another review: the partition's and the top's sign-off runs judge the layouts
+with the spares in, and ``make check-spares`` holds both levels to their mix,
+ties and spread (runs T14 and T15).

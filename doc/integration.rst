@@ -8,13 +8,12 @@ node in the spine between the rows, and the thermal and voltage monitor
 ``u_tvmon``. Behaviour at the ports is specified in *Crewel-SCU interface*,
 and the timing inside the block in *Crewel-SCU specification*.
 
-The figures below come from the layouts of run P6 (partition) and run T10
-(top), as judged by run T11, the ``make signoff`` of a clean checkout, and
-from ``make handoff`` on that layout. The block is signed off: in run T11
-both levels give SIGNOFF PASS, and flat timing, the target checks, the scan
-shift and the four-state simulation pass. Release 1.0 (run T12) rebuilt the
-same layouts from a clean checkout in one ``make signoff``, with the same
-figures, and passed the sign-off command's release bars.
+These notes are for release 1.1. Its figures come from the layouts of run
+T14, the ``make signoff`` that built both levels with their spare cells,
+and from ``make handoff`` on those layouts. The block is signed off: in run
+T14 both levels give SIGNOFF PASS, and the spare check, flat timing, the
+alarm wire, the target checks, the scan shift and the four-state simulation
+pass. Release 1.0's figures are in its run records (runs T11 to T13).
 
 What the chip gets
 ------------------
@@ -31,8 +30,9 @@ SHA-256 and size.
      - the GDS that the top's sign-off judged, with the partitions' own layout
        merged in; the monitor and the register files are empty cells
    * - ``block/crewel_scu.lef``
-     - abstract: signal pins as placed, supply pins on M9, obstructions over
-       the whole outline on M1 to M7
+     - abstract: signal pins as placed, supply pins on the M9 straps with the
+       M8 straps as further ports, obstructions over the whole outline on M1
+       to M7
    * - ``block/crewel_scu_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model at each corner, written one corner a session from the
        routed netlist and its parasitics
@@ -62,7 +62,7 @@ edge and 4 to 7 on the south edge. The output leaves on the east edge.
 Clocks, resets, the ring, scan and ``strm_oldest_tag`` are on the west edge.
 Every pin of the west and east edges is on M4, and every stream pin on M5.
 
-.. list-table:: Pins of the routed layout (run T10)
+.. list-table:: Pins of the routed layout (run T14, as in release 1.0)
    :header-rows: 1
 
    * - pins
@@ -94,9 +94,11 @@ Every pin of the west and east edges is on M4, and every stream pin on M5.
 Signals use M1 to M7 inside the block, and the abstract obstructs those
 layers over the whole outline. M8 and M9 carry only the supply. The M9
 straps are the supply pins: 136 for each rail, 1.6 um wide, each rail every
-5.4 um and the two rails 2.7 um apart. The block's own M8 straps lie under
-them on the same pitch and are not in the abstract, so the chip must put no
-wire of its own on M8 over the block.
+5.4 um and the two rails 2.7 um apart. The block's M8 straps run across
+them, 1.6 um wide on the same pitch (45 for VDD and 46 for VSS), and the
+abstract gives them as further ports of the VDD and VSS pins. A chip router
+therefore keeps its other nets off them, and a chip grid on M8 may join them
+on its own rail. Up to release 1.0 the abstract left them out.
 
 Clocks and port budgets
 -----------------------
@@ -104,8 +106,8 @@ Clocks and port budgets
 ``clk`` runs at 941.17 ps (1.0625 GHz) and ``ring_clk`` at 5 ns, and the two
 are asynchronous. Both run at 10 ns in scan shift. The block's timing model
 gives the clock tree's insertion from each clock pin to the registers (at SS
-with a sharp rising edge, 456 to 569 ps on ``clk`` and 135 to 141 ps on
-``ring_clk``, ``make handoff`` on run T10).
+with a sharp rising edge, 437 to 529 ps on ``clk`` and 131 to 139 ps on
+``ring_clk``, ``make handoff`` on run T14).
 
 Every port budget counts from the clock pin of one register of the top, the
 one nearest the mean clock arrival of the top's own registers at SS, TT and
@@ -113,34 +115,47 @@ FF, with the partitions taken as macros. An input delay of 425 ps means that
 the data reach the pin at most 425 ps after the clock edge reaches that
 register.
 
-.. list-table:: Reference registers of the routed layout (``make handoff`` on run T10)
+.. list-table:: Reference registers of the routed layout (``make handoff`` on run T14)
    :header-rows: 1
 
    * - clock
      - reference pin
      - mean arrival SS / TT / FF (ps)
    * - ``clk``
-     - ``u_merge.g_skid[0].entry_lanes[230]$_DFF_P_/CLK``
-     - 545.3 / 420.2 / 347.9
+     - ``u_merge.g_skid[4].entry_lanes[236]$_DFF_P_/CLK``
+     - 511.7 / 391.7 / 323.7
    * - ``ring_clk``
-     - ``u_ring_node.ring_out_data[17]$_DFF_P_/CLK``
-     - 152.4 / 116.7 / 96.5
+     - ``u_ring_node.ring_out_valid$_SDFF_PP0_/CLK``
+     - 146.5 / 112.6 / 93.4
 
 Each reference pin lies within 0.1 ps of the mean at every corner. The
 sign-off run, which loads one corner a session, picks a register of nearly
-the same arrival at each corner (in run T11 at SS
-``u_merge.g_skid[0].entry_lanes[488]$_DFF_P_/CLK`` and
-``u_ring_node.monitor_trim[2]$_DFFE_PP_/CLK``).
+the same arrival at each corner (in run T14 at SS
+``u_merge.west_lanes[194]$_DFF_P_/CLK`` and
+``u_ring_node.ring_out_data[28]$_DFF_P_/CLK``).
 Shift mode uses the same pins. With ``scan_en`` held at 1 the kit's clock
 gate passes no clock edge in OpenSTA, so a session on the stock Liberty
 leaves the gated registers unclocked in shift mode and would move the mean.
 The sign-off command times those registers.
 
-Flat timing of both levels in run T11 reads the same constraints on the
+Flat timing of both levels in run T14 reads the same constraints on the
 flat netlist, counts the ports from the pins that the top's sign-off chose,
-and passes in both modes. Its worst slack with ports included is +60.8 ps
-for setup at SS and +6.3 ps for hold at FF. At TT (run T13, the same
-layouts) it is +166.8 ps for setup and +12.4 ps for hold.
+and passes in both modes. Its worst slack with ports included is +27.8 ps
+for setup at SS and +5.8 ps for hold at FF, and at TT +148.8 ps and
++11.0 ps.
+
+The path that bounds the stream inputs runs from a stream's ``valid``
+through the top's input buffer, a hold buffer and the partition's input
+buffer into the enables of the partition's input FIFO clock gates. Those
+gates are clocked early in the partition's tree, so the path has less than
+the full period: in run T14 the worst is from ``strm4_valid``, +71.1 ps at
+SS, with the gate's clock at 397.4 ps against the port reference register's
+549.6 ps. In release 1.0 the same path from ``strm0_valid`` was the block's
+worst setup path with ports included, +60.8 ps at SS, with the gate's clock
+at 444.5 ps against 585.3 ps. An engine that drives ``valid`` later than
+the 425 ps budget eats into this margin first. The stream inputs' worst
+hold is +5.8 ps at FF, from ``strm3_lanes[0]`` into partition 3's input
+FIFO.
 
 .. list-table:: Port budgets (outside delay, ps)
    :header-rows: 1
@@ -204,7 +219,7 @@ hold or clock to output. The table gives the largest difference in each
 group, model less flat (``make handoff``, ``reports/ports_SS.txt`` and
 ``ports_FF.txt``).
 
-.. list-table:: Largest difference, model less flat (ps), ``make handoff`` on run T10
+.. list-table:: Largest difference, model less flat (ps), ``make handoff`` on run T14
    :header-rows: 1
 
    * - ports
@@ -213,40 +228,40 @@ group, model less flat (``make handoff``, ``reports/ports_SS.txt`` and
      - FF
    * - stream inputs
      - setup / hold
-     - -5.1 / +4.2
-     - -2.7 / +3.1
+     - -3.3 / +3.8
+     - -1.5 / +1.6
    * - ``strmN_credit``
      - clock to output, late / early
-     - +8.2 / +6.4
-     - +3.7 / +2.9
+     - +7.8 / +6.2
+     - +3.5 / +2.7
    * - ``strm_oldest_tag``, ``out_ready``
      - setup / hold
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - output beat
      - clock to output, late / early
-     - +0.9 / -0.6
-     - +0.6 / -0.4
+     - +0.8 / -0.5
+     - +0.5 / -0.4
    * - ring inputs
      - setup / hold
-     - 0.0 / 0.0
-     - 0.0 / 0.0
+     - +0.3 / 0.0
+     - +0.1 / 0.0
    * - ring outputs
      - clock to output, late / early
      - +0.1 / -0.2
      - +0.2 / -0.1
    * - ``scan_in``, ``scan_out``
      - setup / hold, clock to output
-     - -2.3 / +2.3, +0.8 / -0.6
-     - +1.2 / +1.0, +0.6 / -0.6
+     - -2.7 / +2.7, +0.9 / -0.6
+     - +1.3 / +1.3, +0.5 / -0.4
 
-The largest difference is +8.2 ps at SS, on the late clock to output of
-``strm5_credit`` (model 770.0 ps, flat 761.8 ps). The stream ports pass
+The largest difference is +7.8 ps at SS, on the late clock to output of
+``strm5_credit`` (model 806.5 ps, flat 798.7 ps). The stream ports pass
 straight through the top into a partition, where the model uses the
 partition's own timing view. There the model is pessimistic for setup on
-the credits and optimistic by up to 6.4 ps for hold at their receiver, and
-it lets stream inputs arrive up to 5.1 ps later than flat timing does.
-Every other group agrees within 2.3 ps.
+the credits and optimistic by up to 6.2 ps for hold at their receiver, and
+it lets stream inputs arrive up to 3.3 ps later than flat timing does.
+Every other group agrees within 2.7 ps.
 
 The model leaves out exceptions with ``-through`` or ``-to``. The resets
 therefore have no hold arc in the model, and flat timing of the block's
@@ -261,10 +276,10 @@ value resolved. The
 lower row is mirrored about the horizontal axis (MX), which changes no x
 offset and no delay, so the same set holds for the R0 and MX copies. Budgets
 count from the mean clock arrival at the partition's own registers, with the
-same drivers and loads as at the block. In the routed partition (run P6,
+same drivers and loads as at the block. In the routed partition (run T14,
 ``make handoff``) that is the clock pin of
-``u_in_port.g_entry[0].storage[453]$_DFF_P_``, at 209.0, 157.1 and 128.6 ps
-at SS, TT and FF, within 0.3 ps of the mean at each corner.
+``u_in_port.g_entry[4].storage[185]$_DFF_P_``, at 204.4, 153.4 and 125.6 ps
+at SS, TT and FF, within 0.1 ps of the mean at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +345,8 @@ Power
 -----
 
 The block has one supply, VDD and VSS, fed on its M9 straps. At the
-testbench's sustained workload the top's sign-off (run T11, TT) gives
-308.5 mW, which each rail carries (0.44 A at 0.7 V).
+testbench's sustained workload the top's sign-off (run T14, TT) gives
+305.8 mW, which each rail carries (0.44 A at 0.7 V).
 
 .. list-table::
    :header-rows: 1
@@ -340,17 +355,17 @@ testbench's sustained workload the top's sign-off (run T11, TT) gives
      - power (mW)
      - from
    * - each partition
-     - 35.8, of which the eight banks 20.0
-     - run P6, sign-off in run T11
+     - 35.5, of which the eight banks 20.0
+     - run T14
    * - the monitor
      - 0.4
      - data sheet
    * - the top's own cells
-     - 21.8
-     - run T11
+     - 21.3
+     - run T14
    * - block
-     - 308.5
-     - run T11
+     - 305.8
+     - run T14
 
 The bank clocks are gated by the banks' read and write enables, so a bank's
 Liberty power at the workload is 0.86 to 0.93 mW. Sign-off counts each bank
@@ -358,7 +373,8 @@ at that Liberty power plus the 1.6 mW that the requirements assume for a
 bank, because the sign-off command can only add to a macro's Liberty power.
 The addition therefore never counts a bank below the requirements' figure.
 Of the banks' 20.0 mW in each partition, 7.2 mW is Liberty power and
-12.8 mW the addition.
+12.8 mW the addition. The spare cells add 0.34 uW of leakage in each
+partition and 1.02 uW in the top.
 
 The static drop is shared out between the levels: 1.0% inside a partition
 and 1.5% in the top, for 2.5% a rail counted from the M9 points under the
@@ -378,30 +394,30 @@ Sign-off takes points on the M9 straps under each 16 um pad, listed in
      - run
    * - partition
      - 1.0%
-     - 0.26%
-     - 0.30%
-     - P6, sign-off in T11
+     - 0.24%
+     - 0.27%
+     - T14
    * - top
      - 1.5%
-     - 0.85%
-     - 0.88%
-     - T10, sign-off in T11
+     - 0.84%
+     - 0.87%
+     - T14
    * - both levels, worst rails added
      - 2.5%
-     - 1.18% (0.30% + 0.88%)
+     - 1.14% (0.27% + 0.87%)
      -
-     - ``make check-targets`` in T11
+     - ``make check-targets`` in T14
    * - monitor pins
      - 1.5%
      - 0.13%
      - 0.09%
-     - ``make check-targets`` in T11
+     - ``make check-targets`` in T14
 
 Monitor
 -------
 
 The monitor (18 x 14 um) sits in the spine a third of the way in from the
-west edge, at (237.24, 103.92) um in run T10 with its pins north, under a
+west edge, at (237.24, 103.92) um in run T14 with its pins north, under a
 4 um placement halo on every side. Its LEF blocks M1 to M5 over its body, and signals pass
 over it on M6 and M7. Its layout comes from the analog team: the block's GDS
 holds an empty cell ``tv_monitor``, which the chip must replace with that
@@ -421,7 +437,7 @@ and 2), the broadcast register ``throttle`` (edge 3), each partition's port
 register (edge 4) and its credit register (edge 5). No credit pulse leaves
 from edge 5 on, so the latency from the alarm to the last credit at any
 ``strmN_credit`` is 5 core cycles against a limit of 6. The top-level
-testbench measures 5 (run T11). The ring domain sees the alarm as a live bit
+testbench measures 5 (run T14). The ring domain sees the alarm as a live bit
 and a sticky bit in the ``ALARM`` register.
 
 Scan
@@ -432,35 +448,35 @@ to 7 and then the top's own segment *k* to ``scan_out[k]``. The ring domain
 has one chain from ``ring_scan_in`` to ``ring_scan_out``. The kit's scan flop
 has only an inverted output, so a chain with an odd number of flops inverts.
 
-.. list-table:: Chains of the routed netlists (runs P6 and T10)
+.. list-table:: Chains of the routed netlists (run T14)
    :header-rows: 1
 
    * - chain
      - flops
      - inverts
    * - 0
-     - 8,450
+     - 8,426
      - no
    * - 1
-     - 8,451
+     - 8,427
      - yes
    * - 2
      - 8,490
      - no
    * - 3
-     - 8,475
+     - 8,531
      - yes
    * - 4
-     - 8,419
+     - 8,459
      - yes
    * - 5
-     - 8,370
+     - 8,338
      - no
    * - 6
-     - 8,523
+     - 8,475
      - yes
    * - 7
-     - 8,411
+     - 8,443
      - yes
    * - ring
      - 65
@@ -468,7 +484,21 @@ has only an inverted output, so a chain with an odd number of flops inverts.
 
 Each of these chains was shifted in simulation on the routed netlists from
 an unknown start, and repeated its input after exactly the length above
-(run T13). The capture cycle and test patterns were not simulated.
+(run T14). The spare flops are on no chain. The capture cycle and test patterns were not simulated.
+
+Spare cells
+-----------
+
+From release 1.1 both levels hold clusters of spare cells for a change of
+function in the metal layers alone (*Crewel-SCU specification*, Spare
+cells): 13 clusters in each partition and 39 in the top, each of 21 cells.
+They are named ``spare_cNN_...`` in each level's netlist, and every placed
+standard cell of a level lies within 40 um of a cluster. Their inputs are
+tied to the cluster's own ``TIEHI`` and ``TIELO`` cells and their outputs
+are open, so they switch nothing; their flops' clocks are tied low and are
+not on the clock tree or on a scan chain. The chip's timing and power runs
+see them as cells with constant inputs. A metal-only fix inside the block is
+made on this release's base layers by the block's owners, not by the chip.
 
 What was not checked
 --------------------
@@ -480,15 +510,16 @@ What was not checked
   the banks' GDS as well as the monitor's.
 - Library cells that the top and the partition share are merged by name in
   the GDS and hold each shape twice. The geometry is the same.
-- DRC ran on three draws of the top (runs T11 and T12), each of 370 of its
-  1,850 windows, and on five of the partition (runs T11 to T13), each of 36
-  of its 180. The top's three cover at most three fifths of its windows;
-  the others are unchecked.
+- On the 1.1 layouts DRC ran on one draw of the top (run T14), 370 of its
+  1,850 windows, and on five of the partition, each of 36 of its 180. The
+  top's other four fifths are unchecked on this layout. The sign-off
+  command does not say which windows a draw took, so the share of the
+  partition known to be covered is no larger than a fifth either.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
   synchronizers names a pin that OpenSTA takes for no start point, so the
   sign-off command does not time that wire. Our own check gives the pin a
-  start point and times both paths against the bound at SS (run T13): the
-  ring's first stage is reached in 140.5 ps and the core's in 80.4 ps
+  start point and times both paths against the bound at SS (run T14): the
+  ring's first stage is reached in 131.6 ps and the core's in 34.8 ps
   against 940 ps. An OpenSTA run of the chip with the hand-off constraints
   will not time this wire either.
 - In shift mode an OpenSTA session on the stock Liberty leaves the registers

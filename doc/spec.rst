@@ -566,6 +566,116 @@ Power
   of 25 um columns and 50 um rows, and the rails alternate along both, so
   that each rail has a bump in every column.
 
+Spare cells
+-----------
+
+From release 1.1 both levels carry clusters of spare cells, so that a later
+change of function can be made in the metal layers alone on the base layers
+that this release lays down. They are sized for a fix of up to about 20 gates
+and 4 registers anywhere in either level.
+
+Mix
+  Each cluster holds the same 21 cells (``flow/common/spares.mk``): an
+  inverter at two drives (``INVx2``, ``INVx4``) and a buffer at two drives
+  (``BUFx2``, ``BUFx4``), two ``NAND2x1`` and two ``NOR2x1``, one each of
+  ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and ``OAI22x1``, one ``XOR2x1``, one
+  ``AO22x1`` and one ``OA22x2``, four ``DFFHQNx1`` flops, and a ``TIEHIx1``
+  and a ``TIELOx1``. The mix follows the fixes that this design is expected
+  to need:
+
+  - the port and credit logic of a stream (``scu_in_port``) and the
+    descriptor and grant handshakes are conditions of a few terms: NAND, NOR,
+    AOI and OAI gates with an inverter;
+  - the merge and the retirement select choose between sources: ``AO22`` or
+    ``OA22`` with an inverter is a 2:1 multiplexer, and the AOI and OAI gates
+    make the select's terms;
+  - tags and the ring's sequence bits are compared and toggled: ``XOR2``;
+  - a bit delayed by a cycle, held, or registered again for timing, in the
+    ring registers or the port logic: up to four flops in one cluster;
+  - a buffer of either drive mends a longer wire that a fix adds, and the tie
+    cells give a fix its constants.
+
+  A fix of 20 gates takes the spares of two neighbouring clusters, and one of
+  four registers those of one.
+
+Placement
+  The clusters are made when the outline, macros, taps and grid stand, before
+  any cell is placed (``flow/common/spares.tcl``), each in three adjacent rows
+  around a centre given in the level's flow settings. They are fixed, so the
+  placer works round them. In the partition there are 13: four in the bank
+  channels, where the bank pins face each other, two rows of four across the
+  cell field north of the banks, each in line with a channel, and one in the
+  read-out band under the banks' middle. In the top there are 39: 13 along
+  the middle of the spine from the ring node at the west end to the output
+  stage at the east, 10 in each edge band, and one in each half of the three
+  channels between the columns. The spine's pitch of 56.8 um keeps its
+  corners within 40 um of a cluster, and the bands' pitch of 73.9 um their
+  ends.
+
+Ties, clocks and scan
+  Every input of a spare is tied to its own cluster's tie cells: ``TIEHI``
+  for the NAND, AOI and AO22 gates, whose inputs idle high in use, and
+  ``TIELO`` for the rest, the flops' data and clock pins included. Every
+  output is open. The spare flops' clocks are tied low, not hung on the
+  tree: they draw no clock power, and the tree builder sees no spare. A fix
+  that uses a spare flop connects its clock pin to the nearest leaf net of
+  the tree, or to a clock gate's copy, in metal. The flops are plain
+  ``DFFHQN`` cells; the scan swap before the spares are made and the
+  stitching after it take scan flops only, so no spare is on a chain.
+
+Kept by the flow
+  Spares and their tie nets are marked do-not-touch when they are made, so
+  no repair, resizing or buffering step moves, sizes or removes them.
+
+Checks
+  ``make check-spares`` (``scripts/check_spares.py``) holds each level's
+  placed and final layouts to the mix and the ties, and to the spread: every
+  placed standard cell, taps included, lies within 40 um of a cluster's
+  centre. On the final layout it also holds the spares to 1 to 2% of the
+  level's standard cells, taps and fill aside, and finds every spare of the
+  placed layout in the same place, with the same master. ``make
+  check-spares-bad`` takes one cluster out of each level's placed layout,
+  and the check must then fail on the spread.
+
+Cost (run T14, against release 1.0)
+  .. list-table::
+     :header-rows: 1
+
+     * - level
+       - spares
+       - share of cells
+       - area (um2)
+       - share of cell area
+       - leakage at the workload
+     * - partition
+       - 273
+       - 1.12%
+       - 37.7
+       - 0.81%
+       - 0.34 uW
+     * - top
+       - 819
+       - 1.90%
+       - 113.2
+       - 1.98%
+       - 1.02 uW
+
+  The spares switch nothing, so their power at the workload is their
+  leakage, 3.7 uW over the block against its 305.8 mW. Shares count the
+  level's standard cells with taps and fill aside. The partition's
+  utilization is 47.3% with them (47.4% in release 1.0), since its repairs
+  added fewer cells. Timing did not suffer: the partition, whose netlist is
+  release 1.0's, gained setup slack (+115.5 ps against +82.5 ps) and kept
+  its hold (+8.0 ps against +7.9 ps). The top, synthesized anew on the
+  partition's new views, closed at +23.5 ps setup and +5.5 ps hold, and the
+  same netlist laid out without spares at +17.6 ps and +8.0 ps.
+
+The spares stand in the layout only, not in the RTL. The sign-off command's
+equivalence and RTL checks compare the outputs and registers that reach an
+output, which no spare does; its lvs, power and placement checks read the
+final layout, spares included; and the RTL, its bench, coverage and mutants
+are those of release 1.0.
+
 Throughput
 ----------
 

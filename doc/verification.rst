@@ -643,6 +643,16 @@ Seen to fail
        - the trace breaks on chain 7, 953 flops are on no chain, and the
          shift finds no length for chain 7; ``SCAN FAIL`` for the missing
          netlist (run T13)
+     * - placement checks of CI
+       - the partition's func constraints with the clock made virtual, so
+         that it reaches no register
+       - ``CHECK FAIL constraint gaps in func mode``, every register but the
+         spares unclocked (run T14)
+     * - spare cells
+       - each level's placed DEF without one cluster (the partition's
+         ``c00``, the top's ``c13`` in the south band)
+       - ``FAIL spread``: a tap cell 57.1 um from a cluster in the partition
+         and 109.7 um in the top, against 40 um (run T14)
 
   The capture cycle between shifts and test patterns are not simulated,
   and the four-state runs start no traffic.
@@ -708,7 +718,7 @@ A session fails when:
   in part, because one level's wires are then lost;
 - the top's sign-off names no port reference for the session's mode and
   corner, or one that the flat netlist lacks or that lies in a partition;
-- one of its ten path sections is empty;
+- one of its twelve path sections is empty;
 - setup or hold slack of any path is negative, ports included.
 
 ``build/targets/flat_timing.txt`` begins with one summary line per session
@@ -716,7 +726,9 @@ A session fails when:
 drivers without parasitics). The port references and their clock arrival
 follow. Then come the worst register-to-register paths through the
 partitions' inputs and outputs, the worst paths from input ports and to
-output ports, and the worst paths overall, each for setup and hold. The last
+output ports, the worst paths from the stream inputs alone (which the other
+inputs' paths can crowd out of the input section), and the worst paths
+overall, each for setup and hold. The last
 line reads ``FLAT TIMING PASS`` only when all six sessions pass.
 
 A net across a partition port is joined from both levels' SPEF. It is

@@ -209,3 +209,13 @@ macros and taps.
      - 
      - 
      - `t13_after_release.rst`
+   * - T14
+     - both
+     - release 1.1: spare cells in both levels; make signoff with ten steps in the working checkout, SIGNOFF PASS at both levels, figures recorded
+     - +115.5 (partition), +23.5 (top), +27.8 (flat)
+     - 0
+     - +8.0 (partition), +5.5 (top), +5.8 (flat)
+     - 
+     - 0 (router), none beyond stock rules (drc: each sign-off run's own draw, partition seeds 6 to 9)
+     - 6,975 (47.3%) partition
+     - `t14_spares.rst`

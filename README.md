@@ -13,52 +13,37 @@ voltage monitor. The block is 738.72 x 247.86 um.
 
 ## Status
 
-Both levels are signed off, and release 1.0 is tagged `v1.0`. In a clean
-clone of commit 4b1e3f9 with an empty build folder and an empty `HOME`, one
-`make signoff SIGNOFF_FLAGS=--record` built both levels from the RTL to GDS,
-gave SIGNOFF PASS for `scu_partition` and for `crewel_scu`, and passed flat
-timing, the targets, scan shift and four-state reset: 7 of 7 steps in 84.5
-minutes (run T12). The figures below are from that run. It rebuilt the
-layouts of run T11 byte for byte (the GDS files' date fields aside) and
-wrote `runs/signoff.csv` unchanged. The sign-off command's release bars
-(`signoff run --release`) passed at both levels on that build: SIGNOFF
-PASS, 28 checks for the partition and 29 for the top. `signoff/pending` is
-empty. The release commit differs from 4b1e3f9 only in documents: this
-README, the integration notes' status lines and the run records in
-`runs/`. A clean clone of `v1.0` itself then ran `make signoff` once more,
-with the sign-off command comparing its figures with `runs/signoff.csv`:
-7 of 7 steps in 79 minutes, SIGNOFF PASS at both levels, and every figure
-the same. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of
-7 steps at 4b1e3f9, and again after the release at a4894cf, in 12 minutes
-each.
-
-After the release, `make signoff` gained three of our own checks: flat
-timing at TT, the scan shift of the routed netlists, and the timing of the
-wire from the monitor's alarm to its synchronizers, which the constraints
-bound but the sign-off command does not time. None changes a design file,
-constraint or flow setting. In run T12's clone, moved to the commit that
-added them, `make signoff` kept both levels' builds and sign-off runs, whose
-inputs had not changed, and passed all 9 steps (run T13).
+Release 1.1 adds spare cells to both levels for changes of function in
+metal alone, gives the block's abstract its M8 straps, and answers the other
+findings on release 1.0. In the working checkout of its commit, one `make
+signoff SIGNOFF_FLAGS=--record` built both levels from the RTL to GDS, gave
+SIGNOFF PASS for `scu_partition` (28 checks) and for `crewel_scu` (29
+checks), and passed the spare check, flat timing, the alarm wire, the
+targets, scan shift and four-state reset: 10 of 10 steps (run T14). The
+figures below are from that run, and `runs/signoff.csv` holds them.
+`signoff/pending` is empty. Release 1.0 is commit a9a36a7.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, partition | 941.17 ps at SS, hold at FF | setup +82.5 ps, hold +7.9 ps | partition sign-off |
-| core clock, top | 941.17 ps at SS, hold at FF | setup +59.6 ps, hold +6.3 ps | top sign-off |
-| flat timing across both levels | no negative slack | every path, ports included: setup +60.8 ps at SS, hold +6.3 ps at FF | `make flat-timing` |
+| core clock, partition | 941.17 ps at SS, hold at FF | setup +115.5 ps, hold +8.0 ps | partition sign-off |
+| core clock, top | 941.17 ps at SS, hold at FF | setup +23.5 ps, hold +5.5 ps | top sign-off |
+| flat timing across both levels | no negative slack | every path, ports included: setup +27.8 ps at SS, hold +5.8 ps at FF | `make flat-timing` |
 | accepted beats a cycle, slowest stream | 1,000,000 ppm | 1,000,000 | testbench `workload` |
 | output beats a cycle, saturated | 1,000,000 ppm | 1,000,000 | testbench `saturate` |
 | dense-wave latency | 12 cycles | 11 | testbench `latency` |
 | alarm to last credit | 6 cycles | 5 | testbench `alarm` |
-| partition utilization | 48% | 47.4% | partition sign-off |
+| partition utilization | 48% | 47.3% | partition sign-off |
 | die area | partition 15,876 um2, block 183,100 um2 | 15,875 and 183,099 um2 | sign-off goals |
 | plain channel width | 12 um | 10.82 um | `make check-targets` |
-| SLVT share | 35% of cells | partition 0.2%, top 16.7%, block 3.1% | `make check-targets` |
-| static drop in a partition | 1.0% | 0.30% | partition sign-off |
-| static drop in the top | 1.5% | 0.88% (VSS; VDD 0.85%) | top sign-off |
+| SLVT share | 35% of cells | partition 0.2%, top 5.7%, block 1.1% | `make check-targets` |
+| static drop in a partition | 1.0% | 0.27% | partition sign-off |
+| static drop in the top | 1.5% | 0.87% | top sign-off |
 | static drop at the monitor's pins | 1.5% | 0.13% | `make check-targets` |
-| static drop, both levels | 2.5% | 1.18% (0.30% + 0.88%) | `make check-targets` |
-| power at the workload | none | partition 35.8 mW, block 308.5 mW | sign-off power |
-| DRC | no rule beyond a stock block's | none beyond, in the sampled windows of three draws in the top and five in the partition | sign-off drc, runs T11 to T13 |
+| static drop, both levels | 2.5% | 1.14% (0.27% + 0.87%) | `make check-targets` |
+| power at the workload | none | partition 35.5 mW, block 305.8 mW | sign-off power |
+| spare cells: spread | every placed cell within about 40 um of a cluster | partition 31.6 um, top 39.8 um | `make check-spares` |
+| spare cells: share | about 1 to 2% of a level's cells | partition 1.12% (273), top 1.90% (819) | `make check-spares` |
+| DRC | no rule beyond a stock block's | none beyond, in the sampled windows of every draw (see below) | sign-off drc |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
 The register file's Liberty is typical only, so paths through a bank and the
@@ -70,29 +55,75 @@ the requirements' figure, so the drop is judged on the safe side.
 
 ### Limits of what was checked
 
-- drc draws a fifth of the windows in each run. The top was judged on three
-  draws (the run's own, seeds 2 and 3) and the partition on five (seeds 4
-  and 5 as well, run T13), none with a rule beyond a stock block's. Draws
-  can overlap, so the top's three cover at most three fifths of its
-  windows; the rest was not run through the deck.
+- drc draws a fifth of the windows in each run, and `--seed N` draws
+  others. On the 1.1 layouts the partition was judged on five draws (the
+  sign-off run's and seeds 6 to 9) and the top on one (the sign-off run's),
+  none with a rule beyond a stock block's. Draws can overlap, and the
+  sign-off command does not say which windows a draw took, so each level is
+  known to be covered only to one draw's fifth: the partition's five draws
+  cover at most all of its 180 windows, and the top's one a fifth of its
+  1,850. The rest of the top was not run through the deck on this layout. Release 1.0's layouts had
+  three draws of the top and five of the partition.
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
-- At the release, flat timing ran at SS and FF only, the scan chains were
-  shifted in the placed netlists only, and no check timed the alarm's wire
-  to its synchronizers. All three were added after the release and ran on
-  the release's layouts (run T13): flat timing at TT passes (setup
-  +166.8 ps, hold +12.4 ps), the chains of the routed netlists shift at
-  their traced lengths, and the alarm reaches both first stages with
-  780.8 ps to spare against its 940 ps bound.
-- The block's M8 straps are not in the hand-off abstract, which obstructs M1
-  to M7, so the chip must put no wire of its own on M8 over the block.
+- The spare cells stand in the layout only. Their flops' clocks are tied
+  low, not hung on the tree, so a fix that uses one must connect its clock
+  in metal; no such fix has been made or simulated yet.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its design, constraints, flow and
-checks are those of commit 4b1e3f9, on which run T12 made the figures of
-the targets table; the tagged commit adds only documents and run records,
-and a clean checkout of it gave the same figures (run T12).
+Each release is named by its commit on `main`, from which a clone can build
+either:
+
+| release | commit | what it is |
+|---|---|---|
+| 1.1 | the commit that records run T14 | spare cells in both levels, M8 straps in the abstract, the findings on 1.0 answered |
+| 1.0 | a9a36a7 | the first signed-off release (run T12) |
+
+### Release 1.1
+
+What changed from 1.0:
+
+- Spare cells: 13 clusters of 21 cells in the partition and 39 in the top,
+  made by the floorplan after the grid, fixed and kept by every repair
+  step, inputs tied in their cluster and outputs open (specification,
+  Spare cells). They cost 0.81% of the partition's standard-cell area and
+  1.98% of the top's, and 0.34 uW and 1.02 uW of leakage, with no switching
+  at the workload.
+- The block's abstract gives the M8 straps as further ports of the VDD and
+  VSS pins; the integration notes no longer ask the chip to keep off M8.
+- Flat timing reports the stream inputs apart. Their worst setup path, from
+  a stream's valid into its partition's input FIFO clock gates, bounds the
+  stream inputs (+71.1 ps at SS), as in 1.0 (+60.8 ps); the integration
+  notes name it.
+- CI's placement checks leave the spare flops' tied clock pins out of the
+  unclocked registers; the spare check, the abstract check and the
+  placement checks were each seen to fail on a bad input.
+- Figures that moved: the partition's setup slack rose from +82.5 to
+  +115.5 ps; the top's fell from +59.6 to +23.5 ps, flat timing's from
+  +60.8 to +27.8 ps, and the top's hold from +6.3 to +5.5 ps. The top is
+  synthesized on the partition's timing views, which changed with its
+  layout, so the whole top was laid out anew; the same top netlist laid out
+  without spares gave +17.6 ps of setup and +8.0 ps of hold (run T14).
+  Power fell from 308.5 to 305.8 mW, and the top's SLVT share from 16.7%
+  to 5.7%.
+
+### Rebuilding a release
+
+From a clone of `main`, with `build/` empty or a link to an empty folder
+on a larger disk:
+
+    git checkout a9a36a7                # release 1.0; or the 1.1 commit
+    make signoff
+    make handoff
+
+`make signoff` compares its figures with the `runs/signoff.csv` of that
+commit, and `make signoff SIGNOFF_FLAGS=--record` writes them there
+instead. On 15 cores the runs that measured `make signoff` from an empty
+build folder took 79 minutes to 2 h 14 min (runs T12 and T14, and one
+clean clone of d43a99b that took 2 h 12 min); the top's drc is most of it,
+and runs beside it stretch it. `make handoff` then takes about seven
+minutes.
 
 `make handoff` builds the hand-off in `build/handoff` from the signed-off
 layouts:
@@ -104,22 +135,12 @@ layouts:
 - the monitor's views and the partition's budgets;
 - a `MANIFEST` with each file's size and SHA-256.
 
-In run T12's clone, `make handoff` wrote those 23 files and their
-`MANIFEST` in 6.5 minutes, and its checks of the GDS, the abstract and the
-constraints, and the timing model against flat timing at SS and FF, passed.
-`make handoff-bad` sees each of those checks fail on a bad input.
+Its checks of the GDS, the abstract and the constraints, and the timing
+model against flat timing at SS and FF, must pass, and `make handoff-bad`
+sees each of them fail on a bad input.
 [Integration notes](doc/integration.rst) describe the pins, clocks, budgets,
-resets, power and drop, the monitor and the scan chains for the chip's
-integrators.
-
-To rebuild the release from a clean checkout:
-
-    git checkout v1.0
-    make signoff SIGNOFF_FLAGS=--record
-    make handoff
-
-`build/` may be a link to a larger disk; the two commands take about an
-hour and a half on 15 cores.
+resets, power and drop, the monitor, the scan chains and the spare cells for
+the chip's integrators.
 
 ## Use
 
@@ -137,8 +158,10 @@ The test command is `make ci`.
 | `make bench`, `make bench-w8` | the ten testbench runs on the RTL with the bank check, and the width-8 build |
 | `make model` | the Murphi models of the protocols (outside CI) |
 | `make gds-partition`, `make gds-top` | each level from its RTL to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, flat timing, the alarm wire and the project's other checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars |
+| `make check-spares` | each level's placed and final layouts held to the spare clusters' mix, ties, spread and share |
+| `make signoff` | both levels to GDS, the sign-off command on each, the spare check, flat timing, the alarm wire and the project's other checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars |
 | `make handoff` | the hand-off views of the signed-off layouts, in `build/handoff` |
+| `make checks-bad`, `make handoff-bad` | each of our own checks on a bad input, where it must fail |
 
 `build/` may be a link to a larger disk. Every stage reruns only when the
 content of its inputs changes, and runs at a fixed thread count, so the same
@@ -157,10 +180,12 @@ checkout gives the same databases on any machine.
 | partition | `scu_ring_write` | 340 | 88 |
 | partition | partition level | 756 | 1 |
 | partition | total | 18,842 | 7,662 |
-| top | own logic, partitions and monitor as black boxes | 15,408 | 6,358 |
+| top | own logic, partitions and monitor as black boxes | 15,146 (15,408 in release 1.0) | 6,358 |
 
-The routed block holds 238,612 placed cells: 24,643 in each partition
-and 41,468 in the top.
+The partition's synthesis is release 1.0's. The top is synthesized on the
+partition's timing views, which changed with its layout. The routed block
+holds 238,698 placed cells, taps and fill aside: 24,462 in each partition
+and 43,002 in the top, spare cells included (273 and 819).
 
 ## Documents
 
