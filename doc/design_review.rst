@@ -346,7 +346,8 @@ answers each; none changes the RTL.
      - minor
      - The README names each release by its commit, and rebuilds both from
        a clone of ``main``.
-     - README, Releases
+     - README, Releases; run T15 (a clone of ``main`` at release 1.0's
+       commit rebuilds its layouts)
    * - F3
      - The top's drc had been judged on three draws, at most three fifths of
        its windows.
@@ -354,7 +355,8 @@ answers each; none changes the RTL.
      - Further draws of both levels with other seeds on the 1.1 layouts; the
        README gives each level's draws and the share of its windows that
        they are known to cover.
-     - run T15
+     - run T14 (seeds 6 to 9 of the partition and 4 of the top, on the
+       layout that run T15 rebuilt)
    * - F4
      - A clean clone of the release commit took 2 h 12 min for ``make
        signoff`` on 15 cores, the top's drc alone 90 minutes, against the

@@ -510,11 +510,12 @@ What was not checked
   the banks' GDS as well as the monitor's.
 - Library cells that the top and the partition share are merged by name in
   the GDS and hold each shape twice. The geometry is the same.
-- On the 1.1 layouts DRC ran on one draw of the top (run T14), 370 of its
-  1,850 windows, and on five of the partition, each of 36 of its 180. The
-  top's other four fifths are unchecked on this layout. The sign-off
-  command does not say which windows a draw took, so the share of the
-  partition known to be covered is no larger than a fifth either.
+- On the 1.1 layouts DRC ran on two draws of the top (run T14), each of 370
+  of its 1,850 windows, and on five of the partition, each of 36 of its 180.
+  The top's two cover at most two fifths of its windows; the rest are
+  unchecked on this layout. The sign-off command does not say which windows
+  a draw took, so each level is known to be covered only to one draw's
+  fifth.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
   synchronizers names a pin that OpenSTA takes for no start point, so the
   sign-off command does not time that wire. Our own check gives the pin a

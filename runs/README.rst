@@ -216,6 +216,6 @@ macros and taps.
      - 0
      - +8.0 (partition), +5.5 (top), +5.8 (flat)
      - 
-     - 0 (router), none beyond stock rules (drc: each sign-off run's own draw, partition seeds 6 to 9)
+     - 0 (router), none beyond stock rules (drc: each sign-off run's own draw, partition seeds 6 to 9, top seed 4)
      - 6,975 (47.3%) partition
      - `t14_spares.rst`

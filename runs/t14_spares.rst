@@ -167,9 +167,10 @@ beside 1.0's +6.3 ps and the layout without spares' +8.0 ps.
 DRC draws
 ---------
 
-Each sign-off run judged its own draw. Further draws of the partition ran
-on this run's layout with ``signoff run signoff/scu_partition.toml --only drc
---seed N -j 3``, each with its own ``--out``, beside the run above.
+Each sign-off run judged its own draw. Further draws ran on this run's
+layouts with ``signoff run signoff/NAME.toml --only drc --seed N``, each
+with its own ``--out``: the partition's at ``-j 3`` beside the run above,
+the top's at ``-j 4`` beside it and run T15 (150 minutes).
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +210,11 @@ on this run's layout with ``signoff run signoff/scu_partition.toml --only drc
      - 370 of 1,850
      - PASS
      - 308,255 in 15 rules
+   * - top
+     - 4
+     - 370 of 1,850
+     - PASS
+     - 297,650 in 15 rules
 
 The sign-off command does not say which windows a draw took, and draws can
 overlap, so each level is known to be covered to one draw's fifth and at

@@ -57,12 +57,13 @@ the requirements' figure, so the drop is judged on the safe side.
 
 - drc draws a fifth of the windows in each run, and `--seed N` draws
   others. On the 1.1 layouts the partition was judged on five draws (the
-  sign-off run's and seeds 6 to 9) and the top on one (the sign-off run's),
-  none with a rule beyond a stock block's. Draws can overlap, and the
-  sign-off command does not say which windows a draw took, so each level is
-  known to be covered only to one draw's fifth: the partition's five draws
-  cover at most all of its 180 windows, and the top's one a fifth of its
-  1,850. The rest of the top was not run through the deck on this layout. Release 1.0's layouts had
+  sign-off run's and seeds 6 to 9) and the top on two (the sign-off run's
+  and seed 4), none with a rule beyond a stock block's. Draws can overlap,
+  and the sign-off command does not say which windows a draw took, so each
+  level is known to be covered only to one draw's fifth: the partition's
+  five draws cover at most all of its 180 windows, and the top's two at
+  most two fifths of its 1,850. The rest of the top was not run through
+  the deck on this layout. Release 1.0's layouts had
   three draws of the top and five of the partition.
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
