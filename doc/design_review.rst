@@ -373,7 +373,7 @@ answers each; none changes the RTL.
      - none
      - No change; the integration notes name it as the path that bounds the
        stream inputs.
-     - ``make flat-timing`` (runs T12 and T14)
+     - ``make flat-timing`` (runs T12, T14 and T15)
 
 Spare cells
 -----------

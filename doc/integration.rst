@@ -8,9 +8,12 @@ node in the spine between the rows, and the thermal and voltage monitor
 ``u_tvmon``. Behaviour at the ports is specified in *Crewel-SCU interface*,
 and the timing inside the block in *Crewel-SCU specification*.
 
-These notes are for release 1.1. Its figures come from the layouts of run
-T14, the ``make signoff`` that built both levels with their spare cells,
-and from ``make handoff`` on those layouts. The block is signed off: in run
+These notes are for release 1.1, commit 4760edb. Its figures come from the
+layouts of run T14, the ``make signoff`` that built both levels with their
+spare cells, and from ``make handoff`` on those layouts. Run T15 rebuilt the
+same layouts from a clean checkout of 4760edb, passed the sign-off
+command's release bars at both levels with the same figures, and passed
+``make handoff``. The block is signed off: in run
 T14 both levels give SIGNOFF PASS, and the spare check, flat timing, the
 alarm wire, the target checks, the scan shift and the four-state simulation
 pass. Release 1.0's figures are in its run records (runs T11 to T13).

@@ -219,3 +219,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc: each sign-off run's own draw, partition seeds 6 to 9, top seed 4)
      - 6,975 (47.3%) partition
      - `t14_spares.rst`
+   * - T15
+     - both
+     - release 1.1: one make signoff from a clean checkout of 4760edb with the release bars, SIGNOFF PASS at both levels, record matched, own checks pass, the layouts of T14 again; make handoff; release 1.0 rebuilt from a clone of main
+     - +115.5 (partition), +23.5 (top), +27.8 (flat)
+     - 0
+     - +8.0 (partition), +5.5 (top), +5.8 (flat)
+     - 
+     - 0 (router), none beyond stock rules (drc: each sign-off run's own draw)
+     - 6,975 (47.3%) partition
+     - `t15_release.rst`

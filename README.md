@@ -13,15 +13,23 @@ voltage monitor. The block is 738.72 x 247.86 um.
 
 ## Status
 
-Release 1.1 adds spare cells to both levels for changes of function in
-metal alone, gives the block's abstract its M8 straps, and answers the other
-findings on release 1.0. In the working checkout of its commit, one `make
-signoff SIGNOFF_FLAGS=--record` built both levels from the RTL to GDS, gave
-SIGNOFF PASS for `scu_partition` (28 checks) and for `crewel_scu` (29
-checks), and passed the spare check, flat timing, the alarm wire, the
-targets, scan shift and four-state reset: 10 of 10 steps (run T14). The
-figures below are from that run, and `runs/signoff.csv` holds them.
-`signoff/pending` is empty. Release 1.0 is commit a9a36a7.
+Release 1.1 is commit 4760edb. It adds spare cells to both levels for
+changes of function in metal alone, gives the block's abstract its M8
+straps, and answers the other findings on release 1.0. In a clean clone of
+4760edb with an empty build folder, an empty `HOME` and the locked limits
+beside it, one `make signoff SIGNOFF_FLAGS=--release` built both levels
+from the RTL to GDS, gave SIGNOFF PASS under the sign-off command's release
+bars for `scu_partition` (29 checks) and for `crewel_scu` (30 checks), with
+every main figure within its bar of `runs/signoff.csv`, and passed the
+spare check, flat timing, the alarm wire, the targets, scan shift and
+four-state reset: 10 of 10 steps in 134 minutes (run T15). `make handoff`
+then passed in the same clone. The run rebuilt the layouts of run T14 (the
+same DEF files; the GDS differ only in their date fields), which wrote the
+figures below into `runs/signoff.csv` from the working checkout of the same
+design. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of 7
+steps at 4760edb. `signoff/pending` is empty. Release 1.0 is commit
+a9a36a7, and a clone of `main` checked out there rebuilds its layouts
+(run T15).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -78,7 +86,7 @@ either:
 
 | release | commit | what it is |
 |---|---|---|
-| 1.1 | the commit that records run T14 | spare cells in both levels, M8 straps in the abstract, the findings on 1.0 answered |
+| 1.1 | 4760edb | spare cells in both levels, M8 straps in the abstract, the findings on 1.0 answered (runs T14 and T15) |
 | 1.0 | a9a36a7 | the first signed-off release (run T12) |
 
 ### Release 1.1
@@ -114,17 +122,18 @@ What changed from 1.0:
 From a clone of `main`, with `build/` empty or a link to an empty folder
 on a larger disk:
 
-    git checkout a9a36a7                # release 1.0; or the 1.1 commit
+    git checkout 4760edb                # release 1.1; a9a36a7 for release 1.0
     make signoff
     make handoff
 
 `make signoff` compares its figures with the `runs/signoff.csv` of that
 commit, and `make signoff SIGNOFF_FLAGS=--record` writes them there
 instead. On 15 cores the runs that measured `make signoff` from an empty
-build folder took 79 minutes to 2 h 14 min (runs T12 and T14, and one
-clean clone of d43a99b that took 2 h 12 min); the top's drc is most of it,
-and runs beside it stretch it. `make handoff` then takes about seven
-minutes.
+build folder took 79 minutes to 2 h 14 min: 79 and 84.5 minutes for
+release 1.0 (run T12), one clean clone of d43a99b 2 h 12 min, and 134
+minutes each for release 1.1 (runs T14 and T15, each with other runs beside
+it). The top's drc is most of it. `make handoff` then takes 6.5 to 14
+minutes (runs T12, T14 and T15).
 
 `make handoff` builds the hand-off in `build/handoff` from the signed-off
 layouts:
