@@ -260,7 +260,7 @@ Ring registers
      - 7:0
      - RW
      - 0x0080
-     - monitor trim
+     - monitor trim; a write while ``CTRL`` bit 0 is 1 is refused
    * - 0x02
      - ``CODE``
      - 9:0 code; 15: a code was captured since the ring reset
@@ -269,16 +269,16 @@ Ring registers
      - last code from the monitor
    * - 0x03
      - ``ALARM``
-     - 0: live (RO); 1: sticky (write 1 to clear)
+     - 0: live (RO); 1: sticky alarm; 2: trim refused (1 and 2: write 1 to clear)
      - RW1C
      - 0x0000
-     - droop alarm status
+     - droop alarm and trim lock status
    * - 0x04
      - ``ID``
      - 15:0
      - RO
-     - 0x5C01
-     - node identity
+     - 0x5C02
+     - node identity; the low byte is the metal revision
 
 Other addresses read as zero and ignore writes; the word still gets its
 response bit.
@@ -342,10 +342,15 @@ Conflicts and their outcome
      - written together when the beat starts at the spill's row; otherwise
        the spill is written alone and the beat waits one cycle
    * - credits during the alarm
-     - held and owed; returned one a cycle after ``throttle`` falls
+     - held and owed; returned one a cycle after ``throttle`` falls, 8 core
+       cycles after the synchronized alarm falls
+   * - the alarm rises again within those 8 cycles
+     - ``throttle`` stays high, and the 8 cycles start again when it falls
+   * - ``CTRL`` bit 1 cleared within those 8 cycles
+     - throttling ends once the bit reaches the core domain; the count runs on
    * - credits during the core reset
-     - none; eight are returned, one a cycle, once the synchronized alarm is
-       seen low after the reset
+     - none; eight are returned, one a cycle, from 8 core cycles after the
+       synchronized alarm is seen low after the reset
    * - ring word during the ring reset
      - dropped; ``ring_out_valid`` is low
    * - ring access during the core reset
@@ -356,5 +361,13 @@ Conflicts and their outcome
      - the read returns the value from before that edge
    * - alarm edge and a write of 1 to ``ALARM`` bit 1 in one ring cycle
      - the edge wins and the sticky bit stays set
+   * - a write of ``TRIM`` while ``CTRL`` bit 0 is 1
+     - refused: ``TRIM`` keeps its value, ``ALARM`` bit 2 is set, and the
+       word leaves with its response bit
+   * - a write of ``TRIM`` in the ring cycle after a write of ``CTRL`` that
+       clears bit 0
+     - taken
+   * - a read of ``ALARM`` at the edge that refuses a ``TRIM`` write
+     - cannot happen: one word is served a ring cycle
    * - ``out_ready`` low with beats in flight
      - the skid buffer holds them; grants stop when it would overflow

@@ -65,8 +65,8 @@ Core reset alone
   the reset is in effect, and until the first credit after it, ``out_valid``,
   every ``strm*_credit`` and every descriptor push are low. The alarm path
   resets to the throttled value, so no credit leaves before the synchronized
-  alarm has been seen low. Each partition then returns its eight credits, one
-  a cycle. The cull stages share this reset and restart at zero credits. Ring
+  alarm has been seen low and the release hold-off has run out (see *Alarm*).
+  Each partition then returns its eight credits, one a cycle. The cull stages share this reset and restart at zero credits. Ring
   registers keep their values.
   A reset of one or two cycles behaves as a longer one.
 
@@ -99,8 +99,8 @@ a beat in the slot stage, 14 without). Each beat that
 leaves the FIFO owes one credit. Owed credits are returned one a cycle while
 the broadcast ``throttle`` is low. The top raises it for two holds:
 
-- the alarm hold, while the synchronized alarm is high and alarm throttling
-  is enabled (see *Alarm*);
+- the alarm hold, while the synchronized alarm is high or its release
+  hold-off runs, and alarm throttling is enabled (see *Alarm*);
 - the tag-window hold, while the delayed ``strm_oldest_tag`` is 3584 or more
   past the reference tag (see *Retirement*).
 
@@ -309,7 +309,40 @@ control that lets the core run through an alarm, and is outside the
 target. The monitor must hold the alarm high for at least one core period
 (1 ns), or the synchronizer may miss it. Every register of the path resets to
 the throttled value. Credits owed while the alarm is high are returned, one a
-cycle, after it falls.
+cycle, once the release hold-off below has run out.
+
+Release hold-off
+  From release 1.2 throttling stays on for 8 more core cycles after the
+  synchronized alarm falls, so that an alarm that chatters near its threshold
+  lets no credit leave between droops. The register ``alarm_previous`` holds
+  the synchronized alarm of the cycle before. While it is high, the 3-bit
+  count ``holdoff_count`` is loaded with 7; otherwise it counts down to 0 and
+  stays there. ``throttle`` is set at an edge when, in the cycle before it,
+  the synchronized alarm, ``alarm_previous`` or a non-zero count was high
+  with alarm throttling enabled (or the tag-window hold was high). If the
+  synchronized alarm is first seen low in cycle *t*, release 1.1 dropped
+  ``throttle`` at edge *t* + 1 and this release drops it at edge *t* + 9, so
+  every credit held by the alarm leaves exactly 8 core cycles later than in
+  release 1.1. An alarm that rises again before then holds ``throttle`` on
+  and loads the count again when it falls. The rise is not delayed, so
+  ``alarm_latency_cycles`` is unchanged.
+
+  The hold-off acts only through the throttle enable: with ``CTRL`` bit 1
+  clear (as synchronized into the core domain) it throttles nothing, and
+  clearing the bit ends a hold-off that runs. The count keeps running
+  meanwhile, so setting the bit again within a hold-off throttles for what is
+  left of it.
+
+Hold-off through a core reset
+  ``holdoff_count`` sits on a spare flop without scan or reset. The core
+  reset sets ``alarm_previous``, and the alarm synchronizer, to the alarmed
+  value, so from the second reset edge on the count is loaded with 7 at every
+  edge, and it still holds 7 in the first cycles after the reset. The count
+  is therefore known after any reset of one or more cycles, whatever it held
+  before. After a core reset the alarm path runs as after an alarm that
+  falls when the reset ends: the first of the eight credits that each
+  partition returns leaves 8 core cycles later than in release 1.1, and the
+  others follow one a cycle.
 
 The ring domain sees the alarm through a live bit (the alarm through a
 two-flop synchronizer of the ring clock) and a sticky bit. The core domain
@@ -334,6 +367,23 @@ map are in *Crewel-SCU interface*.
 ``scu_mon_if`` drives the monitor's ``enable`` and ``trim`` from the ring
 registers and captures ``code`` when ``code_valid`` is high, all on
 ``ring_clk``.
+
+Trim lock
+  From release 1.2 ``TRIM`` may only change while the monitor is disabled,
+  since a trim change during a conversion corrupts its code. A write of
+  ``TRIM`` that is served while ``CTRL`` bit 0 (monitor enable) is 1 is
+  refused: ``TRIM`` keeps its value, and the sticky bit ``ALARM`` bit 2
+  ("trim refused") is set at the same edge. The word still leaves one ring
+  cycle later with its response bit and its data, as every served write
+  does. The enable is the register's value before the word's edge, so a
+  ``TRIM`` write in the ring cycle after a ``CTRL`` write that clears bit 0 is
+  taken. A write of ``ALARM`` with bit 2 set clears the bit, and the ring
+  reset clears it. Software disables the monitor, writes ``TRIM`` and
+  enables the monitor again.
+
+Identity
+  ``ID`` reads 0x5C02 from release 1.2 (0x5C01 before). The low byte is the
+  metal revision.
 
 Latency
 -------
