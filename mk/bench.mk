@@ -5,6 +5,7 @@ BENCH_RUNS := workload saturate latency alarm resets backpressure partial order 
 BENCH_W8_RUN := workload
 BENCH_PERIOD_NS := 0.94117
 BENCH_JOBS ?= $(NUM_CORES)
+BENCH_LOG_DIR = $(BENCH_BUILD)
 
 # The monitor's model reads the stimulus package, so the package is compiled first.
 BENCH_SOURCES := tb/tv_monitor_stim.sv $(sort $(wildcard rtl/*.sv)) ip/fakeregfile_128x64/fakeregfile_128x64.sv \
@@ -32,10 +33,10 @@ $(BENCH_BUILD)/w8/Vcrewel_scu_tb: $(BENCH_SOURCES) rtl/scu_config.svh
 bench_run = failed=0; \
 	for run in $(2); do \
 	  start=$$(date +%s%N); \
-	  $(1) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/$(3)$$run.log 2>&1; \
-	  printf "%-14s %-11s %6d ms  %s\n" $$run "$$(grep -v "^- " $(BENCH_BUILD)/$(3)$$run.log | tail -1)" \
-	    $$(( ($$(date +%s%N) - start) / 1000000 )) "$$(grep -h '^FIGURE' $(BENCH_BUILD)/$(3)$$run.log | tr '\n' ' ')"; \
-	  grep -v "^- " $(BENCH_BUILD)/$(3)$$run.log | tail -1 | grep -qx 'BENCH PASS' || failed=$$((failed + 1)); \
+	  $(1) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_LOG_DIR)/$(3)$$run.log 2>&1; \
+	  printf "%-14s %-11s %6d ms  %s\n" $$run "$$(grep -v "^- " $(BENCH_LOG_DIR)/$(3)$$run.log | tail -1)" \
+	    $$(( ($$(date +%s%N) - start) / 1000000 )) "$$(grep -h '^FIGURE' $(BENCH_LOG_DIR)/$(3)$$run.log | tr '\n' ' ')"; \
+	  grep -v "^- " $(BENCH_LOG_DIR)/$(3)$$run.log | tail -1 | grep -qx 'BENCH PASS' || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
 

@@ -4,7 +4,11 @@
 # Every level from the checkout to GDS, the sign-off command on each, then our
 # own checks. Every step runs, and the target fails after if any step failed.
 # No top target makes the partition's views, so they are a step of their own.
-SIGNOFF_STEPS ?= signoff-partition views-partition signoff-top check-spares flat-timing alarm-wire check-targets scan-shift scan-shift-routed four-state
+# The top that is signed off is release 1.1's with metal revision 2, so the
+# base is first held to release 1.1's layouts, and the revised lines get
+# their own mutants.
+SIGNOFF_STEPS ?= signoff-partition views-partition check-base signoff-top check-spares flat-timing alarm-wire \
+	check-targets scan-shift scan-shift-routed four-state eco-mutants
 
 signoff:
 	@mkdir -p build/release
@@ -36,8 +40,8 @@ SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 # The top's make file is read after this one, so its paths are spelled out.
 # The partition's routed views are named here whatever views the top was
 # last built on.
-TOP_GDS := build/crewel_scu/final/crewel_scu.gds
-TOP_DEF := build/crewel_scu/final/crewel_scu.def
+TOP_GDS := build/eco/r2/final/crewel_scu.gds
+TOP_DEF := build/eco/r2/final/crewel_scu.def
 TOP_REPORT := build/signoff/crewel_scu/report.json
 TOP_SIGNOFF_NETLIST := build/signoff/crewel_scu/layout/final.v
 TOP_SIGNOFF_SPEF := $(addprefix build/signoff/crewel_scu/parasitics/,$(addsuffix .spef,$(HANDOFF_CORNERS)))

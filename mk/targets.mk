@@ -75,7 +75,7 @@ flat_timing = mkdir -p $(TARGETS_BUILD)/flat; \
 # final DEF was written, or it was built on an older abstract.
 flat-timing:
 	@mkdir -p $(TARGETS_BUILD)
-	@test ! -e $(TOP_FINAL)/crewel_scu.def -o $(TOP_FINAL)/crewel_scu.def -nt $(PARTITION_FINAL)/scu_partition.def \
+	@test ! -e $(TOP_RELEASED)/final/crewel_scu.def -o $(TOP_RELEASED)/final/crewel_scu.def -nt $(PARTITION_FINAL)/scu_partition.def \
 		|| { echo "FLAT TIMING FAIL, the top's final DEF is older than the partition's, so it holds another layout" \
 		| tee $(TARGETS_BUILD)/flat_timing.txt; false; }
 	@$(call flat_timing,$(TARGETS_BUILD)/flat_timing.txt,$(call flat_netlist,crewel_scu),$(call flat_spef,crewel_scu,CORNER),$(call flat_reference,crewel_scu))
@@ -102,7 +102,7 @@ check-targets:
 	$(TARGETS_CHECK) --lef $(PARTITION_LEF) --partition-def $(PARTITION_FINAL)/scu_partition.def \
 		--partition-report $(PARTITION_SIGNOFF)/report.json --top-report $(TOP_SIGNOFF)/report.json \
 		--vdd-voltage $(TOP_SIGNOFF)/ir/VDD.voltage.csv \
-		--vss-voltage $(TOP_SIGNOFF)/ir/VSS.voltage.csv --top-def $(TOP_FINAL)/crewel_scu.def \
+		--vss-voltage $(TOP_SIGNOFF)/ir/VSS.voltage.csv --top-def $(TOP_RELEASED)/final/crewel_scu.def \
 		--partition-netlist $(call flat_netlist,scu_partition) --top-netlist $(call flat_netlist,crewel_scu) \
 		| tee $(TARGETS_BUILD)/check_targets.txt; test $${PIPESTATUS[0]} -eq 0
 

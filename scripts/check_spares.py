@@ -8,11 +8,20 @@ instance names (spare_cNN_...), and checks:
   cell of each kind, and nothing else; every spare is fixed;
 - ties: every input of a spare is on a net that its cluster's tie cell
   drives, every output is open, and the tie cells drive only their spares;
+- used: with --revised, a layout changed in metal may use spares. A spare
+  whose output drives a net is used: it is named and counted apart, and
+  none of its inputs may still be on its cluster's ties. A spare with an
+  input off the ties and an open output fails, and so does any used spare
+  without --revised. A tie net may then also give its constant to the
+  revision's cells, which are listed;
 - spread: every other placed standard cell, taps included, lies within the
-  limit of a cluster's centre (the middle of its cells' bounding box);
-- share: with --share, the spares are within the given range of the
-  level's standard cells, taps and fill aside (judged on the final layout,
-  since the clock tree and the repairs add cells after placement);
+  limit of the centre (the middle of its cells' bounding box) of a cluster
+  that still holds a spare that is not used; the same distance to a free
+  spare of each master is printed and not judged;
+- share: with --share, the spares that are not used are within the given
+  range of the level's standard cells, taps and fill aside (judged on the
+  final layout, since the clock tree and the repairs add cells after
+  placement);
 - kept: with --placed, every spare of the placed layout stands in this one
   with the same master, place and orientation, and there are no others.
 
@@ -142,6 +151,8 @@ def main():
                         "without it the share is printed and not judged")
     parser.add_argument("--placed", help="the placed layout whose spares this one must keep")
     parser.add_argument("--power", help="the sign-off run's power by instance (TSV), for the spares' cost")
+    parser.add_argument("--revised", action="store_true",
+                        help="the layout was changed in metal, and spares may be used")
     parser.add_argument("--level", required=True)
     args = parser.parse_args()
 
@@ -193,12 +204,14 @@ def main():
     report("mix", not wrong, f"{len(clusters)} clusters of {sum(expected.values())} cells, all fixed"
            if not wrong else "; ".join(wrong[:5]))
 
-    # TIES
+    # TIES AND USE
     pin_net = {}
     for net, pins in connections.items():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
     wrong = []
+    used = {}
+    constants = []
     for number, names in sorted(clusters.items()):
         prefix = f"spare_c{number:02d}_"
         tie_nets = {}
@@ -210,26 +223,48 @@ def main():
                         tie_nets[pin_net[(name, pin)]] = name
         for net in tie_nets:
             strangers = [inst for inst, _ in connections[net] if not inst.startswith(prefix)]
-            if strangers:
+            if strangers and (not args.revised or any(SPARE.match(inst) for inst in strangers)):
                 wrong.append(f"{net} also drives {strangers[:3]}")
+            elif strangers:
+                constants.extend(f"{inst}/{pin} on {net}" for inst, pin in connections[net]
+                                 if not inst.startswith(prefix))
         for name in names:
             master = components[name][0]
             if master in (high, low):
                 continue
-            for pin, data in macros[master]["pins"].items():
-                if data["use"] in ("POWER", "GROUND"):
-                    continue
-                net = pin_net.get((name, pin))
-                if data["direction"] == "INPUT" and net not in tie_nets:
-                    wrong.append(f"{name}/{pin} is on {net}, not a tie of its cluster")
-                elif data["direction"] == "OUTPUT" and net is not None and len(connections[net]) > 1:
-                    wrong.append(f"{name}/{pin} drives {net}")
-    report("ties", not wrong, "every input tied in its cluster, every output open"
-           if not wrong else "; ".join(wrong[:5]) + (f" and {len(wrong) - 5} more" if len(wrong) > 5 else ""))
+            pins = [(pin, data["direction"], pin_net.get((name, pin))) for pin, data in macros[master]["pins"].items()
+                    if data["use"] not in ("POWER", "GROUND")]
+            driving = any(direction == "OUTPUT" and net is not None and len(connections[net]) > 1
+                          for _, direction, net in pins)
+            tied = [pin for pin, direction, net in pins if direction == "INPUT" and net in tie_nets]
+            inputs = [pin for pin, direction, _ in pins if direction == "INPUT"]
+            if driving:
+                used[name] = master
+                if not args.revised:
+                    wrong.append(f"{name} drives a net")
+                elif tied:
+                    wrong.append(f"{name} is used, but {'/'.join(tied)} still on its cluster's ties")
+            elif len(tied) != len(inputs):
+                wrong.append(f"{name} has {'/'.join(p for p in inputs if p not in tied)} off its cluster's ties "
+                             f"and drives nothing")
+    report("ties", not wrong, ("every input of a spare left tied in its cluster, every output of one open"
+                               if not wrong else "; ".join(wrong[:5]) + (f" and {len(wrong) - 5} more"
+                                                                         if len(wrong) > 5 else "")))
+    if args.revised:
+        print(f"INFO used: {len(used)} spares used by the revision, counted apart from here on: "
+              + ", ".join(f"{name} ({master})" for name, master in sorted(used.items())))
+        if constants:
+            print(f"INFO constants: the revision takes {len(constants)} from tie cells: {'; '.join(constants)}")
 
     # SPREAD
     centres = {}
+    free_places = {}
     for number, names in clusters.items():
+        if all(name in used or components[name][0] in (high, low) for name in names):
+            continue
+        for name in names:
+            if name not in used and components[name][0] not in (high, low):
+                free_places.setdefault(components[name][0], []).append(centre(components[name], macros, units))
         boxes = []
         for name in names:
             master, _, x, y, orient = components[name]
@@ -238,6 +273,7 @@ def main():
         centres[number] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
     worst = (0.0, None, None)
+    worst_master = {master: (0.0, None) for master in free_places}
     cells = 0
     for name, component in components.items():
         master = component[0]
@@ -254,10 +290,21 @@ def main():
         distance, number = min((math.hypot(x - cx, y - cy), n) for n, (cx, cy) in centres.items())
         if distance > worst[0]:
             worst = (distance, name, number)
+        if used:
+            for master, points in free_places.items():
+                nearest = min(math.hypot(x - px, y - py) for px, py in points)
+                if nearest > worst_master[master][0]:
+                    worst_master[master] = (nearest, name)
     report("spread", worst[0] <= args.limit,
-           f"farthest cell {worst[1]} lies {worst[0]:.1f} um from cluster c{worst[2]:02d} (limit {args.limit:g} um)")
+           f"farthest cell {worst[1]} lies {worst[0]:.1f} um from cluster c{worst[2]:02d} (limit {args.limit:g} um)"
+           + (f", counting the {len(centres)} clusters that keep a free spare" if used else ""))
+    if used:
+        for master in sorted(mix):
+            distance, name = worst_master.get(master, (math.inf, None))
+            print(f"INFO spread of the free {master}: farthest cell {name} lies {distance:.1f} um from one")
 
     # SHARE
+    spares -= len(used)
     share = 100.0 * spares / cells
     text = f"{spares} spares of {cells} standard cells, taps and fill aside: {share:.2f}%"
     if args.share:
@@ -277,7 +324,7 @@ def main():
             continue
         width, height = macros[master]["size"]
         area["all"] += width * height
-        if SPARE.match(name):
+        if SPARE.match(name) and name not in used:
             area["spare"] += width * height
     text = (f"{spares} cells of {area['spare']:.1f} um2, {100.0 * area['spare'] / area['all']:.2f}% of the "
             f"standard cell area ({area['all']:.0f} um2, taps and fill aside)")
@@ -291,14 +338,14 @@ def main():
             for row in rows:
                 total = float(row[columns["total_w"]])
                 power["all"] += total
-                if SPARE.match(row[columns["instance"]]):
+                if SPARE.match(row[columns["instance"]]) and row[columns["instance"]] not in used:
                     power["spare"] += total
                     power["leak"] += float(row[columns["leakage_w"]])
                     power["count"] += 1
         except (OSError, ValueError, IndexError) as error:
             sys.exit(f"SPARES FAIL: cannot read the power table {args.power}: {error}")
         if power["count"] != spares:
-            sys.exit(f"SPARES FAIL: the power table has {power['count']} spares, the layout {spares}")
+            sys.exit(f"SPARES FAIL: the power table has {power['count']} spares left, the layout {spares}")
         text += (f"; power at the workload {power['spare'] * 1e6:.3f} uW, of which leakage "
                  f"{power['leak'] * 1e6:.3f} uW, against {power['all'] * 1e3:.2f} mW over all the table's instances")
     print(f"INFO cost: {text}")

@@ -4,6 +4,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
+PLAIN_FLOP = re.compile(r"^DFF")
+TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
@@ -156,7 +158,7 @@ class Tracer:
                 net = outputs[len(outputs) - 1 - index]
 
 
-def trace_design(path, chains, blocks, ring):
+def trace_design(path, chains, blocks, ring, allowed=()):
     netlist = Netlist(path)
     tracer = Tracer(netlist, {cell: result["chains"] for cell, result in blocks.items()})
     results = {}
@@ -187,7 +189,30 @@ def trace_design(path, chains, blocks, ring):
             for index in range(chains):
                 if on_chain.get(f"{instance}/scan_in[{index}]", 0) != 1:
                     failures.append(f"{instance} chain {index} is on no chain or several")
-    return {"chains": results, "flops": len(flops) + block_flops, "failures": failures}
+
+    # Flops without scan: a spare whose clock is tied is idle; any other is a
+    # register off every chain, and must be one of those allowed.
+    drivers = {}
+    for instance, (cell, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            if pin in OUTPUT_PINS:
+                for net in nets:
+                    drivers[net] = cell
+    idle = []
+    off_scan = []
+    for instance, (cell, pins) in sorted(netlist.instances.items()):
+        if not PLAIN_FLOP.match(cell):
+            continue
+        clock = pins.get("CLK", [None])[0]
+        if TIE.match(drivers.get(netlist.aliases.get(clock, clock), "")):
+            idle.append(instance)
+        else:
+            off_scan.append(instance)
+    unlisted = [instance for instance in off_scan if instance not in allowed]
+    if unlisted:
+        failures.append(f"{len(unlisted)} registers without scan that are not allowed, such as {unlisted[0]}")
+    return {"chains": results, "flops": len(flops) + block_flops, "failures": failures, "idle": idle,
+            "off_scan": off_scan}
 
 
 def main():
@@ -196,6 +221,9 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--ring", action="store_true", help="the design has the chain ring_scan_in to ring_scan_out")
     parser.add_argument("--block", action="append", default=[], metavar="CELL=NETLIST")
+    parser.add_argument("--allow-off-scan", nargs="*", default=[], metavar="INSTANCE",
+                        help="registers on flops without scan that may stand off every chain")
+    parser.add_argument("--off-scan-reason", default="", help="why those registers have no scan")
     parser.add_argument("--measured", help="simulation log with lines CHAIN k LENGTH n INVERTED p")
     parser.add_argument("--plusargs", help="file for the simulation's +max_length")
     arguments = parser.parse_args()
@@ -209,7 +237,7 @@ def main():
         if blocks[cell]["failures"]:
             sys.exit(1)
 
-    design = trace_design(arguments.netlist, arguments.chains, blocks, arguments.ring)
+    design = trace_design(arguments.netlist, arguments.chains, blocks, arguments.ring, arguments.allow_off_scan)
     failures = list(design["failures"])
     total = 0
     for number, (length, inversion) in sorted(design["chains"].items()):
@@ -218,6 +246,15 @@ def main():
     if len(design["chains"]) == arguments.chains + arguments.ring and total != design["flops"]:
         failures.append(f"the chains hold {total} flops of {design['flops']}")
     print(f"{design['flops']} scan flops on {len(design['chains'])} chains")
+    if design["idle"]:
+        print(f"{len(design['idle'])} spare flops with tied clocks, no registers")
+    if design["off_scan"]:
+        registers = design["flops"] + len(design["off_scan"])
+        print(f"{len(design['off_scan'])} registers off every chain ({arguments.off_scan_reason or 'no reason given'}): "
+              + ", ".join(design["off_scan"]))
+        print(f"scan coverage: {design['flops']} of {registers} registers on chains, "
+              f"{100.0 * design['flops'] / registers:.3f}%; {len(design['off_scan'])} registers "
+              f"({100.0 * len(design['off_scan']) / registers:.3f}%) are not")
 
     if arguments.plusargs:
         longest = max((length for length, _ in design["chains"].values()), default=0)
