@@ -66,7 +66,9 @@
       "+test=partial",
       "+test=order",
       "+test=wrap",
-      "+test=ring"
+      "+test=ring",
+      "+test=trim",
+      "+test=holdoff"
     ],
     "timescale": "1ns/1ps"
   },

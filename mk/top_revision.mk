@@ -154,7 +154,7 @@ bench-eco: $(ECO_BENCH_BUILD)/Vcrewel_scu_tb
 # changes nothing (the bad input) must survive, and the check fail.
 ECO_MUTANTS := $(ECO_BUILD)/mutants
 ECO_MUTANT_CHECK = python3 scripts/line_mutants.py --rtl $(ECO_SOURCE)/rtl --tb $(ECO_SOURCE)/tb \
-	--top crewel_scu_tb --runs $(ECO_BENCH_RUNS) --period-ns $(BENCH_PERIOD_NS) --jobs 4 --build-jobs 2
+	--top crewel_scu_tb --runs $(ECO_BENCH_RUNS) --period-ns $(BENCH_PERIOD_NS) --jobs 3 --build-jobs 2
 
 eco-mutants: $(ECO_SOURCE)/patched scripts/line_mutants.py
 	$(ECO_MUTANT_CHECK) --list $(ECO_SOURCE)/tests/cases/r2_mutants.txt --work $(ECO_MUTANTS)/work \

@@ -3,7 +3,8 @@
 
 Each line of the mutant list is FILE, the line as it stands, its replacement
 and what the change breaks, separated by tabs. A mutant is built from a copy
-of the RTL folder in which that line, found exactly once, is replaced; it is
+of the RTL folder in which that line, found exactly once, is replaced (FILE@N
+takes the Nth of lines that read the same); it is
 caught when some run does not end in BENCH PASS, or hangs past the time-out.
 The unchanged RTL is built and run first, and every run must pass on it.
 Prints one line a mutant and a last line MUTANTS PASS or MUTANTS FAIL.
@@ -36,7 +37,8 @@ def build_and_run(mutant, arguments):
     shutil.rmtree(work, ignore_errors=True)
     rtl = os.path.join(work, "rtl")
     shutil.copytree(arguments.rtl, rtl)
-    target = os.path.join(rtl, os.path.basename(mutant["file"]))
+    path, _, occurrence = mutant["file"].partition("@")
+    target = os.path.join(rtl, os.path.basename(path))
     if not os.path.isfile(target):
         return "FAIL", f"no file {mutant['file']} in {arguments.rtl}"
     lines = open(target).read().split("\n")
@@ -44,6 +46,8 @@ def build_and_run(mutant, arguments):
         lines = []
     if lines:
         matches = [index for index, text in enumerate(lines) if text.strip() == mutant["line"].strip()]
+        if occurrence and occurrence.isdigit() and 1 <= int(occurrence) <= len(matches) and len(matches) > 1:
+            matches = [matches[int(occurrence) - 1]]
         if len(matches) != 1:
             return "FAIL", f"the line is found {len(matches)} times in {mutant['file']}"
         indent = lines[matches[0]][:len(lines[matches[0]]) - len(lines[matches[0]].lstrip())]
