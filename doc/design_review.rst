@@ -384,3 +384,90 @@ base layers. They change no function and were checked by runs rather than by
 another review: the partition's and the top's sign-off runs judge the layouts
 with the spares in, and ``make check-spares`` holds both levels to their mix,
 ties and spread (runs T14 and T15).
+
+Release 1.2
+-----------
+
+Release 1.2 changes the top's function (*Crewel-SCU specification*, Alarm
+and Register ring and monitor) in metal alone, on release 1.1's layout.
+The change and the plan to lay it out were worked through case by case
+against the specification and release 1.1's layout while the RTL and the
+patch were written. These are the faults that this reading and the first
+runs showed, with those of a reading of release 1.1 itself (R1 to R4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - outcome
+     - covered by
+   * - R1
+     - The spare flops are plain ``DFFHQN`` cells, so every register that
+       a metal change adds has no scan, and the block falls short of full
+       scan.
+     - minor
+     - The four registers of the revision stand off every chain, named in
+       the scan check with their reason; the loss is stated in the
+       specification's Spare cells section and the integration notes, with
+       what a later base would change (scan flops among the spares).
+     - ``make scan-shift-routed`` (lists them; fails if a register off the
+       chains is not named, ``make scan-shift-routed-bad``)
+   * - R2
+     - The top's setup slack fell from +59.6 to +23.5 ps in release 1.1, on
+       the read-out OR chain from ``u_part4`` into ``u_merge``. A patch that
+       reroutes nets near the spine could eat it.
+     - major
+     - The patch reroutes only the nets whose pins it changes, none on that
+       path; the worst paths of the top and of flat timing, and those of the
+       new cones with the clock arrivals of each new register, are recorded
+       after the patch.
+     - run T16 (the top's sign-off, flat timing and the revision's own
+       timing report)
+   * - R3
+     - The top's drc draws a fifth of its windows, and no report says which,
+       so the patched region may lie in none of them.
+     - minor
+     - Two draws of the patched top; the README says plainly whether the
+       patched region is known to be drawn.
+     - run T16
+   * - R4
+     - ``make check-spares`` took any spare whose inputs had left the ties
+       for a fault, and would count used spares as spares.
+     - minor
+     - With ``--revised`` it counts the used spares apart, names them,
+       judges the spread on the clusters that keep a free spare and prints
+       the spread of each master; a used spare with an input still on its
+       cluster's tie fails.
+     - ``make check-spares`` and ``make check-spares-bad``
+   * - R5
+     - The hold-off counter sits on a spare flop without reset. After power
+       up it is unknown, and an unknown count would hold ``throttle``
+       unknown after the core reset.
+     - major
+     - The count is loaded with 7 whenever ``alarm_previous`` is high, which
+       the core reset sets, so it is known from the second reset edge on and
+       ``throttle`` is high until then. The specification states it.
+     - ``make four-state`` (on the revised RTL); the ``holdoff`` run
+       (credits after a core reset)
+   * - R6
+     - The core clusters next to the alarm path hold two ``NAND2`` each, and
+       the synthesized hold-off needs six.
+     - minor
+     - The cones take the ``NAND2`` of the clusters on either side
+       (``c02``, ``c04``), 57 um away; the counter's paths still have over
+       200 ps of setup slack at SS.
+     - the revision's timing report (run T16)
+   * - R7
+     - The router reroutes a touched net whole and climbs to M7 for some
+       new nets, so the revision's masks are M1 to M7 and V1 to V6, not the
+       lower layers alone. Lowering the router's top layer to M3 sends all
+       24,921 nets with wire above it to be routed anew, and the router then
+       stops on the partitions' pins (DRT-0073).
+     - minor
+     - Nets that only gain pins keep their wires; global routes of the
+       touched nets are held below M4 and routed first. The masks changed
+       are stated; V7, M8, V8 and M9 are held by the sign-off command.
+     - the top's ``frozen`` check (run T16)

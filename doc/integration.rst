@@ -432,6 +432,48 @@ which the constraints derate by 10% both ways.
 The monitor must hold the droop alarm high for at least one core period
 (1 ns), or the core's synchronizer may miss it.
 
+Ring registers
+--------------
+
+Node 3 of the register ring holds the block's registers. The exact outcome
+of every access is in *Crewel-SCU interface*, Ring registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - use
+   * - 0x00
+     - ``CTRL``
+     - bit 0 enables the monitor (reset 0); bit 1 enables alarm throttling
+       (reset 1), which only a test should clear
+   * - 0x01
+     - ``TRIM``
+     - the monitor's 8-bit trim (reset 0x80); taken only while the monitor
+       is disabled
+   * - 0x02
+     - ``CODE``
+     - the last code from the monitor, with bit 15 set once one has come
+   * - 0x03
+     - ``ALARM``
+     - bit 0 the live alarm, bit 1 the sticky alarm, bit 2 "trim refused";
+       bits 1 and 2 clear on a write of 1
+   * - 0x04
+     - ``ID``
+     - 0x5C02 from release 1.2 (0x5C01 before); the low byte is the metal
+       revision
+
+Trim procedure
+  The monitor's trim may only change while the monitor is disabled, since a
+  change while it converts corrupts the code. Software clears ``CTRL`` bit 0,
+  writes ``TRIM``, and sets ``CTRL`` bit 0 again; the ``TRIM`` write may be
+  the very next ring word after the ``CTRL`` write. From release 1.2 a
+  ``TRIM`` write while the monitor is enabled is refused: ``TRIM`` keeps its
+  value and ``ALARM`` bit 2 is set until software writes it with 1 or the
+  ring is reset. The word still returns with its response bit, so software
+  that must know reads ``ALARM`` after writing ``TRIM``.
+
 Alarm path
 ----------
 
@@ -442,6 +484,17 @@ from edge 5 on, so the latency from the alarm to the last credit at any
 ``strmN_credit`` is 5 core cycles against a limit of 6. The top-level
 testbench measures 5 (run T14). The ring domain sees the alarm as a live bit
 and a sticky bit in the ``ALARM`` register.
+
+Release hold-off
+  From release 1.2 throttling stays on for 8 core cycles after the
+  synchronized alarm falls, so a droop alarm that chatters near its
+  threshold lets no credit leave between droops. Credits held by an alarm
+  therefore return 8 core cycles later than in release 1.1, one a cycle, and
+  an alarm that rises again within those cycles starts them again when it
+  falls. The rise is not delayed, and the alarm latency is unchanged. The
+  hold-off acts only while ``CTRL`` bit 1 is set. After a core reset the
+  path behaves as after an alarm that falls when the reset ends, so each
+  cull stage gets its first credit 8 core cycles later than in release 1.1.
 
 Scan
 ----

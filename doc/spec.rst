@@ -720,11 +720,61 @@ Cost (run T14, against release 1.0)
   partition's new views, closed at +23.5 ps setup and +5.5 ps hold, and the
   same netlist laid out without spares at +17.6 ps and +8.0 ps.
 
+Scan
+  The spare flops have no scan, so a register that a metal change puts on
+  one stands off every chain, and the block falls short of full scan by
+  that register. Release 1.2 puts four there (``trim_refused`` on
+  ``spare_c00_16_dffhqnx1``, ``holdoff_count`` on ``spare_c03_18``, ``_15``
+  and ``_17``). A later base should carry scan flops (``SDFHx1``) among the
+  spares, with their scan enable and scan input on the cluster's ties, so
+  that a metal change can also splice such a register into the nearest
+  chain, between two of its flops, and keep full scan.
+
+Used by release 1.2
+  Metal revision 2 (*Metal revision 2* below) takes 27 spares of the top:
+  nine gates and a flop of ``c00`` and four inverters and ``NOR2`` gates of
+  ``c01`` for the ring node's cones, and six gates and three flops of
+  ``c03`` with the two ``NAND2`` of each of ``c02`` and ``c04`` for the
+  hold-off. The partition's spares are all left.
+
 The spares stand in the layout only, not in the RTL. The sign-off command's
 equivalence and RTL checks compare the outputs and registers that reach an
 output, which no spare does; its lvs, power and placement checks read the
 final layout, spares included; and the RTL, its bench, coverage and mutants
 are those of release 1.0.
+
+Metal revision 2
+----------------
+
+Release 1.2 is release 1.1's layout of both levels with the top changed in
+metal alone: the trim lock and the new ``ID`` of the ring node, and the
+alarm's release hold-off. The partition does not change. The RTL and tests
+of release 1.1 stay in ``rtl/``, ``tb/``, ``model/`` and ``tests/``, so that
+``make`` rebuilds the base, and the change is the patch
+``eco/r2/function.patch``, which ``make`` applies to a copy.
+
+The layout is patched in four steps (``mk/top_revision.mk``):
+
+1. The changed cones are written in ``eco/r2/cones.sv`` on the signals of
+   the routed base that they join, which ``eco/r2/hookup.tsv`` names by the
+   pins that carry them, and synthesized onto the spare masters alone: 23
+   gates and 4 flops.
+2. ``scripts/eco_spares.py`` gives each cone cell the nearest free spare of
+   its function, each flop a leaf of its clock's tree, and a constant the
+   nearest cluster's tie cell.
+3. The router's ECO stage (``flow/crewel_scu/eco.tcl``) connects them on the
+   base's final database, takes the spares' inputs off their ties, and
+   routes the nets that changed. A net that lost a pin is routed anew; one
+   that only gained pins keeps its wires.
+4. The flow's last stages extract, report and stream the result, with the
+   base's fill.
+
+No cell is added, removed, moved or resized. The sign-off command's
+``frozen`` check holds the result to the base: the same cells in the same
+places, pins, ports and outline, the clock trees but for the four new
+sinks, and no change on V7, M8, V8 and M9. The revision's masks are M1 to M7
+and V1 to V6. Its equivalence checks compare the patched netlist with the
+synthesis of the revised RTL and with that RTL.
 
 Throughput
 ----------

@@ -670,6 +670,87 @@ Not covered
   random segments vary gaps, survivor counts, ``end`` and ``out_ready``
   instead.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the ring node and the alarm path of the top (*Crewel-SCU
+specification*, Alarm and Register ring and monitor). Its changes to the
+testbench, the model and the case files are part of the patch
+``eco/r2/function.patch``, like those of the RTL, and run on the patched copy
+(``make bench-eco``, and the top's sign-off through its design file
+``designs/crewel_scu_r2.json``). The partition's sign-off keeps release
+1.1's bench and runs.
+
+The model gains two cycle models. ``RingNode`` holds the register map, the
+trim lock, ``ALARM`` bits 1 and 2 and ``ID``, and ``gen_cases.py`` writes
+from it ``trim_ring.hex``, a script of ring words with their expected
+answers, ring resets and alarm pulses. ``AlarmPath`` models the core reset
+and the alarm path edge by edge, with an option that gives release 1.1, and
+writes ``holdoff_alarm.hex``: one row a core cycle with the alarm, the reset
+port, ``CTRL`` bit 1 and the credits that the row allows (none, one on
+every stream, or unchecked). The generator asserts that release 1.2 releases
+the credits exactly 8 cycles later than release 1.1 in every scenario.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - run
+     - stimulus
+     - covers
+   * - ``trim``
+     - The ring script back to back: ``TRIM`` writes with the monitor
+       enabled and disabled, the ``TRIM`` write in the ring word right after
+       a ``CTRL`` write that clears or sets bit 0, writes of 1 to each
+       ``ALARM`` bit, reads of ``ALARM`` after every write near the
+       addresses and after words for other nodes or with the response bit,
+       a ring reset and the first word after it, and ``ID``.
+     - the trim lock, the sticky bit's set and clear and its reset, the
+       response bit of a refused word, ``ID`` 0x5C02
+   * - ``holdoff``
+     - Alarm scenarios from the alarm script: pulses and gaps shorter than
+       the hold-off, gaps of 9 cycles that let exactly one credit out, the
+       same chatter with ``CTRL`` bit 1 clear, bit 1 cleared 4 cycles after
+       the fall (the ring write placed in a chosen core cycle, which the
+       bench checks), a core reset with the alarm low and one with the alarm
+       held through it.
+     - credits held through the chatter, the first credit 8 cycles later
+       than in release 1.1 after the last fall (the alarm port's fall plus
+       the 5 edges of the alarm path plus 8), the hold-off with throttling
+       disabled, and the credits after a core reset
+
+Earlier runs whose expectation the change alters were changed, and nothing
+else:
+
+- ``ring`` and ``resets`` expect ``ID`` 0x5C02.
+- ``ring`` disables the monitor around the ``TRIM`` write that it made
+  while the monitor converted, and ``resets`` writes ``TRIM`` before it
+  enables the monitor, since a write with the monitor enabled is refused.
+- Every run forbids credits until 5 + 8 cycles after the alarm port falls
+  (5 before), and an alarm that rises again within a hold extends that
+  hold, so the window check covers the merged hold. This tightens the
+  ``alarm`` and ``order`` runs.
+- The ``alarm`` run waits 8 cycles longer after the alarm falls following a
+  core reset, so that its margin stays 12 cycles.
+
+With release 1.1's RTL in the patched bench, the runs ``alarm``, ``order``,
+``resets``, ``ring``, ``trim`` and ``holdoff`` fail. Every new RTL line is
+reached by the runs, and both arms of each new ``if``: a line-coverage
+build of the simulator, made by hand outside ``make``, showed it, and the
+sign-off command's coverage check judges it in every sign-off run.
+
+``make eco-mutants`` runs the bench on 43 mutants of the lines that the
+patch adds or changes in the RTL (``tests/cases/r2_mutants.txt`` in the
+patch: operators, constants and conditions inverted or stuck, terms dropped,
+a lost reset), each built from a copy of the revised RTL, and every run must
+pass on the unchanged copy first. Each mutant must make a run fail or hang.
+Two survived the first version of the ``trim`` script (``served`` dropped
+from the write decode and from the clear), which now reads ``ALARM`` after
+every word that is not served and after writes near its address, and no
+longer lets a write of 0xFFFF clear bit 2 before the refusal is read.
+``make eco-mutants-bad`` gives the check a mutant that changes nothing, which
+must survive and fail it.
+
 Running
 -------
 
@@ -678,6 +759,7 @@ Running
    make cases      # regenerate tests/cases from the model
    make bench      # build in build/bench and run the ten runs
    make bench-w8   # width-8 build, workload run
+   make bench-eco  # the twelve runs of release 1.2 on the patched copy
 
 A run passes when its last line is ``BENCH PASS``. Each run prints its
 figure as ``FIGURE name N`` and ``FIGURE cycles N``, and each failure as a
