@@ -1,4 +1,4 @@
-.PHONY: eco-source synth-eco eco-cones eco-top gds-eco bench-eco eco-mutants eco-mutants-bad check-base check-base-bad
+.PHONY: eco-source synth-eco eco-cones eco-top gds-eco bench-eco eco-mutants eco-mutants-bad check-base check-base-bad drc-windows drc-windows-bad
 
 # METAL REVISION 2
 # Release 1.2 changes the top in metal alone, on release 1.1's routed layout.
@@ -185,3 +185,21 @@ check-base-bad: $(TOP_FINAL)/crewel_scu.def
 	! cmp -s $(TOP_FINAL)/crewel_scu.def $(ECO_BUILD)/base_bad/build/crewel_scu/final/crewel_scu.def
 	! (cd $(ECO_BUILD)/base_bad && sha256sum --check --strict $(CURDIR)/eco/r2/base.sha256)
 	@echo "check-base-bad: a top DEF with one cell flipped does not pass as the base"
+
+# DRC WINDOWS OVER THE REVISION
+# Which of the windows that the top's drc runs drew hold the revision's
+# wires: the sign-off run's and every other draw of the released top kept
+# as build/signoff/drc_top_r2_sN.
+ECO_DRC_DRAWS = $(TOP_SIGNOFF)/drc $(sort $(wildcard build/signoff/drc_top_r2_s*/drc))
+
+drc-windows: $(TOP_SIGNOFF)/report.json scripts/drc_windows.py
+	$(PYTHON_EXE) scripts/drc_windows.py --drc $(ECO_DRC_DRAWS) --def $(ECO_FINAL)/crewel_scu.def \
+		--nets $(ECO_RESULTS)/eco_nets.txt > $(ECO_BUILD)/drc_windows.txt || { cat $(ECO_BUILD)/drc_windows.txt; false; }
+	cat $(ECO_BUILD)/drc_windows.txt
+
+drc-windows-bad: scripts/drc_windows.py
+	mkdir -p $(ECO_BUILD)/drc_windows_bad
+	! $(PYTHON_EXE) scripts/drc_windows.py --drc $(ECO_BUILD)/drc_windows_bad --def $(ECO_FINAL)/crewel_scu.def \
+		--nets $(ECO_RESULTS)/eco_nets.txt > $(ECO_BUILD)/drc_windows_bad.txt
+	grep -q "^DRC WINDOWS FAIL: no window clips" $(ECO_BUILD)/drc_windows_bad.txt
+	@echo "drc-windows-bad: a drc folder without clips fails"
