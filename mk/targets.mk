@@ -26,9 +26,12 @@ flat_libs = $(foreach vt,LVT SLVT RVT,$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_,S
 # finished after the level's final DEF was written, else from the router's
 # last step. The kit has one set of extraction rules, so the router's one
 # SPEF serves every corner.
-flat_from_signoff = $(shell test -e build/$(1)/final/$(1).def -a build/signoff/$(1)/report.json -nt build/$(1)/final/$(1).def && echo yes)
-flat_netlist = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/orfs/results/asap7/$(1)/base/6_final.v)
-flat_spef = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/orfs/results/asap7/$(1)/base/6_final.spef)
+# The top's final layout is its metal revision's.
+flat_final_def = $(if $(filter crewel_scu,$(1)),build/eco/r2/final/crewel_scu.def,build/$(1)/final/$(1).def)
+flat_results = build/$(1)/orfs/results/asap7/$(1)/$(if $(filter crewel_scu,$(1)),r2,base)
+flat_from_signoff = $(shell test -e $(call flat_final_def,$(1)) -a build/signoff/$(1)/report.json -nt $(call flat_final_def,$(1)) && echo yes)
+flat_netlist = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/layout/final.v,$(call flat_results,$(1))/6_final.v)
+flat_spef = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(call flat_results,$(1))/6_final.spef)
 flat_reference = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/timing)
 
 # Time every session, then gather the summary lines ahead of the paths. The
