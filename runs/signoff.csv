@@ -9,14 +9,14 @@ crewel_scu,core_area_um2,180973
 crewel_scu,die_area_um2,183099
 crewel_scu,excepted_endpoints,80
 crewel_scu,exceptions,17
-crewel_scu,hold_slack_ns,0.005521
+crewel_scu,hold_slack_ns,0.005236
 crewel_scu,max_delays_ns,0.94
 crewel_scu,period_ns,0.94117
-crewel_scu,power_mw,305.83
-crewel_scu,setup_slack_ns,0.023521
-crewel_scu,synth_cells,15137
-crewel_scu,timed_endpoints,35904
-crewel_scu,wire_length_um,1.06996e+06
+crewel_scu,power_mw,305.838
+crewel_scu,setup_slack_ns,0.023519
+crewel_scu,synth_cells,15187
+crewel_scu,timed_endpoints,35912
+crewel_scu,wire_length_um,1.0715e+06
 scu_partition,bench_accept_ppm,1e+06
 scu_partition,bench_alarm_latency_cycles,5
 scu_partition,bench_cycles,1572
