@@ -424,15 +424,18 @@ runs showed, with those of a reading of release 1.1 itself (R1 to R4).
        path; the worst paths of the top and of flat timing, and those of the
        new cones with the clock arrivals of each new register, are recorded
        after the patch.
-     - run T16 (the top's sign-off, flat timing and the revision's own
-       timing report)
+     - runs T16 and T17 (the top's sign-off, flat timing and the
+       revision's own timing report)
    * - R3
      - The top's drc draws a fifth of its windows, and no report says which,
        so the patched region may lie in none of them.
      - minor
-     - Two draws of the patched top; the README says plainly whether the
-       patched region is known to be drawn.
-     - run T16
+     - ``make drc-windows`` reads the drawn windows from the clips that
+       the drc run keeps, and the README says which of the revision's
+       tiles were drawn. The patched top has only the sign-off run's draw
+       (9 of the revision's 29 tiles); a second draw was started and not
+       finished, so this finding stays open.
+     - runs T16 and T17
    * - R4
      - ``make check-spares`` took any spare whose inputs had left the ties
        for a fault, and would count used spares as spares.

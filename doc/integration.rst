@@ -8,15 +8,15 @@ node in the spine between the rows, and the thermal and voltage monitor
 ``u_tvmon``. Behaviour at the ports is specified in *Crewel-SCU interface*,
 and the timing inside the block in *Crewel-SCU specification*.
 
-These notes are for release 1.1, commit 4760edb. Its figures come from the
-layouts of run T14, the ``make signoff`` that built both levels with their
-spare cells, and from ``make handoff`` on those layouts. Run T15 rebuilt the
-same layouts from a clean checkout of 4760edb, passed the sign-off
-command's release bars at both levels with the same figures, and passed
-``make handoff``. The block is signed off: in run
-T14 both levels give SIGNOFF PASS, and the spare check, flat timing, the
-alarm wire, the target checks, the scan shift and the four-state simulation
-pass. Release 1.0's figures are in its run records (runs T11 to T13).
+These notes are for release 1.2, commit 5752f48: release 1.1's layouts
+(commit 4760edb) with the top's function changed in metal alone (*Crewel-SCU
+specification*, Metal revision 2). What changed for the chip is the ring
+node's trim lock and identity and the alarm's release hold-off (below);
+pins, outline, abstract, grid and partitions are release 1.1's. Figures
+that the revision does not move are those of runs T14 and T15 on the base
+layouts, which run T17 rebuilt byte for byte from a clean checkout of
+5752f48 before patching the top; figures of the patched top are run T17's.
+Release 1.0's figures are in its run records (runs T11 to T13).
 
 What the chip gets
 ------------------
@@ -141,24 +141,26 @@ gate passes no clock edge in OpenSTA, so a session on the stock Liberty
 leaves the gated registers unclocked in shift mode and would move the mean.
 The sign-off command times those registers.
 
-Flat timing of both levels in run T14 reads the same constraints on the
-flat netlist, counts the ports from the pins that the top's sign-off chose,
-and passes in both modes. Its worst slack with ports included is +27.8 ps
-for setup at SS and +5.8 ps for hold at FF, and at TT +148.8 ps and
-+11.0 ps.
+Flat timing of both levels reads the same constraints on the flat netlist,
+counts the ports from the pins that the top's sign-off chose, and passes in
+both modes. On release 1.2's layouts (run T17) its worst slack with ports
+included is +27.8 ps for setup at SS and +5.6 ps for hold at FF, and at TT
++148.6 ps and +11.0 ps (release 1.1, run T14: +27.8, +5.8, +148.8 and
++11.0 ps).
 
 The path that bounds the stream inputs runs from a stream's ``valid``
 through the top's input buffer, a hold buffer and the partition's input
 buffer into the enables of the partition's input FIFO clock gates. Those
 gates are clocked early in the partition's tree, so the path has less than
-the full period: in run T14 the worst is from ``strm4_valid``, +71.1 ps at
-SS, with the gate's clock at 397.4 ps against the port reference register's
-549.6 ps. In release 1.0 the same path from ``strm0_valid`` was the block's
+the full period: in run T17 the worst is from ``strm4_valid``, +73.5 ps at
+SS, with the gate's clock at 400.8 ps against the port reference register's
+550.5 ps (run T14: +71.1 ps, 397.4 ps and 549.6 ps). In release 1.0 the same path from ``strm0_valid`` was the block's
 worst setup path with ports included, +60.8 ps at SS, with the gate's clock
 at 444.5 ps against 585.3 ps. An engine that drives ``valid`` later than
 the 425 ps budget eats into this margin first. The stream inputs' worst
-hold is +5.8 ps at FF, from ``strm3_lanes[0]`` into partition 3's input
-FIFO.
+hold is +5.6 ps at FF (run T17; +5.8 ps in run T14), from
+``strm3_lanes[0]`` into partition 3's input FIFO, which is also the block's
+worst hold path.
 
 .. list-table:: Port budgets (outside delay, ps)
    :header-rows: 1
@@ -542,6 +544,17 @@ Each of these chains was shifted in simulation on the routed netlists from
 an unknown start, and repeated its input after exactly the length above
 (run T14). The spare flops are on no chain. The capture cycle and test patterns were not simulated.
 
+Release 1.2 leaves the chains as they are. Its four new registers sit on
+spare flops, which have no scan, so they stand off every chain:
+``spare_c00_16_dffhqnx1`` (``trim_refused``, ring clock) and
+``spare_c03_15_dffhqnx1``, ``spare_c03_17_dffhqnx1`` and
+``spare_c03_18_dffhqnx1`` (``holdoff_count``, core clock). The block falls
+short of full scan by these four of its 67,658 registers (0.006%). A stuck
+fault in their cones is not observed by scan, and a tester that loads the
+chains must expect ``throttle`` and ``ALARM`` bit 2 to follow these
+registers, which the chains neither set nor read; the core reset sets the
+count, and the ring reset clears ``trim_refused``.
+
 Spare cells
 -----------
 
@@ -556,6 +569,14 @@ not on the clock tree or on a scan chain. The chip's timing and power runs
 see them as cells with constant inputs. A metal-only fix inside the block is
 made on this release's base layers by the block's owners, not by the chip.
 
+Release 1.2 uses 27 of the top's spares (clusters ``c00`` to ``c04`` along
+the spine's west half) for metal revision 2, which the netlist names as
+before; their inputs now carry logic and their flops hang on the clock
+trees. The 792 left still keep every placed cell within 40 um of a cluster
+with a free spare, but a free ``NAND2``, ``NOR2`` or inverter is now up to
+88 to 127 um away from parts of the spine's west half, so a later fix there
+reaches farther.
+
 What was not checked
 --------------------
 
@@ -568,10 +589,12 @@ What was not checked
   the GDS and hold each shape twice. The geometry is the same.
 - On the 1.1 layouts DRC ran on two draws of the top (run T14), each of 370
   of its 1,850 windows, and on five of the partition, each of 36 of its 180.
-  The top's two cover at most two fifths of its windows; the rest are
-  unchecked on this layout. The sign-off command does not say which windows
-  a draw took, so each level is known to be covered only to one draw's
-  fifth.
+  The patched top of release 1.2 was judged on the sign-off run's draw
+  (run T17), whose windows hold 9 of the 29 10-um tiles in which the
+  revision changed wires (``make drc-windows``). A second draw of the patched top was not finished, so the patched top
+  has one draw. The
+  sign-off command does not say which windows a draw took, so each level is
+  known to be covered only to one draw's fifth.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
   synchronizers names a pin that OpenSTA takes for no start point, so the
   sign-off command does not time that wire. Our own check gives the pin a

@@ -229,3 +229,23 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc: each sign-off run's own draw)
      - 6,975 (47.3%) partition
      - `t15_release.rst`
+   * - T16
+     - top
+     - metal revision 2 on release 1.1's routed top (27 spares, 49 nets), the top's sign-off in parts: frozen, equiv, rtl, function, timing, layout pass
+     - +23.5
+     - 0
+     - +5.2
+     - 
+     - 0 (router)
+     - 5,702 top cells, unchanged
+     - `t16_metal_revision.rst`
+   * - T17
+     - both
+     - release 1.2: make signoff from a clean checkout of 5752f48 with --record, SIGNOFF PASS at both levels (frozen at the top), base DEFs equal to T15's; the top's release bars on the same layout; make handoff
+     - +115.5 (partition), +23.5 (top), +27.8 (flat)
+     - 0
+     - +8.0 (partition), +5.2 (top), +5.6 (flat)
+     - 
+     - 0 (router), none beyond stock rules (drc: the sign-off run's draw)
+     - 6,975 (47.3%) partition
+     - `t17_release.rst`

@@ -13,29 +13,37 @@ voltage monitor. The block is 738.72 x 247.86 um.
 
 ## Status
 
-Release 1.1 is commit 4760edb. It adds spare cells to both levels for
-changes of function in metal alone, gives the block's abstract its M8
-straps, and answers the other findings on release 1.0. In a clean clone of
-4760edb with an empty build folder, an empty `HOME` and the locked limits
-beside it, one `make signoff SIGNOFF_FLAGS=--release` built both levels
-from the RTL to GDS, gave SIGNOFF PASS under the sign-off command's release
-bars for `scu_partition` (29 checks) and for `crewel_scu` (30 checks), with
-every main figure within its bar of `runs/signoff.csv`, and passed the
-spare check, flat timing, the alarm wire, the targets, scan shift and
-four-state reset: 10 of 10 steps in 134 minutes (run T15). `make handoff`
-then passed in the same clone. The run rebuilt the layouts of run T14 (the
-same DEF files; the GDS differ only in their date fields), which wrote the
-figures below into `runs/signoff.csv` from the working checkout of the same
-design. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of 7
-steps at 4760edb. `signoff/pending` is empty. Release 1.0 is commit
-a9a36a7, and a clone of `main` checked out there rebuilds its layouts
-(run T15).
+Release 1.2 is commit 5752f48. It is release 1.1's layout with the top's
+function changed in metal alone: a `TRIM` write while the monitor is
+enabled is refused and flagged in `ALARM` bit 2, `ID` reads 0x5C02, and
+throttling holds 8 core cycles after the alarm falls. The partition and
+every base layer of the top are release 1.1's.
+
+In a clean clone of 5752f48 with an empty build folder, an empty `HOME`
+and the locked limits beside it, one `make signoff SIGNOFF_FLAGS=--record`
+rebuilt release 1.1's layouts byte for byte (`make check-base`), patched
+the top, and gave SIGNOFF PASS for `scu_partition` (29 checks) and for the
+patched `crewel_scu` (30 checks, the `frozen` check against release 1.1's
+top among them), writing the figures below to `runs/signoff.csv`. The
+project's own checks passed too: the spare check, flat timing, the alarm
+wire, the targets, scan shift, four-state reset and the 43 mutants of the
+revised lines (run T17). That `make signoff` still ended in error. The
+top's first sign-off was killed by the kernel's out-of-memory killer while
+other runs shared the machine, so its step counts as failed; the next step
+started the top's sign-off again, which passed, and `make signoff-top` in
+the same clone then found it up to date and passed. The sign-off command
+takes `--release` only in a run of its own. On the same layouts the top
+passed the release bars (31 checks, in the working checkout), and so did
+the partition in the clean clone after the run (29 checks, its record
+matched). CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of
+7 steps at 27a10dc, whose design and flow are 5752f48's. `signoff/pending`
+is empty.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, partition | 941.17 ps at SS, hold at FF | setup +115.5 ps, hold +8.0 ps | partition sign-off |
-| core clock, top | 941.17 ps at SS, hold at FF | setup +23.5 ps, hold +5.5 ps | top sign-off |
-| flat timing across both levels | no negative slack | every path, ports included: setup +27.8 ps at SS, hold +5.8 ps at FF | `make flat-timing` |
+| core clock, top | 941.17 ps at SS, hold at FF | setup +23.5 ps, hold +5.2 ps | top sign-off |
+| flat timing across both levels | no negative slack | every path, ports included: setup +27.8 ps at SS, hold +5.6 ps at FF | `make flat-timing` |
 | accepted beats a cycle, slowest stream | 1,000,000 ppm | 1,000,000 | testbench `workload` |
 | output beats a cycle, saturated | 1,000,000 ppm | 1,000,000 | testbench `saturate` |
 | dense-wave latency | 12 cycles | 11 | testbench `latency` |
@@ -49,8 +57,8 @@ a9a36a7, and a clone of `main` checked out there rebuilds its layouts
 | static drop at the monitor's pins | 1.5% | 0.13% | `make check-targets` |
 | static drop, both levels | 2.5% | 1.14% (0.27% + 0.87%) | `make check-targets` |
 | power at the workload | none | partition 35.5 mW, block 305.8 mW | sign-off power |
-| spare cells: spread | every placed cell within about 40 um of a cluster | partition 31.6 um, top 39.8 um | `make check-spares` |
-| spare cells: share | about 1 to 2% of a level's cells | partition 1.12% (273), top 1.90% (819) | `make check-spares` |
+| spare cells: spread | every placed cell within about 40 um of a cluster | partition 31.6 um, top 39.8 um (clusters with a free spare) | `make check-spares` |
+| spare cells: share | about 1 to 2% of a level's cells | partition 1.12% (273), top 1.84% (792 left of 819) | `make check-spares` |
 | DRC | no rule beyond a stock block's | none beyond, in the sampled windows of every draw (see below) | sign-off drc |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
@@ -64,75 +72,105 @@ the requirements' figure, so the drop is judged on the safe side.
 ### Limits of what was checked
 
 - drc draws a fifth of the windows in each run, and `--seed N` draws
-  others. On the 1.1 layouts the partition was judged on five draws (the
-  sign-off run's and seeds 6 to 9) and the top on two (the sign-off run's
-  and seed 4), none with a rule beyond a stock block's. Draws can overlap,
-  and the sign-off command does not say which windows a draw took, so each
-  level is known to be covered only to one draw's fifth: the partition's
-  five draws cover at most all of its 180 windows, and the top's two at
-  most two fifths of its 1,850. The rest of the top was not run through
-  the deck on this layout. Release 1.0's layouts had
-  three draws of the top and five of the partition.
+  others. The patched top of release 1.2 was judged on the sign-off run's
+  draw (runs T17 and, on the same layout, the release-bar run of T17),
+  with no rule beyond a stock block's and 308,269 stock markers against
+  release 1.1's 308,255. A second draw (`--seed 6`) was started but had not finished when
+this was written, so the patched top has one draw. The sign-off command's report does
+  not say which windows a draw took. Its working folder keeps a clip of
+  each window, and `make drc-windows` reads from them that the sign-off
+  run's 370 windows hold 9 of the 29 10-um tiles in which the revision
+  changed wires, and that 38 of its 49 nets have a wire in a drawn window;
+  the other 20 tiles, and the used spares' surroundings in them, are not
+  known to have been through the deck on this layout. The base layers and
+  the rest of the metal are release 1.1's, which had two draws of the top
+  and five of the partition.
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
-- The spare cells stand in the layout only. Their flops' clocks are tied
-  low, not hung on the tree, so a fix that uses one must connect its clock
-  in metal; no such fix has been made or simulated yet.
+- The four registers of release 1.2 sit on spare flops, which have no scan,
+  so they stand off every chain: the block falls short of full scan by 4 of
+  its 67,658 registers (0.006%). The routed scan check names them.
+- The revision's masks are M1 to M7 and V1 to V6, more than its 49 nets
+  need, because the router climbs to M6 and M7 for some of them whatever
+  their global routes say (run T16).
+- Of the spares left, every placed cell is within 40 um of a cluster with a
+  free spare, but the nearest free `NAND2`, `NOR2` or inverter is now up to
+  127 um away from parts of the spine's west half.
 
 ## Releases
 
 Each release is named by its commit on `main`, from which a clone can build
-either:
+it:
 
 | release | commit | what it is |
 |---|---|---|
+| 1.2 | 5752f48 | metal revision 2 of the top on release 1.1's base layers: trim lock, `ID` 0x5C02, alarm release hold-off (runs T16 and T17) |
 | 1.1 | 4760edb | spare cells in both levels, M8 straps in the abstract, the findings on 1.0 answered (runs T14 and T15) |
 | 1.0 | a9a36a7 | the first signed-off release (run T12) |
 
-### Release 1.1
+### Release 1.2
 
-What changed from 1.0:
+What changed from 1.1:
 
-- Spare cells: 13 clusters of 21 cells in the partition and 39 in the top,
-  made by the floorplan after the grid, fixed and kept by every repair
-  step, inputs tied in their cluster and outputs open (specification,
-  Spare cells). They cost 0.81% of the partition's standard-cell area and
-  1.98% of the top's, and 0.34 uW and 1.02 uW of leakage, with no switching
-  at the workload.
-- The block's abstract gives the M8 straps as further ports of the VDD and
-  VSS pins; the integration notes no longer ask the chip to keep off M8.
-- Flat timing reports the stream inputs apart. Their worst setup path, from
-  a stream's valid into its partition's input FIFO clock gates, bounds the
-  stream inputs (+71.1 ps at SS), as in 1.0 (+60.8 ps); the integration
-  notes name it.
-- CI's placement checks leave the spare flops' tied clock pins out of the
-  unclocked registers; the spare check, the abstract check and the
-  placement checks were each seen to fail on a bad input.
-- Figures that moved: the partition's setup slack rose from +82.5 to
-  +115.5 ps; the top's fell from +59.6 to +23.5 ps, flat timing's from
-  +60.8 to +27.8 ps, and the top's hold from +6.3 to +5.5 ps. The top is
-  synthesized on the partition's timing views, which changed with its
-  layout, so the whole top was laid out anew; the same top netlist laid out
-  without spares gave +17.6 ps of setup and +8.0 ps of hold (run T14).
-  Power fell from 308.5 to 305.8 mW, and the top's SLVT share from 16.7%
-  to 5.7%.
+- Function of the top (specification, Alarm, Register ring and monitor;
+  interface, Ring registers): a `TRIM` write while `CTRL` bit 0 is 1 is
+  refused, keeps `TRIM` and sets the sticky `ALARM` bit 2 (write 1 to
+  clear, cleared by the ring reset); `ID` reads 0x5C02; after the
+  synchronized alarm falls, throttling holds 8 more core cycles, so every
+  credit held by an alarm, or by a core reset, returns 8 cycles later than
+  in 1.1. The alarm latency is unchanged (5 cycles).
+- How: the RTL and test changes are a patch, `eco/r2/function.patch`, that
+  `make` applies to a copy, so `rtl/` still builds release 1.1's base. The
+  changed cones (`eco/r2/cones.sv`) are synthesized onto the spare masters,
+  23 gates and 4 flops, and mapped onto 27 spares of clusters `c00` to
+  `c04`; the router connects them on 1.1's routed top, hangs the 4 flops on
+  the nearest leaves of `ring_clk` and `clk`, and routes the 49 nets whose
+  pins changed (`mk/top_revision.mk`, `flow/crewel_scu/eco.tcl`).
+- Masks: M1 to M7 and V1 to V6 change; V7, M8, V8, M9, V9 and the pad layer
+  do not. The top's `frozen` check against 1.1's final DEF passes with 0
+  cells added, removed, resized or moved and 49 nets rerouted, the clock
+  trees changed only by the 4 new sinks.
+- Tests: the runs `trim` and `holdoff` join the ten; `ring`, `resets` and
+  `alarm` changed where the new function changes their outcome (verification
+  plan, Release 1.2). All twelve pass on the revised RTL, its synthesis and
+  the patched netlist; 43 mutants of the new RTL lines are all caught
+  (`make eco-mutants`).
+- Figures that moved: the top's hold slack from +5.5 to +5.2 ps; setup
+  stays +23.5 ps. Flat timing's hold fell from +5.8 to +5.6 ps at FF, and its setup stays +27.8 ps. The spares left in the top fell from 819 to
+  792 (1.90% to 1.84%). Power and drop are unchanged to the shown digits.
+
+![Revised region](doc/images/crewel_scu_r2.png)
+
+The picture shows the spine from the ring node (left) to the alarm path,
+with the spares in use and the revision's nets highlighted (`make gds-eco`
+on the layout of runs T16 and T17).
 
 ### Rebuilding a release
 
 From a clone of `main`, with `build/` empty or a link to an empty folder
 on a larger disk:
 
-    git checkout 4760edb                # release 1.1; a9a36a7 for release 1.0
+    git checkout 5752f48                # release 1.2; 4760edb for 1.1, a9a36a7 for 1.0
     make signoff
     make handoff
+
+At release 1.2, `make signoff` builds release 1.1's layouts from `rtl/`,
+holds their final DEF files to release 1.1's (`make check-base`), applies
+the revision's patch to a copy, patches the routed top, and signs off the
+partition and the patched top. At 4760edb and a9a36a7 it builds and signs
+off those releases' own layouts.
 
 `make signoff` compares its figures with the `runs/signoff.csv` of that
 commit, and `make signoff SIGNOFF_FLAGS=--record` writes them there
 instead. On 15 cores the runs that measured `make signoff` from an empty
-build folder took 79 minutes to 2 h 14 min: 79 and 84.5 minutes for
-release 1.0 (run T12), one clean clone of d43a99b 2 h 12 min, and 134
-minutes each for release 1.1 (runs T14 and T15, each with other runs beside
-it). The top's drc is most of it. `make handoff` then takes 6.5 to 14
+build folder took 79 minutes to 3 h 25 min: 79 and 84.5 minutes for
+release 1.0 (run T12), one clean clone of d43a99b 2 h 12 min, 134 minutes
+each for release 1.1 (runs T14 and T15, each with other runs beside it),
+and 205 minutes for release 1.2 (run T17, whose top sign-off ran twice,
+with up to three other sign-off runs beside it). Release 1.2 runs the
+top's sign-off on the patched top only, and adds the patch itself (a few
+minutes) and the revision's mutants (about 20 minutes). The top's drc and
+its clock audit are most of it. `make handoff` then takes 6.5 to 14
 minutes (runs T12, T14 and T15).
 
 `make handoff` builds the hand-off in `build/handoff` from the signed-off
@@ -165,11 +203,14 @@ The test command is `make ci`.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks: sign-off of function, coverage and mutants, the partition flow through global placement, equivalence, early sign-off, the floorplan check, four-state reset and scan shift |
-| `make bench`, `make bench-w8` | the ten testbench runs on the RTL with the bank check, and the width-8 build |
+| `make bench`, `make bench-w8` | the ten testbench runs on release 1.1's RTL with the bank check, and the width-8 build |
 | `make model` | the Murphi models of the protocols (outside CI) |
-| `make gds-partition`, `make gds-top` | each level from its RTL to GDS |
+| `make gds-partition`, `make gds-top` | each level from its RTL to GDS (the top of release 1.1, the base) |
+| `make gds-eco` | metal revision 2 on the routed base top: the released top's DEF and GDS, its timing reports and the picture of the revised region |
+| `make bench-eco`, `make eco-mutants` | the twelve runs on the revised RTL, and the runs on each mutant of its new lines |
+| `make drc-windows` | which windows of the top's drc draws hold the revision's wires |
 | `make check-spares` | each level's placed and final layouts held to the spare clusters' mix, ties, spread and share |
-| `make signoff` | both levels to GDS, the sign-off command on each, the spare check, flat timing, the alarm wire and the project's other checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars |
+| `make signoff` | both levels to GDS, the sign-off command on each, the spare check, flat timing, the alarm wire and the project's other checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars (the sign-off command takes one of the two in a run) |
 | `make handoff` | the hand-off views of the signed-off layouts, in `build/handoff` |
 | `make checks-bad`, `make handoff-bad` | each of our own checks on a bad input, where it must fail |
 
@@ -190,10 +231,12 @@ checkout gives the same databases on any machine.
 | partition | `scu_ring_write` | 340 | 88 |
 | partition | partition level | 756 | 1 |
 | partition | total | 18,842 | 7,662 |
-| top | own logic, partitions and monitor as black boxes | 15,146 (15,408 in release 1.0) | 6,358 |
+| top | own logic, partitions and monitor as black boxes | 15,146 (15,408 in release 1.0); 15,187 with release 1.2's RTL | 6,358; 6,362 with release 1.2's RTL |
 
 The partition's synthesis is release 1.0's. The top is synthesized on the
-partition's timing views, which changed with its layout. The routed block
+partition's timing views, which changed with its layout. The synthesis of
+release 1.2's RTL is the reference of its equivalence checks; its layout is
+release 1.1's with the revision's cells on spares. The routed block
 holds 238,698 placed cells, taps and fill aside: 24,462 in each partition
 and 43,002 in the top, spare cells included (273 and 819).
 
