@@ -72,19 +72,23 @@ the requirements' figure, so the drop is judged on the safe side.
 ### Limits of what was checked
 
 - drc draws a fifth of the windows in each run, and `--seed N` draws
-  others. The patched top of release 1.2 was judged on the sign-off run's
-  draw (runs T17 and, on the same layout, the release-bar run of T17),
+  others. The patched top of release 1.2 was judged on one draw, the
+  sign-off run's (run T17, and the release-bar run on the same layout),
   with no rule beyond a stock block's and 308,269 stock markers against
-  release 1.1's 308,255. A second draw (`--seed 6`) was started but had not finished when
-this was written, so the patched top has one draw. The sign-off command's report does
-  not say which windows a draw took. Its working folder keeps a clip of
-  each window, and `make drc-windows` reads from them that the sign-off
-  run's 370 windows hold 9 of the 29 10-um tiles in which the revision
-  changed wires, and that 38 of its 49 nets have a wire in a drawn window;
-  the other 20 tiles, and the used spares' surroundings in them, are not
-  known to have been through the deck on this layout. The base layers and
-  the rest of the metal are release 1.1's, which had two draws of the top
-  and five of the partition.
+  release 1.1's 308,255 in the same windows. A second draw (`--seed 6`)
+  was started but had not finished when this release was recorded, so the
+  finding that asked for two draws stays open. The sign-off command's
+  report does not say which windows a draw took. Its working folder keeps
+  a clip of each window, and `make drc-windows` reads from them that the
+  draw's 370 windows hold 9 of the 29 10-um tiles in which the revision
+  changed wires, and that 38 of its 49 nets have a wire in a drawn window.
+  The other 20 tiles are not known to have been through the deck on this
+  layout. The base layers and the rest of the metal are release 1.1's,
+  which had two draws of the top and five of the partition.
+- Release 1.2's `make signoff` from a clean checkout ended in error, since
+  its top step's first sign-off was killed for memory; every check passed
+  in the same run, but no single `make signoff` of 5752f48 has yet ended
+  in success.
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
 - The four registers of release 1.2 sit on spare flops, which have no scan,
