@@ -101,6 +101,16 @@ at SS, hold +5.6 ps at FF; TT +148.6 ps and +11.0 ps), and so do the alarm
 wire and every target (drop 1.14% over both levels, 0.13% at the monitor,
 SLVT 5.7% of the top).
 
+Hand-off
+--------
+
+``make handoff`` then passed in the clone in 13 minutes, on the patched
+top: its GDS (SHA-256 ``f883fc1dbab44462``) and DEF are the ones that the
+top's sign-off judged, the abstract carries the DEF's 4,991 signal pins,
+the constraints resolve, and the timing model agrees with flat timing at
+SS and FF (``COMPARE SS PASS``, ``COMPARE FF PASS``). The timing model,
+netlist and SPEF are those of the patched top's sign-off run.
+
 Second drc draw
 ---------------
 

@@ -35,7 +35,8 @@ the same clone then found it up to date and passed. The sign-off command
 takes `--release` only in a run of its own. On the same layouts the top
 passed the release bars (31 checks, in the working checkout), and so did
 the partition in the clean clone after the run (29 checks, its record
-matched). CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of
+matched). `make handoff` then passed in the clean clone on the patched
+top, whose GDS and timing model it hands off. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of
 7 steps at 27a10dc, whose design and flow are 5752f48's. `signoff/pending`
 is empty.
 
