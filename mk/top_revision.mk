@@ -77,7 +77,7 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_CLOSED_LAYERS := M4-M7
 
 $(ECO_BUILD)/layout.sha: $(ECO_CONES)/connections.tcl $(TOP_FINAL)/crewel_scu.def FORCE
-	@$(STAMP) $@ $(ECO_CONES)/connections.tcl $(TOP_FINAL)/crewel_scu.def flow/crewel_scu/eco.tcl $(TOP_CONFIG) \
+	@$(STAMP) $@ $(ECO_CONES)/connections.tcl $(TOP_FINAL)/crewel_scu.def flow/crewel_scu/eco.tcl tools/eco_route.tcl $(TOP_CONFIG) \
 		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)" "$(ECO_CLOSED_LAYERS)"
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/layout.sha

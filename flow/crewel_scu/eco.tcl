@@ -101,14 +101,8 @@ puts "ECO: [llength $eco_spares] spares taken, [llength $eco_connections] pins c
   [dict size $touched] nets touched, [dict size $left] of them routed anew"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# The touched nets are routed first and keep to their guides' layers, which
-# the router does only when it routes without timing.
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -no_timing -first_nets [dict keys $touched]]
-if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) != ""} {
-  lappend route_arguments -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_arguments
+# The touched nets are routed first, on their guides' layers.
+source $::env(PROJECT_ROOT)/tools/eco_route.tcl
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # The database keeps the layer settings, so the platform's are restored.
