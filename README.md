@@ -144,6 +144,10 @@ What changed from 1.1:
   stays +23.5 ps. Flat timing's hold fell from +5.8 to +5.6 ps at FF, and its setup stays +27.8 ps. The spares left in the top fell from 819 to
   792 (1.90% to 1.84%). Power and drop are unchanged to the shown digits.
 
+After 5752f48, commit 8b0da8c moves the router's own options of the
+revision's detailed route into `tools/`; the patched top's DEF it builds is
+the same byte for byte (run in the working checkout).
+
 ![Revised region](doc/images/crewel_scu_r2.png)
 
 The picture shows the spine from the ring node (left) to the alarm path,
