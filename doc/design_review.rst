@@ -432,10 +432,12 @@ runs showed, with those of a reading of release 1.1 itself (R1 to R4).
      - minor
      - ``make drc-windows`` reads the drawn windows from the clips that
        the drc run keeps, and the README says which of the revision's
-       tiles were drawn. The patched top has only the sign-off run's draw
-       (9 of the revision's 29 tiles); a second draw was started and not
-       finished, so this finding stays open.
-     - runs T16 and T17
+       tiles were drawn. The patched top had three draws, the sign-off
+       run's and seeds 6 and 7, with no rule beyond a stock block's; they
+       took 685 of the 1,850 windows and hold 13 of the revision's 29
+       tiles, so the patched region lies only in part in drawn windows,
+       as the README's limits say.
+     - runs T16 to T18
    * - R4
      - ``make check-spares`` took any spare whose inputs had left the ties
        for a fault, and would count used spares as spares.

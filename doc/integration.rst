@@ -8,14 +8,15 @@ node in the spine between the rows, and the thermal and voltage monitor
 ``u_tvmon``. Behaviour at the ports is specified in *Crewel-SCU interface*,
 and the timing inside the block in *Crewel-SCU specification*.
 
-These notes are for release 1.2, commit 5752f48: release 1.1's layouts
+These notes are for release 1.2, commit e1697cc: release 1.1's layouts
 (commit 4760edb) with the top's function changed in metal alone (*Crewel-SCU
 specification*, Metal revision 2). What changed for the chip is the ring
 node's trim lock and identity and the alarm's release hold-off (below);
 pins, outline, abstract, grid and partitions are release 1.1's. Figures
 that the revision does not move are those of runs T14 and T15 on the base
-layouts, which run T17 rebuilt byte for byte from a clean checkout of
-5752f48 before patching the top; figures of the patched top are run T17's.
+layouts, which runs T17 and T18 rebuilt byte for byte from clean
+checkouts of 5752f48 and e1697cc before patching the top; figures of the
+patched top are run T17's, which run T18 repeated on the same layout.
 Release 1.0's figures are in its run records (runs T11 to T13).
 
 What the chip gets
@@ -589,12 +590,11 @@ What was not checked
   the GDS and hold each shape twice. The geometry is the same.
 - On the 1.1 layouts DRC ran on two draws of the top (run T14), each of 370
   of its 1,850 windows, and on five of the partition, each of 36 of its 180.
-  The patched top of release 1.2 was judged on the sign-off run's draw
-  (run T17), whose windows hold 9 of the 29 10-um tiles in which the
-  revision changed wires (``make drc-windows``). A second draw of the patched top was not finished, so the patched top
-  has one draw. The
-  sign-off command does not say which windows a draw took, so each level is
-  known to be covered only to one draw's fifth.
+  The patched top of release 1.2 was judged on three draws, the sign-off
+  run's and seeds 6 and 7 (runs T17 and T18), 685 of its 1,850 windows,
+  which hold 13 of the 29 10-um tiles in which the revision changed wires
+  (``make drc-windows``). The sign-off command does not say which windows
+  a draw took; the windows come from the clips that its runs keep.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
   synchronizers names a pin that OpenSTA takes for no start point, so the
   sign-off command does not time that wire. Our own check gives the pin a

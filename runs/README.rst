@@ -249,3 +249,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc: the sign-off run's draw)
      - 6,975 (47.3%) partition
      - `t17_release.rst`
+   * - T18
+     - both
+     - release 1.2: make signoff from a clean checkout of e1697cc with --record, all 12 steps passed (148 min), figures equal to T17's; release bars at both levels in the clone; make handoff; drc draws with seeds 6 and 7 of the patched top
+     - +115.5 (partition), +23.5 (top), +27.8 (flat)
+     - 0
+     - +8.0 (partition), +5.2 (top), +5.6 (flat)
+     - 
+     - 0 (router), none beyond stock rules (drc: three draws of the patched top)
+     - 6,975 (47.3%) partition
+     - `t18_release.rst`

@@ -117,6 +117,8 @@ Second drc draw
 A draw of the patched top with ``--seed 6`` started in the working
 checkout, was stopped twice to leave memory to the runs above, and was
 started again at 00:53 UTC with four threads. It had judged only part of
-its 370 windows when the session's work was landed, so it counts as no
-draw: release 1.2's top has one drc draw, the sign-off run's.
+its 370 windows when this run was recorded, so it counts as no draw here:
+this run's top has one drc draw, the sign-off run's.
+
+That draw, and one with ``--seed 7``, ran to the end in run T18.
 

@@ -13,32 +13,35 @@ voltage monitor. The block is 738.72 x 247.86 um.
 
 ## Status
 
-Release 1.2 is commit 5752f48. It is release 1.1's layout with the top's
+Release 1.2 is commit e1697cc. It is release 1.1's layout with the top's
 function changed in metal alone: a `TRIM` write while the monitor is
 enabled is refused and flagged in `ALARM` bit 2, `ID` reads 0x5C02, and
 throttling holds 8 core cycles after the alarm falls. The partition and
 every base layer of the top are release 1.1's.
 
-In a clean clone of 5752f48 with an empty build folder, an empty `HOME`
+In a clean clone of e1697cc with an empty build folder, an empty `HOME`
 and the locked limits beside it, one `make signoff SIGNOFF_FLAGS=--record`
-rebuilt release 1.1's layouts byte for byte (`make check-base`), patched
-the top, and gave SIGNOFF PASS for `scu_partition` (29 checks) and for the
-patched `crewel_scu` (30 checks, the `frozen` check against release 1.1's
-top among them), writing the figures below to `runs/signoff.csv`. The
-project's own checks passed too: the spare check, flat timing, the alarm
-wire, the targets, scan shift, four-state reset and the 43 mutants of the
-revised lines (run T17). That `make signoff` still ended in error. The
-top's first sign-off was killed by the kernel's out-of-memory killer while
-other runs shared the machine, so its step counts as failed; the next step
-started the top's sign-off again, which passed, and `make signoff-top` in
-the same clone then found it up to date and passed. The sign-off command
-takes `--release` only in a run of its own. On the same layouts the top
-passed the release bars (31 checks, in the working checkout), and so did
-the partition in the clean clone after the run (29 checks, its record
-matched). `make handoff` then passed in the clean clone on the patched
-top, whose GDS and timing model it hands off. CI (`.ci/run` on a clean clone with an empty `HOME`) passed 7 of
-7 steps at 27a10dc, whose design and flow are 5752f48's. `signoff/pending`
-is empty.
+ran all 12 of its steps and passed in 148 minutes (run T18): it rebuilt
+release 1.1's layouts byte for byte (`make check-base`), patched the top,
+and gave SIGNOFF PASS for `scu_partition` (28 checks) and for the patched
+`crewel_scu` (30 checks, the `frozen` check against release 1.1's top
+among them); then the spare check, flat timing, the alarm wire, the
+targets, scan shift, four-state reset and the 43 mutants of the revised
+lines passed. The figures it recorded equal the committed
+`runs/signoff.csv`. The sign-off command takes `--release` only in a run
+of its own: in the same clone, after `make signoff`, the partition
+passed the release bars (29 checks) and so did the top (31 checks), each
+record within its bars of the committed one. `make handoff` then passed in the clone on the patched top, whose GDS and
+timing model it hands off. CI (`.ci/run` on a clean clone of e1697cc
+with an empty `HOME`) passed 7 of 7 steps in 17 minutes. `signoff/pending`
+is empty. The figures below are run T18's, on e1697cc.
+
+Release 1.2 was first cut at 5752f48 (run T17), whose clean-checkout
+`make signoff` ended in error after the kernel's out-of-memory killer
+stopped its top's first sign-off. e1697cc adds the move of the router's
+own options for the revision into `tools/`, run T17's figures in
+`runs/signoff.csv`, and documents; it builds the same layouts (final DEF
+SHA-256 `f1f02fc53fde13e5` in both).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -73,23 +76,19 @@ the requirements' figure, so the drop is judged on the safe side.
 ### Limits of what was checked
 
 - drc draws a fifth of the windows in each run, and `--seed N` draws
-  others. The patched top of release 1.2 was judged on one draw, the
-  sign-off run's (run T17, and the release-bar run on the same layout),
-  with no rule beyond a stock block's and 308,269 stock markers against
-  release 1.1's 308,255 in the same windows. A second draw (`--seed 6`)
-  was started but had not finished when this release was recorded, so the
-  finding that asked for two draws stays open. The sign-off command's
-  report does not say which windows a draw took. Its working folder keeps
-  a clip of each window, and `make drc-windows` reads from them that the
-  draw's 370 windows hold 9 of the 29 10-um tiles in which the revision
-  changed wires, and that 38 of its 49 nets have a wire in a drawn window.
-  The other 20 tiles are not known to have been through the deck on this
+  others. The patched top of release 1.2 was judged on three draws: the
+  sign-off run's (runs T17 and T18, and the release-bar runs on the same
+  layout) and `--seed 6` and `--seed 7` (run T18). None found a rule
+  beyond a stock block's. The sign-off command's report does not say which
+  windows a draw took. Its working folder keeps a clip of each window, and
+  `make drc-windows` reads from them that the three draws took 685 of the
+  1,850 windows (37%), which hold 13 of the 29 10-um tiles in which the
+  revision changed wires: 8 of its 49 nets lie wholly in drawn windows, 31
+  in part and 9 in none (one, left with its driver alone, has no wire).
+  So the patched region is known to lie only in part in drawn windows: the
+  other 16 tiles are not known to have been through the deck on this
   layout. The base layers and the rest of the metal are release 1.1's,
   which had two draws of the top and five of the partition.
-- Release 1.2's `make signoff` from a clean checkout ended in error, since
-  its top step's first sign-off was killed for memory; every check passed
-  in the same run, but no single `make signoff` of 5752f48 has yet ended
-  in success.
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
 - The four registers of release 1.2 sit on spare flops, which have no scan,
@@ -109,7 +108,7 @@ it:
 
 | release | commit | what it is |
 |---|---|---|
-| 1.2 | 5752f48 | metal revision 2 of the top on release 1.1's base layers: trim lock, `ID` 0x5C02, alarm release hold-off (runs T16 and T17) |
+| 1.2 | e1697cc | metal revision 2 of the top on release 1.1's base layers: trim lock, `ID` 0x5C02, alarm release hold-off (runs T16 to T18; first cut at 5752f48) |
 | 1.1 | 4760edb | spare cells in both levels, M8 straps in the abstract, the findings on 1.0 answered (runs T14 and T15) |
 | 1.0 | a9a36a7 | the first signed-off release (run T12) |
 
@@ -144,9 +143,11 @@ What changed from 1.1:
   stays +23.5 ps. Flat timing's hold fell from +5.8 to +5.6 ps at FF, and its setup stays +27.8 ps. The spares left in the top fell from 819 to
   792 (1.90% to 1.84%). Power and drop are unchanged to the shown digits.
 
-After 5752f48, commit 8b0da8c moves the router's own options of the
-revision's detailed route into `tools/`; the patched top's DEF it builds is
-the same byte for byte (run in the working checkout).
+Release 1.2 was first cut at 5752f48 (run T17). Commit 8b0da8c then
+moved the router's own options of the revision's detailed route into
+`tools/`; with run T17's record and documents, e1697cc is the release.
+The patched top's DEF is the same byte for byte at all three commits, and
+run T18's clean-checkout `make signoff` of e1697cc passed every step.
 
 ![Revised region](doc/images/crewel_scu_r2.png)
 
@@ -159,7 +160,7 @@ on the layout of runs T16 and T17).
 From a clone of `main`, with `build/` empty or a link to an empty folder
 on a larger disk:
 
-    git checkout 5752f48                # release 1.2; 4760edb for 1.1, a9a36a7 for 1.0
+    git checkout e1697cc                # release 1.2; 4760edb for 1.1, a9a36a7 for 1.0
     make signoff
     make handoff
 
@@ -175,12 +176,13 @@ instead. On 15 cores the runs that measured `make signoff` from an empty
 build folder took 79 minutes to 3 h 25 min: 79 and 84.5 minutes for
 release 1.0 (run T12), one clean clone of d43a99b 2 h 12 min, 134 minutes
 each for release 1.1 (runs T14 and T15, each with other runs beside it),
-and 205 minutes for release 1.2 (run T17, whose top sign-off ran twice,
-with up to three other sign-off runs beside it). Release 1.2 runs the
+205 minutes for release 1.2 at 5752f48 (run T17, whose top sign-off ran
+twice, with up to three other sign-off runs beside it), and 148 minutes
+at e1697cc (run T18, with one drc draw beside it). Release 1.2 runs the
 top's sign-off on the patched top only, and adds the patch itself (a few
 minutes) and the revision's mutants (about 20 minutes). The top's drc and
 its clock audit are most of it. `make handoff` then takes 6.5 to 14
-minutes (runs T12, T14 and T15).
+minutes (runs T12, T14, T15, T17 and T18).
 
 `make handoff` builds the hand-off in `build/handoff` from the signed-off
 layouts:
