@@ -41,17 +41,17 @@ if {[info exists ::port_reference]} {
 # STREAM LINKS
 set stream_inputs [get_ports {strm*_valid strm*_lanes[*] strm*_alive[*] strm*_tag[*] strm*_end strm_oldest_tag[*]}]
 set stream_outputs [get_ports {strm*_credit}]
-set_input_delay {*}$core -max 425 $stream_inputs
+set_input_delay {*}$core -max 376 $stream_inputs
 set_input_delay {*}$core -min 0 $stream_inputs
-set_output_delay {*}$core -max 425 $stream_outputs
+set_output_delay {*}$core -max 376 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # WAVE OUTPUT
 set output_inputs [get_ports out_ready]
 set output_outputs [get_ports {out_valid out_lanes[*] out_alive[*] out_tag[*] out_stream[*] out_last}]
-set_input_delay {*}$core -max 470 $output_inputs
+set_input_delay {*}$core -max 416 $output_inputs
 set_input_delay {*}$core -min 0 $output_inputs
-set_output_delay {*}$core -max 470 $output_outputs
+set_output_delay {*}$core -max 416 $output_outputs
 set_output_delay {*}$core -min 0 $output_outputs
 
 # REGISTER RING
@@ -74,12 +74,12 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # bound of one core period is kept on the wire to the first stage, and hold is not checked.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay 940 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # The monitor's alarm is a level without a timing arc. It feeds the core and ring
 # synchronizers, and is bounded by one core period to their first stages.
-set_max_delay 940 -ignore_clock_latency -from [get_pins u_tvmon/alarm]
+set_max_delay 833 -ignore_clock_latency -from [get_pins u_tvmon/alarm]
 
 # CLOCK CROSSINGS
 # Synthesis keeps the units as modules, while the layout is flat and names a
@@ -95,12 +95,12 @@ proc first_stage {unit sync} {
 # The throttle enable of the ring's CTRL register enters the core domain through a
 # two-flop synchronizer. One core period bounds the wire, and hold is not checked.
 set enable_sync [first_stage u_alarm u_enable_sync]
-set_max_delay 940 -ignore_clock_latency -from [get_clocks ring_clk] -to $enable_sync
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to $enable_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $enable_sync
 
 # The core's Gray-coded alarm edge count enters the ring domain through a two-flop
 # synchronizer. One core period bounds both bits, which keeps their skew far below a
 # ring period, and hold is not checked.
 set count_sync [first_stage u_mon_if u_count_sync]
-set_max_delay 940 -ignore_clock_latency -from [get_clocks clk] -to $count_sync
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to $count_sync
 set_false_path -hold -from [get_clocks clk] -to $count_sync

@@ -8,25 +8,25 @@ set outside [at_mean_arrival clk]
 
 # STREAM LINK
 # The stream ports pass the top without a register, so they keep the top's
-# 425 ps and add 35 ps for the top's port buffer and the wire across its edge band.
+# 376 ps and add 35 ps for the top's port buffer and the wire across its edge band.
 # The top's port buffer (BUFx2) takes at least 10.4 ps at FF with the early
 # derate, so every stream input arrives 10 ps after the clock at the earliest.
 set stream_inputs [get_ports {in_valid in_lanes[*] in_alive[*] in_tag[*] in_end}]
 set stream_outputs [get_ports in_credit]
-set_input_delay {*}$outside -max 460 $stream_inputs
+set_input_delay {*}$outside -max 411 $stream_inputs
 set_input_delay {*}$outside -min 10 $stream_inputs
-set_output_delay {*}$outside -max 460 $stream_outputs
+set_output_delay {*}$outside -max 411 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # SPINE
-# Each spine port meets a top register on the other side. The top keeps 620 ps
-# for its broadcast wiring, the read-out OR tree and the spine, and the
-# partition the rest of the period for its port register and port buffer.
+# Each spine port meets a top register on the other side. The partition keeps
+# the 321 ps that its port registers and port buffers had at 941.17 ps, and the
+# top the other 512 ps for its broadcast wiring, the read-out OR tree and the spine.
 set spine_inputs [get_ports {rst_n throttle desc_credit rd_grant}]
 set spine_outputs [get_ports {desc_valid desc_tag[*] desc_count[*] bound_valid bound_tag[*] rd_lanes[*] rd_alive[*] rd_last}]
-set_input_delay {*}$outside -max 620 $spine_inputs
+set_input_delay {*}$outside -max 512 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 620 $spine_outputs
+set_output_delay {*}$outside -max 512 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # SCAN
@@ -34,7 +34,7 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 # get the spine's budget. The scan enable is held in every mode and has none.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 620 $scan_inputs
+set_input_delay {*}$outside -max 512 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 620 $scan_outputs
+set_output_delay {*}$outside -max 512 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

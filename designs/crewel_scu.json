@@ -20,7 +20,7 @@
   ],
   "inc": ["rtl"],
   "clocks": [
-    {"port": "clk", "period_ns": 0.94117, "target_ns": 0.94117},
+    {"port": "clk", "period_ns": 0.83333, "target_ns": 0.83333},
     {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -33,7 +33,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=saturate", "+test=latency", "+test=alarm", "+test=resets", "+test=backpressure", "+test=partial", "+test=order", "+test=wrap", "+test=ring"],
+    "plusargs": ["+test=workload", "+test=saturate", "+test=latency", "+test=alarm", "+test=resets", "+test=backpressure", "+test=partial", "+test=order", "+test=wrap", "+test=ring", "+test=trim", "+test=holdoff"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

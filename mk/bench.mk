@@ -1,9 +1,9 @@
 .PHONY: cases bench bench-w8
 
 BENCH_BUILD := build/bench
-BENCH_RUNS := workload saturate latency alarm resets backpressure partial order wrap ring
+BENCH_RUNS := workload saturate latency alarm resets backpressure partial order wrap ring trim holdoff
 BENCH_W8_RUN := workload
-BENCH_PERIOD_NS := 0.94117
+BENCH_PERIOD_NS := 0.83333
 BENCH_JOBS ?= $(NUM_CORES)
 BENCH_LOG_DIR = $(BENCH_BUILD)
 

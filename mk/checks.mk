@@ -56,12 +56,11 @@ early_signoff = signoff run $(1) -j $(CHECK_THREADS) --early $(2) --out $(3) > $
 early-partition: check-partition-placed
 	$(call early_signoff,signoff/scu_partition.toml,$(CHECK_PARTITION_DEF),$(CHECKS_BUILD)/early_partition)
 
-# CI places no top, so its early run reads the synthesized netlist of the
-# revised RTL. That is built on the views that PARTITION_VIEW_DIR names, and
-# those of the placed partition are made here when it names them. Give the
-# placed DEF (TOP_EARLY_INPUT=build/crewel_scu/place/crewel_scu.def) to have
-# the top's taps judged.
-TOP_EARLY_INPUT ?= build/eco/r2/synth/crewel_scu.v
+# CI places no top, so its early run reads the synthesized netlist. That is
+# built on the views that PARTITION_VIEW_DIR names, and those of the placed
+# partition are made here when it names them. Give the placed DEF
+# (TOP_EARLY_INPUT=build/crewel_scu/place/crewel_scu.def) to have the top's taps judged.
+TOP_EARLY_INPUT ?= build/crewel_scu/synth/crewel_scu.v
 
 early-top: check-partition-placed
 	$(if $(filter $(PLACED_VIEWS),$(PARTITION_VIEW_DIR)),$(MAKE) --no-print-directory placed-partition-views)
@@ -90,12 +89,11 @@ $(CHECK_CELL_MODELS): $(CHECK_LIBS)
 	$(call cell_models,$(CHECK_LIBS),$@)
 
 # FOUR-STATE RESET
-# The top's RTL, as revised, and the partition's synthesized netlist start
-# from X with both resets low and the clocks running. No control output may
-# be unknown once the reset has acted, and the read-out buses must be zero.
+# The top's RTL and the partition's synthesized netlist start from X with
+# both resets low and the clocks running. No control output may be unknown
+# once the reset has acted, and the read-out buses must be zero.
 FOUR_STATE_BUILD := $(CHECKS_BUILD)/four_state
-FOUR_STATE_RTL = $(TOP_RELEASED)/source/rtl
-FOUR_STATE_TOP_FILES = tb/tv_monitor_stim.sv $(sort $(wildcard $(FOUR_STATE_RTL)/*.sv)) ip/fakeregfile_128x64/fakeregfile_128x64.sv \
+FOUR_STATE_TOP_FILES := tb/tv_monitor_stim.sv $(sort $(wildcard rtl/*.sv)) ip/fakeregfile_128x64/fakeregfile_128x64.sv \
 	tb/cells/icg_cell.sv ip/tv_monitor/tv_monitor.sv tests/four_state/crewel_scu_reset_tb.sv
 FOUR_STATE_PARTITION_FILES = $(CHECK_CELL_MODELS) tb/cells/icg_cell.sv ip/fakeregfile_128x64/fakeregfile_128x64.sv \
 	$(PARTITION_NETLIST) tests/four_state/scu_partition_reset_tb.sv
@@ -107,8 +105,7 @@ four_state_run = mkdir -p $(FOUR_STATE_BUILD); \
 	|| { grep -v warning $(FOUR_STATE_BUILD)/$(1).log | tail -20; false; }; \
 	grep "^FOUR-STATE PASS" $(FOUR_STATE_BUILD)/$(1).log
 
-# The top's make file is read after this one, so the copy is spelled out.
-four-state: $(CHECK_CELL_MODELS) build/eco/r2/source/patched
+four-state: $(CHECK_CELL_MODELS)
 	$(MAKE) --no-print-directory $(PARTITION_NETLIST)
 	$(call four_state_run,crewel_scu,crewel_scu_reset_tb,$(FOUR_STATE_TOP_FILES))
 	$(call four_state_run,scu_partition,scu_partition_reset_tb,$(FOUR_STATE_PARTITION_FILES))
@@ -116,11 +113,11 @@ four-state: $(CHECK_CELL_MODELS) build/eco/r2/source/patched
 # A copy of the stream port whose credit register has lost its reset must fail.
 FOUR_STATE_BAD_PORT := $(FOUR_STATE_BUILD)/bad/scu_in_port.sv
 
-four-state-bad: build/eco/r2/source/patched
+four-state-bad:
 	mkdir -p $(FOUR_STATE_BUILD)/bad
-	sed "/in_credit *<= 1'b0;/d" $(FOUR_STATE_RTL)/scu_in_port.sv > $(FOUR_STATE_BAD_PORT)
-	! cmp -s $(FOUR_STATE_RTL)/scu_in_port.sv $(FOUR_STATE_BAD_PORT)
-	! { $(call four_state_run,bad/crewel_scu,crewel_scu_reset_tb,$(subst $(FOUR_STATE_RTL)/scu_in_port.sv,$(FOUR_STATE_BAD_PORT),$(FOUR_STATE_TOP_FILES))); }
+	sed "/in_credit *<= 1'b0;/d" rtl/scu_in_port.sv > $(FOUR_STATE_BAD_PORT)
+	! cmp -s rtl/scu_in_port.sv $(FOUR_STATE_BAD_PORT)
+	! { $(call four_state_run,bad/crewel_scu,crewel_scu_reset_tb,$(subst rtl/scu_in_port.sv,$(FOUR_STATE_BAD_PORT),$(FOUR_STATE_TOP_FILES))); }
 	grep -q "strm0_credit is unknown" $(FOUR_STATE_BUILD)/bad/crewel_scu.log
 	@echo "the four-state run caught the credit register without reset"
 
@@ -172,9 +169,6 @@ scan-shift: scan-shift-partition
 SCAN_ROUTED_PARTITION := build/signoff/scu_partition/layout/final.v
 SCAN_ROUTED_TOP := build/signoff/crewel_scu/layout/final.v
 SCAN_ROUTED_DIR := routed
-# Metal revision 2 put its four registers on spare flops, which have no scan.
-SCAN_OFF_CHAIN := spare_c00_16_dffhqnx1 spare_c03_15_dffhqnx1 spare_c03_17_dffhqnx1 spare_c03_18_dffhqnx1
-SCAN_OFF_CHAIN_REASON := registers of metal revision 2 on spare flops without scan
 
 scan-shift-routed: $(CHECK_CELL_MODELS)
 	@for netlist in $(SCAN_ROUTED_PARTITION) $(SCAN_ROUTED_TOP); do \
@@ -183,14 +177,12 @@ scan-shift-routed: $(CHECK_CELL_MODELS)
 	$(call scan_shift_run,$(SCAN_ROUTED_DIR)/scu_partition,scu_partition_scan_tb,$(SCAN_ROUTED_PARTITION),--chains 8,\
 		$(SCAN_COMMON_FILES) $(SCAN_ROUTED_PARTITION) $(SCAN_BENCH_FILES) tests/scan_shift/scu_partition_scan_tb.sv)
 	$(call scan_shift_run,$(SCAN_ROUTED_DIR)/crewel_scu,crewel_scu_scan_tb,$(SCAN_ROUTED_TOP),\
-		--chains 8 --ring --block scu_partition=$(SCAN_ROUTED_PARTITION) --allow-off-scan $(SCAN_OFF_CHAIN) \
-		--off-scan-reason "$(SCAN_OFF_CHAIN_REASON)",\
+		--chains 8 --ring --block scu_partition=$(SCAN_ROUTED_PARTITION),\
 		$(SCAN_COMMON_FILES) tb/tv_monitor_stim.sv ip/tv_monitor/tv_monitor.sv $(SCAN_ROUTED_PARTITION) \
 		$(SCAN_ROUTED_TOP) $(SCAN_BENCH_FILES) tests/scan_shift/crewel_scu_scan_tb.sv)
 
-# A missing routed netlist, a copy of the routed partition with one SI pin
-# tied low, and the revised top with its registers off the chains not
-# allowed, must each stop the routed shift.
+# A missing routed netlist, and a copy of the routed partition with one SI
+# pin tied low, must each stop the routed shift.
 SCAN_ROUTED_BAD := $(SCAN_BUILD)/routed_bad
 
 scan-shift-routed-bad: $(CHECK_CELL_MODELS)
@@ -203,10 +195,7 @@ scan-shift-routed-bad: $(CHECK_CELL_MODELS)
 	! $(MAKE) --no-print-directory scan-shift-routed SCAN_ROUTED_DIR=routed_bad/tied \
 		SCAN_ROUTED_PARTITION=$(SCAN_ROUTED_BAD)/scu_partition.v > $(SCAN_ROUTED_BAD)/tied.log 2>&1
 	grep "^FAIL" $(SCAN_ROUTED_BAD)/tied.log
-	! $(MAKE) --no-print-directory scan-shift-routed SCAN_ROUTED_DIR=routed_bad/unlisted SCAN_OFF_CHAIN= \
-		> $(SCAN_ROUTED_BAD)/unlisted.log 2>&1
-	grep "^FAIL 4 registers without scan that are not allowed" $(SCAN_ROUTED_BAD)/unlisted.log
-	@echo "the routed scan shift caught the missing netlist, the broken link and the registers off the chains"
+	@echo "the routed scan shift caught the missing netlist and the broken link"
 
 # A copy of the partition's netlist with one scan input tied low must fail
 # both the trace and the shift.
@@ -225,5 +214,4 @@ scan-shift-bad: check-partition-placed $(CHECK_CELL_MODELS)
 	grep "SCAN-SHIFT FAIL" $(SCAN_BUILD)/bad/shift.log
 	@echo "the scan shift caught the broken link"
 
-checks-bad: equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad \
-	placement-checks-bad check-base-bad eco-mutants-bad
+checks-bad: equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad placement-checks-bad

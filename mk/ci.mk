@@ -22,8 +22,6 @@ ci:
 # The partition's bench is the top's, so its function checks run once, at the top.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The top's bench and RTL are release 1.1's with the revision's patch applied.
 ci-signoff-function:
-	$(MAKE) --no-print-directory eco-source
 	signoff run signoff/crewel_scu.toml --only $(CI_FUNCTION_CHECKS) -j $(NUM_CORES) --out build/ci/signoff_crewel_scu
 	signoff run signoff/scu_partition.toml --only lock,design -j $(NUM_CORES) --out build/ci/signoff_scu_partition

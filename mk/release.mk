@@ -4,11 +4,7 @@
 # Every level from the checkout to GDS, the sign-off command on each, then our
 # own checks. Every step runs, and the target fails after if any step failed.
 # No top target makes the partition's views, so they are a step of their own.
-# The top that is signed off is release 1.1's with metal revision 2, so the
-# base is first held to release 1.1's layouts, and the revised lines get
-# their own mutants.
-SIGNOFF_STEPS ?= signoff-partition views-partition check-base signoff-top check-spares flat-timing alarm-wire \
-	check-targets scan-shift scan-shift-routed four-state eco-mutants
+SIGNOFF_STEPS ?= signoff-partition views-partition signoff-top check-spares flat-timing alarm-wire check-targets scan-shift scan-shift-routed four-state
 
 signoff:
 	@mkdir -p build/release
@@ -40,8 +36,8 @@ SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 # The top's make file is read after this one, so its paths are spelled out.
 # The partition's routed views are named here whatever views the top was
 # last built on.
-TOP_GDS := build/eco/r2/final/crewel_scu.gds
-TOP_DEF := build/eco/r2/final/crewel_scu.def
+TOP_GDS := build/crewel_scu/final/crewel_scu.gds
+TOP_DEF := build/crewel_scu/final/crewel_scu.def
 TOP_REPORT := build/signoff/crewel_scu/report.json
 TOP_SIGNOFF_NETLIST := build/signoff/crewel_scu/layout/final.v
 TOP_SIGNOFF_SPEF := $(addprefix build/signoff/crewel_scu/parasitics/,$(addsuffix .spef,$(HANDOFF_CORNERS)))
@@ -184,7 +180,7 @@ views-top: $(HANDOFF_LIBS) $(HANDOFF_VIEWS)/crewel_scu.lef
 # routed netlists with their parasitics. The largest difference is reported.
 HANDOFF_COMPARE := $(HANDOFF_WORK)/compare
 HANDOFF_COMPARE_CORNERS := SS FF
-PORTS_SETTINGS = PORTS_DESIGN=crewel_scu PORTS_CLOCKS="clk 941.17 ring_clk 5000" PORTS_CLOCK_OF="ring_* ring_clk" \
+PORTS_SETTINGS = PORTS_DESIGN=crewel_scu PORTS_CLOCKS="clk 833.33 ring_clk 5000" PORTS_CLOCK_OF="ring_* ring_clk" \
 	PORTS_SCAN_ENABLE=scan_en PORTS_LOAD=5 PORTS_TYPICAL_CELLS="tv_monitor fakeregfile_128x64" \
 	PORTS_PARTITION=scu_partition PORTS_PARTITION_COUNT=8
 

@@ -6,9 +6,7 @@
 # cell within 40 um of a cluster). The final layout must also keep every
 # spare of the placed one, and the spares must make 1 to 2% of its cells,
 # taps and fill aside; at placement the tree and the repairs have not yet
-# added theirs, so the share is only printed there. The released top is
-# changed in metal, so its final layout is judged with the spares that the
-# revision used counted apart.
+# added theirs, so the share is only printed there.
 include flow/common/spares.mk
 
 SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
@@ -19,9 +17,8 @@ SPARE_SHARE_PCT := 1 2
 SPARE_CHECK = python3 scripts/check_spares.py --lef $(SPARE_LEFS) --mix "$(SCU_SPARE_MIX)" \
 	--ties $(SCU_SPARE_TIE_HIGH) $(SCU_SPARE_TIE_LOW) --limit $(SPARE_LIMIT_UM)
 SPARE_DEFS := build/scu_partition/place/scu_partition.def build/scu_partition/final/scu_partition.def \
-	build/crewel_scu/place/crewel_scu.def build/eco/r2/final/crewel_scu.def
+	build/crewel_scu/place/crewel_scu.def build/crewel_scu/final/crewel_scu.def
 SPARE_WORK := build/spares
-SPARE_FINAL_DEF = $(if $(filter crewel_scu,$(1)),build/eco/r2/final/crewel_scu.def --revised,build/$(1)/final/$(1).def)
 
 # The spares' power comes from each sign-off run's table by instance, which
 # the run writes as it goes.
@@ -30,12 +27,12 @@ build/signoff/%/power/instances.tsv: build/signoff/%/report.json
 
 $(SPARE_WORK)/scu_partition.txt: build/scu_partition/place/scu_partition.def build/scu_partition/final/scu_partition.def \
 	build/signoff/scu_partition/power/instances.tsv
-$(SPARE_WORK)/crewel_scu.txt: build/crewel_scu/place/crewel_scu.def build/eco/r2/final/crewel_scu.def \
+$(SPARE_WORK)/crewel_scu.txt: build/crewel_scu/place/crewel_scu.def build/crewel_scu/final/crewel_scu.def \
 	build/signoff/crewel_scu/power/instances.tsv
 $(SPARE_WORK)/%.txt: scripts/check_spares.py flow/common/spares.mk $(PARTITION_VIEWS_DIR)/scu_partition.lef
 	mkdir -p $(@D)
 	$(SPARE_CHECK) --level "$* placed" --def build/$*/place/$*.def > $@.tmp || { cat $@.tmp; false; }
-	$(SPARE_CHECK) --level "$* final" --def $(call SPARE_FINAL_DEF,$*) --placed build/$*/place/$*.def \
+	$(SPARE_CHECK) --level "$* final" --def build/$*/final/$*.def --placed build/$*/place/$*.def \
 		--share $(SPARE_SHARE_PCT) --power build/signoff/$*/power/instances.tsv >> $@.tmp \
 		|| { cat $@.tmp; false; }
 	mv $@.tmp $@
@@ -47,9 +44,6 @@ check-spares: $(SPARE_WORK)/scu_partition.txt $(SPARE_WORK)/crewel_scu.txt
 # corner cluster of the partition and a cluster of the top's south band. Each
 # must fail on the spread alone.
 SPARE_BAD_CLUSTERS := scu_partition:00 crewel_scu:13
-# And the revised top with one input of a spare that the revision uses put
-# back on its cluster's tie.
-SPARE_BAD_USED := spare_c00_04_nand2x1
 
 check-spares-bad: $(SPARE_DEFS) scripts/check_spares.py
 	mkdir -p $(SPARE_WORK)/bad
@@ -65,10 +59,3 @@ check-spares-bad: $(SPARE_DEFS) scripts/check_spares.py
 	  ! grep "^FAIL" $(SPARE_WORK)/bad/$$level.txt | grep -v "^FAIL spread" || { echo "check-spares-bad: other failures"; exit 1; }; \
 	done
 	@echo "check-spares-bad: each level fails on the spread without one cluster"
-	sed -e 's/ ( $(SPARE_BAD_USED) A )//' -e 's/^\( *- spare_c00_tie_high\) /\1 ( $(SPARE_BAD_USED) A ) /' \
-		build/eco/r2/final/crewel_scu.def > $(SPARE_WORK)/bad/revised.def
-	! $(SPARE_CHECK) --level "revised top with $(SPARE_BAD_USED)/A back on its tie" --revised \
-		--def $(SPARE_WORK)/bad/revised.def > $(SPARE_WORK)/bad/revised.txt
-	cat $(SPARE_WORK)/bad/revised.txt
-	grep -q "^FAIL ties: $(SPARE_BAD_USED) is used, but A still on its cluster's ties" $(SPARE_WORK)/bad/revised.txt
-	@echo "check-spares-bad: the revised top fails with a used spare's input back on its tie"

@@ -26,12 +26,9 @@ flat_libs = $(foreach vt,LVT SLVT RVT,$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_,S
 # finished after the level's final DEF was written, else from the router's
 # last step. The kit has one set of extraction rules, so the router's one
 # SPEF serves every corner.
-# The top's final layout is its metal revision's.
-flat_final_def = $(if $(filter crewel_scu,$(1)),build/eco/r2/final/crewel_scu.def,build/$(1)/final/$(1).def)
-flat_results = build/$(1)/orfs/results/asap7/$(1)/$(if $(filter crewel_scu,$(1)),r2,base)
-flat_from_signoff = $(shell test -e $(call flat_final_def,$(1)) -a build/signoff/$(1)/report.json -nt $(call flat_final_def,$(1)) && echo yes)
-flat_netlist = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/layout/final.v,$(call flat_results,$(1))/6_final.v)
-flat_spef = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/parasitics/$(2).spef,$(call flat_results,$(1))/6_final.spef)
+flat_from_signoff = $(shell test -e build/$(1)/final/$(1).def -a build/signoff/$(1)/report.json -nt build/$(1)/final/$(1).def && echo yes)
+flat_netlist = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/layout/final.v,build/$(1)/orfs/results/asap7/$(1)/base/6_final.v)
+flat_spef = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/parasitics/$(2).spef,build/$(1)/orfs/results/asap7/$(1)/base/6_final.spef)
 flat_reference = $(if $(call flat_from_signoff,$(1)),build/signoff/$(1)/timing)
 
 # Time every session, then gather the summary lines ahead of the paths. The
@@ -78,7 +75,7 @@ flat_timing = mkdir -p $(TARGETS_BUILD)/flat; \
 # final DEF was written, or it was built on an older abstract.
 flat-timing:
 	@mkdir -p $(TARGETS_BUILD)
-	@test ! -e $(TOP_RELEASED)/final/crewel_scu.def -o $(TOP_RELEASED)/final/crewel_scu.def -nt $(PARTITION_FINAL)/scu_partition.def \
+	@test ! -e $(TOP_FINAL)/crewel_scu.def -o $(TOP_FINAL)/crewel_scu.def -nt $(PARTITION_FINAL)/scu_partition.def \
 		|| { echo "FLAT TIMING FAIL, the top's final DEF is older than the partition's, so it holds another layout" \
 		| tee $(TARGETS_BUILD)/flat_timing.txt; false; }
 	@$(call flat_timing,$(TARGETS_BUILD)/flat_timing.txt,$(call flat_netlist,crewel_scu),$(call flat_spef,crewel_scu,CORNER),$(call flat_reference,crewel_scu))
@@ -105,7 +102,7 @@ check-targets:
 	$(TARGETS_CHECK) --lef $(PARTITION_LEF) --partition-def $(PARTITION_FINAL)/scu_partition.def \
 		--partition-report $(PARTITION_SIGNOFF)/report.json --top-report $(TOP_SIGNOFF)/report.json \
 		--vdd-voltage $(TOP_SIGNOFF)/ir/VDD.voltage.csv \
-		--vss-voltage $(TOP_SIGNOFF)/ir/VSS.voltage.csv --top-def $(TOP_RELEASED)/final/crewel_scu.def \
+		--vss-voltage $(TOP_SIGNOFF)/ir/VSS.voltage.csv --top-def $(TOP_FINAL)/crewel_scu.def \
 		--partition-netlist $(call flat_netlist,scu_partition) --top-netlist $(call flat_netlist,crewel_scu) \
 		| tee $(TARGETS_BUILD)/check_targets.txt; test $${PIPESTATUS[0]} -eq 0
 
@@ -169,7 +166,7 @@ flat-timing-bad:
 	grep "FAIL link" $(FLAT_BAD)/unknown_cell.txt
 	! $(call flat_bad_session,broken,tests/cases/flat_no_clocks.sdc,$(call flat_netlist,scu_partition),$(call flat_spef,scu_partition,SS))
 	grep "FAIL.*unannotated drivers.*no path for" $(FLAT_BAD)/broken.txt
-	sed 's/-period 941.17/-period 600/' constraints/crewel_scu_func.sdc > $(FLAT_BAD)/short_clock.sdc
+	sed 's/-period 833.33/-period 600/' constraints/crewel_scu_func.sdc > $(FLAT_BAD)/short_clock.sdc
 	! cmp -s constraints/crewel_scu_func.sdc $(FLAT_BAD)/short_clock.sdc
 	! $(call flat_bad_session,short_clock,$(FLAT_BAD)/short_clock.sdc,$(call flat_netlist,scu_partition),)
 	grep "FAIL setup" $(FLAT_BAD)/short_clock.txt

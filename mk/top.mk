@@ -210,20 +210,13 @@ gds-top: $(TOP_FINAL)/timing.rpt doc/images/crewel_scu.png
 
 # SIGN-OFF
 # The whole run takes long and much memory: one at a time on the machine.
-# It judges the released top, release 1.1's layout with metal revision 2
-# (mk/top_revision.mk), against the revised RTL and its synthesis, and the
-# revised layout against the base.
 TOP_SIGNOFF := build/signoff/crewel_scu
-TOP_RELEASED := build/eco/r2
-TOP_SIGNOFF_INPUTS = $(TOP_RELEASED)/synth/crewel_scu.v $(TOP_RELEASED)/final/crewel_scu.def \
-	$(TOP_RELEASED)/final/crewel_scu.gds $(TOP_FINAL)/crewel_scu.def \
-	signoff/crewel_scu.toml signoff/crewel_scu.limits.toml flow/crewel_scu/bump_sources.toml designs/crewel_scu_r2.json \
+TOP_SIGNOFF_INPUTS = $(TOP_NETLIST) $(TOP_FINAL)/crewel_scu.def $(TOP_FINAL)/crewel_scu.gds \
+	signoff/crewel_scu.toml signoff/crewel_scu.limits.toml flow/crewel_scu/bump_sources.toml designs/crewel_scu.json \
 	$(TOP_SDC) $(MONITOR_VIEWS) $(PARTITION_LEF) $(PARTITION_GDS) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) \
-	$(PARTITION_VIEW_DIR)/scu_partition_TT.lib eco/r2/function.patch \
-	$(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv tests/cases/*))
+	$(PARTITION_VIEW_DIR)/scu_partition_TT.lib $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv tests/cases/*))
 
-$(TOP_BUILD)/signoff/inputs.sha: $(TOP_RELEASED)/final/crewel_scu.gds $(TOP_RELEASED)/synth/crewel_scu.v \
-		$(TOP_RELEASED)/source/patched FORCE
+$(TOP_BUILD)/signoff/inputs.sha: $(TOP_FINAL)/crewel_scu.gds FORCE
 	@$(STAMP) $@ $(TOP_SIGNOFF_INPUTS) -- "$(shell signoff --version 2>/dev/null)"
 
 # Sign-off's threads change no figure, only its time.

@@ -6,7 +6,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from scu_model import BEAT_LANES, STREAMS, TAG_MODULUS, WAVE_LANES, CompactionModel, retirement_order
+from scu_model import (BEAT_LANES, CORE_RESET_EDGES, CREDITS, HOLDOFF_CYCLES, REG_ALARM, REG_CTRL, REG_ID,
+                       REG_TRIM, RING_NODE, STREAMS, TAG_MODULUS, WAVE_LANES, AlarmPath, CompactionModel, RingNode,
+                       retirement_order, ring_word)
 
 # SEGMENT FLAGS (same values in the testbench)
 DRAIN = 1        # wait for every expected beat of the segment, then a quiet gap
@@ -23,6 +25,20 @@ RECORD_BEAT = 0
 RECORD_SEGMENT = 1
 RECORD_HEADER = 2
 RECORD_END = 3
+
+# RING SCRIPT RECORDS
+RING_WORD = 0
+RING_RESET = 1
+RING_ALARM_PULSE = 2
+
+# ALARM ROW CREDITS
+CREDIT_NONE = 0
+CREDIT_EVERY = 1      # every stream returns a credit in the cycle
+CREDIT_UNCHECKED = 2
+
+# ALARM SCENARIO FLAGS
+CHECK_RELEASE = 1     # the testbench also checks the first credit against its own alarm timing
+STREAMS_IDLE = 2      # played after the traffic has drained
 
 WEST = [0, 1, 2, 3]
 EAST = [4, 5, 6, 7]
@@ -43,6 +59,7 @@ class Case:
         self.tag_base = tag_base
         self.segments = []
         self.shadow = CompactionModel()
+        self.scripts = []
 
     # BUILDING
     def segment(self, flags=0, arg=0):
@@ -112,7 +129,93 @@ class Case:
         with open(os.path.join(folder, self.name + "_expect.hex"), "w") as handle:
             handle.write(NOTICE + "\n")
             handle.writelines("%016x\n" % word for word in expected)
+        for script in self.scripts:
+            script.write_file(folder, self.name)
         return index, len(expected) - len(self.segments) - 1
+
+
+class RingScript:
+    """Ring words with the answers of the ring node model, one a ring cycle, and the steps between them."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.node = RingNode()
+        self.records = []
+
+    def word(self, word):
+        answer = self.node.forward(word)
+        self.records.append(RING_WORD << 96 | word << 64 | answer << 32 | 0xFFFFFFFF)
+
+    def read(self, address):
+        self.word(ring_word(RING_NODE, False, address, self.rng.getrandbits(16)))
+
+    def write(self, address, data):
+        self.word(ring_word(RING_NODE, True, address, data))
+
+    def ring_reset(self):
+        self.node.reset()
+        self.records.append(RING_RESET << 96)
+
+    def alarm_pulse(self):
+        self.node.alarm_sticky = 1
+        self.records.append(RING_ALARM_PULSE << 96)
+
+    def write_file(self, folder, name):
+        with open(os.path.join(folder, name + "_ring.hex"), "w") as handle:
+            handle.write(NOTICE + "\n")
+            handle.writelines("%025x\n" % record for record in self.records + [RECORD_END << 96])
+
+
+def credit_rows(rows, holdoff=True):
+    """Whether a partition may launch the credit seen in each row's cycle, after 20 quiet cycles."""
+    path = AlarmPath(holdoff)
+    for _ in range(20):
+        launch = path.edge(1, 0, rows[0][2])
+    launches = []
+    for reset_n, alarm, enable in rows:
+        launches.append(launch)
+        launch = path.edge(reset_n, alarm, enable)
+    return launches
+
+
+def last_release(launches):
+    return max(row for row in range(1, len(launches)) if launches[row] and not launches[row - 1])
+
+
+class AlarmScript:
+    """Core-cycle rows of the reset port, the alarm and CTRL bit 1, with the credits that the model allows.
+
+    Row r holds the levels driven in cycle r of a scenario and the credits seen in that cycle.
+    """
+
+    def __init__(self):
+        self.records = []
+
+    def scenario(self, rows, traffic=True, flags=0):
+        """rows: (reset_n, alarm, enable) for each cycle. Without traffic only owed credits leave."""
+        launches = credit_rows(rows)
+        if flags & CHECK_RELEASE:
+            assert last_release(launches) == last_release(credit_rows(rows, holdoff=False)) + HOLDOFF_CYCLES
+        if not traffic:
+            flags |= STREAMS_IDLE
+        self.records.append(RECORD_SEGMENT << 14 | flags)
+        owed = 0
+        for row, ((reset_n, alarm, enable), launch) in enumerate(zip(rows, launches)):
+            if row >= CORE_RESET_EDGES and not rows[row - CORE_RESET_EDGES][0]:
+                owed = CREDITS
+            if traffic:
+                credits = CREDIT_EVERY if launch else CREDIT_NONE
+            elif launch and owed:
+                credits = CREDIT_EVERY
+                owed -= 1
+            else:
+                credits = CREDIT_NONE
+            self.records.append(credits << 4 | enable << 2 | reset_n << 1 | alarm)
+
+    def write_file(self, folder, name):
+        with open(os.path.join(folder, name + "_alarm.hex"), "w") as handle:
+            handle.write(NOTICE + "\n")
+            handle.writelines("%04x\n" % record for record in self.records + [RECORD_END << 14])
 
 
 def popcount_block(rng):
@@ -453,7 +556,136 @@ def ring():
     return case
 
 
-RUNS = [workload, saturate, latency, alarm, resets, backpressure, partial, order, wrap, ring]
+def trim():
+    case = Case("trim", seed=21, tag_base=0x600)
+    case.segment(DRAIN)
+    random_traffic(case, 300, mean_survivors=1.0, end_rate=0.02, gap_rate=0.3, max_gap=20)
+    case.flush()
+    ring = RingScript(case.rng)
+    case.scripts.append(ring)
+
+    # reset values, and the identity ignores writes
+    for address in (REG_CTRL, REG_TRIM, REG_ALARM, REG_ID):
+        ring.read(address)
+    ring.write(REG_ID, 0x0000)
+    ring.read(REG_ID)
+
+    # taken while the monitor is disabled, refused from the word after the enable
+    ring.write(REG_TRIM, 0x005A)
+    ring.read(REG_TRIM)
+    ring.write(REG_CTRL, 0x0003)
+    ring.write(REG_TRIM, 0x0033)
+    ring.read(REG_ALARM)
+    ring.read(REG_TRIM)
+    ring.write(REG_TRIM, 0x00A5)
+    ring.read(REG_TRIM)
+
+    # writes of ALARM bits 0 and 1 keep the refusal, bit 2 clears it
+    for data in (0x0001, 0x0002, 0xFFFB, 0x0004):
+        ring.write(REG_ALARM, data)
+        ring.read(REG_ALARM)
+
+    # only a served write of TRIM is refused
+    others = [ring_word(RING_NODE, False, REG_TRIM, 0x0011),
+              ring_word(RING_NODE, True, REG_TRIM, 0x0022, response=True),
+              ring_word(RING_NODE + 1, True, REG_TRIM, 0x0033)]
+    others += [ring_word(RING_NODE, True, REG_TRIM ^ 1 << bit, 0xFFFB) for bit in range(8)]
+    for word in others:
+        ring.word(word)
+        ring.read(REG_ALARM)
+
+    # only a served write of ALARM bit 2 clears the refusal
+    ring.write(REG_TRIM, 0x0044)
+    others = [ring_word(RING_NODE, False, REG_ALARM, 0x0004),
+              ring_word(RING_NODE, True, REG_ALARM, 0x0004, response=True),
+              ring_word(RING_NODE + 1, True, REG_ALARM, 0x0004)]
+    others += [ring_word(RING_NODE, True, REG_ALARM ^ 1 << bit, 0x0004) for bit in range(8)]
+    for word in others:
+        ring.word(word)
+        ring.read(REG_ALARM)
+
+    # the sticky alarm bit beside the refusal
+    ring.alarm_pulse()
+    ring.read(REG_ALARM)
+    ring.write(REG_ALARM, 0x0004)
+    ring.read(REG_ALARM)
+    ring.write(REG_TRIM, 0x0055)
+    ring.read(REG_ALARM)
+    ring.write(REG_ALARM, 0x0002)
+    ring.read(REG_ALARM)
+    ring.write(REG_ALARM, 0x0004)
+    ring.read(REG_ALARM)
+
+    # TRIM in the ring cycle after CTRL: taken after a disable, refused after an enable
+    ring.write(REG_CTRL, 0x0002)
+    ring.write(REG_TRIM, 0x0077)
+    ring.read(REG_TRIM)
+    ring.read(REG_ALARM)
+    ring.write(REG_CTRL, 0x0001)
+    ring.write(REG_TRIM, 0x0011)
+    ring.read(REG_TRIM)
+    ring.read(REG_ALARM)
+
+    # a ring reset clears the refusal, and the first word after it is served
+    ring.ring_reset()
+    ring.read(REG_ALARM)
+    ring.write(REG_TRIM, 0x0042)
+    for address in (REG_TRIM, REG_CTRL, REG_ID):
+        ring.read(address)
+
+    # random words back to back
+    for _ in range(200):
+        address = case.rng.choice([REG_CTRL, REG_TRIM, REG_TRIM, REG_ALARM, REG_ID])
+        if case.rng.random() < 0.5:
+            ring.read(address)
+        elif address == REG_CTRL:
+            ring.write(address, case.rng.getrandbits(2))
+        else:
+            ring.write(address, case.rng.getrandbits(16))
+    ring.write(REG_CTRL, 0x0002)
+    ring.write(REG_ALARM, 0x0006)
+    ring.read(REG_ALARM)
+    return case
+
+
+def level_rows(pattern):
+    """Alarm levels, one a cycle, from (level, cycles) pairs."""
+    levels = []
+    for level, cycles in pattern:
+        levels.extend([level] * cycles)
+    return levels
+
+
+def holdoff():
+    case = Case("holdoff", seed=22)
+    case.segment(DRAIN)
+    random_traffic(case, 800, mean_survivors=0.6)
+    case.flush()
+    alarm = AlarmScript()
+    case.scripts.append(alarm)
+
+    # chatter with gaps of up to eight cycles, which the hold-off covers, with throttling enabled and disabled
+    chatter = level_rows([(0, 12), (1, 3), (0, 5), (1, 1), (0, 7), (1, 2), (0, 3), (1, 1), (0, 8), (1, 2),
+                          (0, 40)])
+    alarm.scenario([(1, level, 1) for level in chatter], flags=CHECK_RELEASE)
+    alarm.scenario([(1, level, 0) for level in chatter])
+
+    # gaps of nine cycles let one credit out
+    gaps = level_rows([(0, 12), (1, 4), (0, 9), (1, 2), (0, 9), (1, 1), (0, 40)])
+    alarm.scenario([(1, level, 1) for level in gaps])
+
+    # CTRL bit 1 cleared four cycles after the fall ends the hold-off
+    fall = level_rows([(0, 12), (1, 20), (0, 44)])
+    alarm.scenario([(1, level, int(row < 36)) for row, level in enumerate(fall)])
+
+    # core resets with the streams idle: the alarm low, and the alarm held through the reset
+    alarm.scenario([(int(not 12 <= row < 24), 0, 1) for row in range(70)], traffic=False, flags=CHECK_RELEASE)
+    alarm.scenario([(int(not 20 <= row < 32), int(8 <= row < 40), 1) for row in range(80)], traffic=False,
+                   flags=CHECK_RELEASE)
+    return case
+
+
+RUNS = [workload, saturate, latency, alarm, resets, backpressure, partial, order, wrap, ring, trim, holdoff]
 
 
 def main():

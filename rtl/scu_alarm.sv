@@ -34,16 +34,32 @@ module scu_alarm (
     .q     (enable_synced)
   );
 
-  // BROADCAST AND EDGE COUNT
-  logic alarm_previous;
+  // RELEASE HOLD-OFF
+  // Throttling stays on for eight cycles after the synchronized alarm falls,
+  // so that an alarm chattering near its threshold lets no credit out between
+  // droops. The count has no reset: alarm_previous resets high and loads it.
+  logic       alarm_previous;
+  logic [2:0] holdoff_count;
+  logic       holdoff;
 
+  always_ff @(posedge clk) begin
+    if (alarm_previous) begin
+      holdoff_count <= 3'd7;
+    end else if (holdoff_count != 3'd0) begin
+      holdoff_count <= holdoff_count - 3'd1;
+    end
+  end
+
+  assign holdoff = alarm_previous | (holdoff_count != 3'd0);
+
+  // BROADCAST AND EDGE COUNT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       throttle       <= 1'b1;
       alarm_previous <= 1'b1;
       alarm_count    <= 2'b00;
     end else begin
-      throttle       <= (alarm_synced & enable_synced) | window_hold;
+      throttle       <= ((alarm_synced | holdoff) & enable_synced) | window_hold;
       alarm_previous <= alarm_synced;
       if (alarm_synced && !alarm_previous) begin
         alarm_count <= {alarm_count[0], !alarm_count[1]};

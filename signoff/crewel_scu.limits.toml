@@ -13,12 +13,12 @@ top_supply_layer = "M9"
 macro_mw.tv_monitor = 0.4
 
 [timing]
-max_delay_ns = 0.94                # crossings and asynchronous inputs, one core period
+max_delay_ns = 0.833               # crossings and asynchronous inputs, one core period
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.94117                # 1.0625 GHz
+period_ns = 0.83333                # 1.2 GHz grade; 0.94117 (1.0625 GHz) up to release 1.2
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -36,16 +36,16 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.port]]
 name = "strm*"                     # stream links, both directions
 modes = ["func"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+input_ns = [0.0, 0.376]           # 425 ps of 941.17, the same 45.2% of the period
+output_ns = [0.0, 0.376]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "out_*"                     # wave output, both directions
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.416]           # 470 ps of 941.17, the same 49.9% of the period
+output_ns = [0.0, 0.416]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 

@@ -1,29 +1,18 @@
 include = ["signoff/crewel_scu.limits.toml", "flow/crewel_scu/bump_sources.toml"]
-design = "designs/crewel_scu_r2.json"
+design = "designs/crewel_scu.json"
 # The timing audit of the clocks, sdc, constrained and exceptions checks runs
 # about 55 minutes on its own at this size, and passed the 60-minute time-out
 # only on an idle machine.
 patience = 3
 
-# The released top: release 1.1's routed layout with metal revision 2, and
-# the synthesis of the revised RTL that it must equal.
-[files]
-synth = "build/eco/r2/synth/crewel_scu.v"
-def = "build/eco/r2/final/crewel_scu.def"
-gds = "build/eco/r2/final/crewel_scu.gds"
+# The layout's build folder; another can be judged with -D build=NAME.
+[vars]
+build = "crewel_scu"
 
-# METAL REVISION 2
-# Only metal and via masks may change from release 1.1's top, and the
-# layers listed must not change at all: the revision's masks are M1 to M7
-# and V1 to V6. The four registers of the revision sit on spare flops that
-# release 1.1 laid down with their clocks tied; the revision hangs them on
-# leaves of the trees.
-[frozen]
-start = "build/crewel_scu/final/crewel_scu.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_c00_16_dffhqnx1", "spare_c03_15_dffhqnx1", "spare_c03_17_dffhqnx1", "spare_c03_18_dffhqnx1"]
-reason = "the revision's registers are spare flops of release 1.1, now sinks of the ring clock (spare_c00_16) and the core clock (spare_c03_15, _17 and _18)"
+[files]
+synth = "build/crewel_scu/synth/crewel_scu.v"
+def = "build/$build/final/crewel_scu.def"
+gds = "build/$build/final/crewel_scu.gds"
 
 # MODES
 [[mode]]
@@ -74,16 +63,16 @@ load_ff = 5
 [[timing.port]]
 name = "strm*"
 modes = ["shift"]
-input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "out_*"
 modes = ["shift"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.416]
+output_ns = [0.0, 0.416]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 

@@ -15,7 +15,7 @@ macro_mw.fakeregfile_128x64 = 1.6
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.94117                # 1.0625 GHz
+period_ns = 0.83333                # 1.2 GHz grade; 0.94117 (1.0625 GHz) up to release 1.2
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

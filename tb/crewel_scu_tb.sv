@@ -9,6 +9,7 @@ module crewel_scu_tb;
   localparam int TAG_HOLD_DISTANCE = 3584;
   localparam int LIVE_TAG_SPAN     = 4096;   // tags that the modulo compare tells apart
   localparam int ALARM_EDGES       = 5;
+  localparam int HOLDOFF_CYCLES    = 8;      // throttle stays on this long after the synchronized alarm falls
 `ifdef SCU_SCATTER_WIDTH
   localparam int SCATTER_WIDTH     = `SCU_SCATTER_WIDTH;
 `else
@@ -48,6 +49,18 @@ module crewel_scu_tb;
   localparam logic [7:0] REG_CODE  = 8'h02;
   localparam logic [7:0] REG_ALARM = 8'h03;
   localparam logic [7:0] REG_ID    = 8'h04;
+  localparam logic [15:0] IDENTITY = 16'h5C02;
+
+  // SCRIPT RECORDS
+  localparam int RING_WORD        = 0;
+  localparam int RING_RESET       = 1;
+  localparam int RING_ALARM_PULSE = 2;
+  localparam int SCRIPT_END       = 3;
+  localparam int CREDIT_NONE      = 0;
+  localparam int CREDIT_EVERY     = 1;
+  localparam int CREDIT_UNCHECKED = 2;
+  localparam int CHECK_RELEASE    = 1;
+  localparam int STREAMS_IDLE     = 2;
 
   // OUT_READY PATTERNS
   localparam int READY_HIGH   = 0;
@@ -73,6 +86,15 @@ module crewel_scu_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // The alarm scenarios place a ring write in a chosen core cycle from the times of the core edges.
+  realtime core_edge_time = 0.0;
+  realtime core_period_seen = 1.0;
+
+  always @(posedge clk) begin
+    core_period_seen = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
 
   // DUT PORTS
   logic               rst_n = 1'b0;
@@ -393,6 +415,8 @@ module crewel_scu_tb;
   int   alarm_hold_until = NONE;
   int   last_credit_cycle = -1;
   int   stream_credit_cycle [STREAMS];
+  int   credit_rule = CREDIT_UNCHECKED;
+  int   alarm_row = 0;
 
   // MEASUREMENTS
   int   accept_from = NONE;
@@ -554,6 +578,13 @@ module crewel_scu_tb;
       end
     end
 
+    // alarm scenario rows
+    if (credit_rule == CREDIT_NONE && strm_credit !== '0) begin
+      fail($sformatf("alarm row %0d: credits %b, expected none", alarm_row, strm_credit));
+    end else if (credit_rule == CREDIT_EVERY && strm_credit !== '1) begin
+      fail($sformatf("alarm row %0d: credits %b, expected one on every stream", alarm_row, strm_credit));
+    end
+
     // output stability
     if (core_reset_window) hold_pending = 1'b0;
     if (hold_pending) begin
@@ -700,6 +731,7 @@ module crewel_scu_tb;
   int          ring_next_id = 0;
   int          ring_done_id = -1;
   logic [31:0] ring_seen [4096];
+  int          ring_cycle [4096];
 
   always @(negedge ring_clk) begin
     if (ring_checks_on) begin
@@ -724,6 +756,15 @@ module crewel_scu_tb;
     ring_in_valid = ring_last.valid;
     ring_in_data = ring_last.valid ? ring_last.word : noise();
   end
+
+  always @(posedge ring_clk) begin
+    if (ring_last.id >= 0) ring_cycle[ring_last.id % 4096] = cycle;
+  end
+
+  // Core cycle in which the ring edge count ring periods after the present one falls.
+  function automatic int ring_edge_cycle(int count);
+    return cycle + int'($floor(($realtime + count * ring_period_ns - core_edge_time) / core_period_seen));
+  endfunction
 
   function automatic logic [31:0] ring_word(int node, bit write, bit response, logic [7:0] address,
                                             logic [15:0] data);
@@ -839,15 +880,16 @@ module crewel_scu_tb;
     watch_first_credit = 1'b0;
   endtask
 
+  // An alarm that rises again before the last hold has ended extends that hold.
   task automatic alarm_rise();
     tv_monitor_stim::alarm = 1'b1;
-    alarm_hold_from = cycle + ALARM_EDGES;
+    if (alarm_hold_until == NONE || alarm_hold_until < cycle + ALARM_EDGES) alarm_hold_from = cycle + ALARM_EDGES;
     alarm_hold_until = NONE;
   endtask
 
   task automatic alarm_fall();
     tv_monitor_stim::alarm = 1'b0;
-    alarm_hold_until = cycle + ALARM_EDGES;
+    alarm_hold_until = cycle + ALARM_EDGES + HOLDOFF_CYCLES;
   endtask
 
   function automatic bit all_sent();
@@ -1020,6 +1062,169 @@ module crewel_scu_tb;
     steps(20);
   endtask
 
+  // RING SCRIPT
+  // Words are posted back to back; a ring reset or an alarm pulse waits for the words before it.
+  logic [99:0] ring_script [1024];
+
+  task automatic play_ring_script();
+    int id;
+    int kind;
+    $readmemh({"tests/cases/", test_name, "_ring.hex"}, ring_script);
+    id = -1;
+    for (int index = 0; index < 1024; index++) begin
+      kind = int'(ring_script[index][99:96]);
+      if (kind == RING_WORD) begin
+        id = ring_post(ring_script[index][95:64], 1'b1, ring_script[index][63:32], ring_script[index][31:0]);
+        continue;
+      end
+      ring_wait(id);
+      case (kind)
+        RING_RESET: begin
+          ring_steps(1);
+          ring_rst_n = 1'b0;
+          ring_steps(4);
+          ring_rst_n = 1'b1;
+          ring_steps(2);
+        end
+        RING_ALARM_PULSE: begin
+          alarm_rise();
+          steps(3);
+          alarm_fall();
+          ring_steps(8);
+        end
+        SCRIPT_END: return;
+        default: begin
+          fail($sformatf("ring script record %0d of unknown kind %0d", index, kind));
+          return;
+        end
+      endcase
+    end
+    fail({"tests/cases/", test_name, "_ring.hex has no end record"});
+  endtask
+
+  // ALARM SCRIPT
+  logic [15:0] alarm_script [4096];
+  int          scenario_first [16];
+  int          scenario_rows [16];
+  int          scenario_flags [16];
+  int          scenario_count = 0;
+
+  task automatic load_alarm_script();
+    int scenario;
+    $readmemh({"tests/cases/", test_name, "_alarm.hex"}, alarm_script);
+    scenario = -1;
+    for (int index = 0; index < 4096; index++) begin
+      if (alarm_script[index][15:14] === 2'(SCRIPT_END)) begin
+        scenario_count = scenario + 1;
+        return;
+      end
+      if (alarm_script[index][15:14] === 2'd1) begin
+        scenario++;
+        scenario_first[scenario] = index + 1;
+        scenario_rows[scenario] = 0;
+        scenario_flags[scenario] = int'(alarm_script[index][7:0]);
+      end else if (scenario >= 0) begin
+        scenario_rows[scenario]++;
+      end
+    end
+    fail({"tests/cases/", test_name, "_alarm.hex has no end record"});
+    $finish;
+  endtask
+
+  // Each row gives the reset port, the alarm and CTRL bit 1 for one core cycle, and the credits that the
+  // model allows in it. A change of CTRL bit 1 is written over the ring, planned so that the ring edge
+  // that serves the write falls in the row's cycle.
+  task automatic play_alarm_scenario(int scenario);
+    int first;
+    int rows;
+    int change;
+    int start;
+    int words;
+    int id;
+    int last_fall;
+    int last_release;
+    int anchor;
+    int release_row;
+    bit credit_seen [];
+    logic [15:0] row;
+
+    first = scenario_first[scenario];
+    rows = scenario_rows[scenario];
+    change = NONE;
+    alarm_check_on = 1'b1;
+    for (int index = 0; index < rows; index++) begin
+      if (change == NONE && alarm_script[first + index][2] != alarm_script[first][2]) change = index;
+      if (!alarm_script[first + index][2]) alarm_check_on = 1'b0;
+    end
+    if (!alarm_script[first][2]) ring_write(REG_CTRL, 16'h0000);
+    steps(20);
+
+    // place the CTRL write, with ID reads in the ring cycles before it
+    start = cycle + 1;
+    if (change != NONE) begin
+      ring_wait(ring_next_id - 1);
+      @(posedge ring_clk);
+      words = 1;
+      while (ring_edge_cycle(words) - change <= cycle) words++;
+      for (int word = 1; word < words; word++) begin
+        id = ring_post(ring_word(RING_NODE, 0, 0, REG_ID, 16'h0), 1'b1,
+                       ring_word(RING_NODE, 0, 1, REG_ID, IDENTITY), 32'hffff_ffff);
+      end
+      id = ring_post(ring_word(RING_NODE, 1, 0, REG_CTRL, {14'd0, alarm_script[first + change][2], 1'b0}), 1'b1,
+                     ring_word(RING_NODE, 1, 1, REG_CTRL, {14'd0, alarm_script[first + change][2], 1'b0}),
+                     32'hffff_ffff);
+      start = ring_edge_cycle(words) - change;
+    end
+    while (cycle < start) step();
+
+    // rows
+    credit_seen = new[rows];
+    last_fall = -1;
+    last_release = -1;
+    for (int index = 0; index < rows; index++) begin
+      row = alarm_script[first + index];
+      if (row[0] && !tv_monitor_stim::alarm) alarm_rise();
+      if (!row[0] && tv_monitor_stim::alarm) begin
+        alarm_fall();
+        last_fall = index;
+      end
+      if (!row[1] && rst_n) core_reset_assert();
+      if (row[1] && !rst_n) begin
+        core_reset_release();
+        last_release = index;
+      end
+      credit_rule = int'(row[5:4]);
+      alarm_row = index;
+      step();
+      credit_seen[index] = last_credit_cycle == cycle - 1;
+    end
+    credit_rule = CREDIT_UNCHECKED;
+    if (change != NONE && ring_cycle[id % 4096] != start + change) begin
+      fail($sformatf("alarm scenario %0d: CTRL written in row %0d, planned for row %0d", scenario,
+                     ring_cycle[id % 4096] - start, change));
+    end
+
+    // Without the hold-off the first credit leaves ALARM_EDGES cycles after the alarm port falls, as the
+    // rise stops them. A core reset counts as a fall in the cycle before the edge that ends it.
+    if ((scenario_flags[scenario] & CHECK_RELEASE) != 0) begin
+      anchor = last_fall;
+      if (last_release >= 0 && last_release + CORE_RESET_EDGES - 1 > anchor) begin
+        anchor = last_release + CORE_RESET_EDGES - 1;
+      end
+      release_row = anchor + 1;
+      while (release_row < rows && !credit_seen[release_row]) release_row++;
+      $display("alarm scenario %0d: first credit %0d cycles after the alarm fell", scenario, release_row - anchor);
+      if (anchor < 0 || release_row - anchor != ALARM_EDGES + HOLDOFF_CYCLES) begin
+        fail($sformatf("alarm scenario %0d: first credit %0d cycles after the alarm fell, expected %0d", scenario,
+                       release_row - anchor, ALARM_EDGES + HOLDOFF_CYCLES));
+      end
+    end
+
+    if (!alarm_script[first + rows - 1][2]) ring_write(REG_CTRL, 16'h0002);
+    steps(20);
+    alarm_check_on = 1'b1;
+  endtask
+
   // RUNS
   task automatic test_workload();
     start_segment(0);
@@ -1124,7 +1329,7 @@ module crewel_scu_tb;
       if (stream_credit_cycle[s] > core_reset_cycle) fail($sformatf("stream %0d credit while the alarm held", s));
     end
     alarm_fall();
-    steps(ALARM_EDGES + CREDITS + 12);
+    steps(ALARM_EDGES + HOLDOFF_CYCLES + CREDITS + 12);
     for (int s = 0; s < STREAMS; s++) begin
       if (credits[s] != CREDITS) begin
         fail($sformatf("stream %0d has %0d credits after the alarm fell following a reset", s, credits[s]));
@@ -1172,8 +1377,8 @@ module crewel_scu_tb;
 
     // ring reset alone in mid-traffic: core traffic goes on, ring registers return to their defaults
     start_segment(3);
-    ring_write(REG_CTRL, 16'h0003);
     ring_write(REG_TRIM, 16'h005A);
+    ring_write(REG_CTRL, 16'h0003);
     ring_check(REG_TRIM, 16'h005A);
     ring_steps(2);
     if (all_sent()) fail("the ring reset came after the core traffic had ended");
@@ -1190,7 +1395,7 @@ module crewel_scu_tb;
     ring_check(REG_CTRL, 16'h0002);
     ring_check(REG_CODE, 16'h0000);
     ring_check(REG_ALARM, 16'h0000);
-    ring_check(REG_ID, 16'h5C01);
+    ring_check(REG_ID, IDENTITY);
     if (all_sent()) fail("the core traffic ended before the ring registers were read back");
     finish_segment(3);
 
@@ -1247,7 +1452,7 @@ module crewel_scu_tb;
     ring_check(REG_TRIM, 16'h0080);
     ring_check(REG_CODE, 16'h0000);
     ring_check(REG_ALARM, 16'h0000);
-    ring_check(REG_ID, 16'h5C01);
+    ring_check(REG_ID, IDENTITY);
     ring_check(8'h05, 16'h0000);
     ring_check(8'h80, 16'h0000);
     ring_check(8'hFF, 16'h0000);
@@ -1263,7 +1468,7 @@ module crewel_scu_tb;
     ring_write(REG_CODE, 16'h1234);
     ring_check(REG_CODE, 16'h0000);
     ring_write(REG_ID, 16'h0000);
-    ring_check(REG_ID, 16'h5C01);
+    ring_check(REG_ID, IDENTITY);
     ring_write(8'h05, 16'hBEEF);
     ring_check(8'h05, 16'h0000);
     ring_write(REG_ALARM, 16'hFFFF);
@@ -1280,7 +1485,7 @@ module crewel_scu_tb;
         default: word = ring_word(RING_NODE, 0, 0, REG_TRIM, word[15:0]);
       endcase
       case (count % 4)
-        2: id = ring_post(word, 1'b1, ring_word(RING_NODE, 0, 1, REG_ID, 16'h5C01), 32'hffff_ffff);
+        2: id = ring_post(word, 1'b1, ring_word(RING_NODE, 0, 1, REG_ID, IDENTITY), 32'hffff_ffff);
         3: id = ring_post(word, 1'b1, ring_word(RING_NODE, 0, 1, REG_TRIM, 16'h00CD), 32'hffff_ffff);
         default: id = ring_post(word, 1'b1, word, 32'hffff_ffff);
       endcase
@@ -1294,7 +1499,9 @@ module crewel_scu_tb;
     ring_steps(40);
     ring_check(REG_CODE, 16'h8000 | 16'(10'h2A5 ^ 10'h03C));
     tv_monitor_stim::code_value = 10'h0F0;
+    ring_write(REG_CTRL, 16'h0002);
     ring_write(REG_TRIM, 16'h0081);
+    ring_write(REG_CTRL, 16'h0003);
     ring_steps(40);
     ring_check(REG_CODE, 16'h8000 | 16'(10'h0F0 ^ 10'h081));
     ring_write(REG_CTRL, 16'h0002);
@@ -1312,7 +1519,27 @@ module crewel_scu_tb;
     ring_check(REG_TRIM, 16'h0080);
     ring_check(REG_CTRL, 16'h0002);
     finish_segment(0);
-    ring_read(REG_ID, 16'h5C01, 16'hffff, data);
+    ring_read(REG_ID, IDENTITY, 16'hffff, data);
+  endtask
+
+  task automatic test_trim();
+    start_segment(0);
+    play_ring_script();
+    finish_segment(0);
+  endtask
+
+  task automatic test_holdoff();
+    load_alarm_script();
+    start_segment(0);
+    steps(100);
+    for (int scenario = 0; scenario < scenario_count; scenario++) begin
+      if ((scenario_flags[scenario] & STREAMS_IDLE) == 0) play_alarm_scenario(scenario);
+    end
+    if (all_sent()) fail("the traffic ended before the alarm scenarios");
+    finish_segment(0);
+    for (int scenario = 0; scenario < scenario_count; scenario++) begin
+      if ((scenario_flags[scenario] & STREAMS_IDLE) != 0) play_alarm_scenario(scenario);
+    end
   endtask
 
   // MAIN
@@ -1331,6 +1558,8 @@ module crewel_scu_tb;
       "resets":       test_resets();
       "backpressure": test_backpressure();
       "ring":         test_ring();
+      "trim":         test_trim();
+      "holdoff":      test_holdoff();
       default:        run_segments(0, segment_count - 1);
     endcase
     final_drain();

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module crewel_scu_reset_tb;
 
-  localparam real CORE_HALF_NS = 0.470585;
+  localparam real CORE_HALF_NS = 0.416665;
   localparam real RING_HALF_NS = 2.5;
   localparam int  RESET_CYCLES = 24;
   localparam int  RUN_CYCLES   = 200;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module scu_partition_reset_tb;
 
-  localparam real HALF_NS      = 0.470585;
+  localparam real HALF_NS      = 0.416665;
   localparam int  RESET_CYCLES = 16;
   localparam int  RUN_CYCLES   = 60;
 
