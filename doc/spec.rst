@@ -3,11 +3,12 @@ Crewel-SCU specification
 
 Crewel-SCU takes the survivors of culling from eight geometry streams of one
 shader engine, packs them into dense 32-lane waves and retires the waves in
-tag order onto one 16-lane output. It is built in ASAP7 for a 1.0625 GHz core
-clock (941.17 ps) as one hardened partition, ``scu_partition``, placed eight
+tag order onto one 16-lane output. It is built in ASAP7 for a 1.2 GHz core
+clock (833.33 ps) as one hardened partition, ``scu_partition``, placed eight
 times (``u_part0`` to ``u_part7``) under the top ``crewel_scu``. The top holds
 the retirement select, the read-out merge, a node of the register ring and the
-thermal and voltage monitor ``u_tvmon``.
+thermal and voltage monitor ``u_tvmon``. Release 1.2 is the same block at
+1.0625 GHz (941.17 ps).
 
 Ports, ring registers and the outcome of every conflict on a shared resource
 are tabulated in *Crewel-SCU interface*. This document gives the behaviour and
@@ -36,7 +37,7 @@ Clocks, resets and modes
      - shift period
      - domain
    * - ``clk``
-     - 941.17 ps
+     - 833.33 ps (1.2 GHz)
      - 10 ns
      - partitions, retirement, merge, alarm path
    * - ``ring_clk``
@@ -46,6 +47,34 @@ Clocks, resets and modes
 
 The clocks are asynchronous to each other. In ``shift`` mode ``scan_en`` is
 held at 1 and both clocks run at 10 ns.
+
+The 1.2 GHz grade is a drop-in for release 1.2: the ports, the cycles at
+every port, the outline and the pins are the same, and only the core period
+is shorter. The budgets at the block's ports keep their share of the period,
+so each is release 1.2's figure times 833.33 / 941.17, rounded down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - at 833.33 ps
+     - release 1.2, at 941.17 ps
+     - share of the period
+   * - stream links (``strmN_*``, ``strm_oldest_tag``), both ways
+     - 376 ps
+     - 425 ps
+     - 45.2%
+   * - wave output (``out_*``), both ways
+     - 416 ps
+     - 470 ps
+     - 49.9%
+   * - crossings and asynchronous inputs, to the first synchronizer stage
+     - 833 ps
+     - 940 ps
+     - one period
+
+The ring ports keep their 2.0 ns on ``ring_clk``, and the uncertainties, the
+shift clock and the ring clock are unchanged.
 
 Each domain has its own active-low reset port (``rst_n``, ``ring_rst_n``). The
 port may be asserted and released at any time. It passes a two-flop
@@ -402,9 +431,12 @@ Latency
      - 6
 
 The wave latency holds without contention: the output stage empty, no older
-head or bound, and ``strm_oldest_tag`` past the wave's tag. The one cycle of
-margin is kept for timing closure. At ``SCATTER_WIDTH`` = 8 the push comes one
-edge later and the wave latency is 12 cycles, at the limit.
+head or bound, and ``strm_oldest_tag`` past the wave's tag. The 1.2 GHz grade
+keeps both latencies as release 1.2 has them, so the cycle of margin below
+the limit is not spent: no stage is added on a path that a port sees, and a
+register may only move within a path where no port sees the difference. At
+``SCATTER_WIDTH`` = 8 the push comes one edge later and the wave latency is
+12 cycles, at the limit.
 
 Size
 ----
@@ -507,32 +539,40 @@ arrival at the partition's registers. Every input is driven by a
      - min
      - reason
    * - ``in_valid``, ``in_lanes``, ``in_alive``, ``in_tag``, ``in_end``
-     - 460 ps
+     - 411 ps
      - 10 ps
-     - the top passes them without a register: its 425 ps plus 35 ps for its
+     - the top passes them without a register: its 376 ps plus 35 ps for its
        port buffer and the edge band; the buffer takes at least 10 ps at FF
    * - ``in_credit``
-     - 460 ps
+     - 411 ps
      - 0
-     - straight to the top's port, whose budget is 425 ps
+     - straight to the top's port, whose budget is 376 ps
    * - ``rst_n``, ``throttle``, ``desc_credit``, ``rd_grant``
-     - 620 ps
+     - 512 ps
      - 0
      - launched by top registers; the broadcast of ``throttle`` spans the block
    * - ``desc_*``, ``bound_*``, ``rd_lanes``, ``rd_alive``, ``rd_last``
-     - 620 ps
+     - 512 ps
      - 0
      - captured by top registers; ``rd_*`` pass the OR tree and the spine
    * - ``scan_in``, ``scan_out``
-     - 620 ps
+     - 512 ps
      - 0
      - chains run register to register between neighbouring partitions
 
+The partition's side of a spine port is a flop and a port buffer, which do
+not get faster with the clock, so the partition keeps the time that it had
+in release 1.2 and the top takes the whole cut of the period:
+
+- release 1.2: 941.17 - 620 = 321 ps inside the partition;
+- 1.2 GHz: 833.33 - 321 = 512 ps for the top, 61% of the period (two thirds
+  in release 1.2), so the top's wiring, the read-out OR tree and the spine
+  lose the 108 ps by which the period shrank.
+
 Every partition output comes straight from a register, so the 291 ps left
-inside covers a flop's clock to output, the port buffer and up to 40 um of
-wire, and the top gets two thirds of the period for the spine. The same
-delays apply in shift mode, since wires and top logic do not follow the
-period. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode,
+inside (321 ps less 30 ps of uncertainty) covers a flop's clock to output,
+the port buffer and up to 40 um of wire. The same delays apply in shift
+mode, since wires and top logic do not follow the period. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode,
 so it has no budget.
 
 Floorplan
