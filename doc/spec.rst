@@ -336,25 +336,25 @@ its credit register (edge 5). No credit pulse is launched from edge 5 on, so
 throttling enabled, its reset value. Clearing ``CTRL`` bit 1 is a test
 control that lets the core run through an alarm, and is outside the
 target. The monitor must hold the alarm high for at least one core period
-(1 ns), or the synchronizer may miss it. Every register of the path resets to
-the throttled value. Credits owed while the alarm is high are returned, one a
-cycle, once the release hold-off below has run out.
+(833.33 ps), or the synchronizer may miss it. Every register of the path
+resets to the throttled value. Credits owed while the alarm is high are
+returned, one a cycle, once the release hold-off below has run out.
 
 Release hold-off
-  From release 1.2 throttling stays on for 8 more core cycles after the
-  synchronized alarm falls, so that an alarm that chatters near its threshold
-  lets no credit leave between droops. The register ``alarm_previous`` holds
-  the synchronized alarm of the cycle before. While it is high, the 3-bit
-  count ``holdoff_count`` is loaded with 7; otherwise it counts down to 0 and
+  Throttling stays on for 8 more core cycles after the synchronized alarm
+  falls, so that an alarm that chatters near its threshold lets no credit
+  leave between droops. The register ``alarm_previous`` holds the
+  synchronized alarm of the cycle before. While it is high, the 3-bit count
+  ``holdoff_count`` is loaded with 7; otherwise it counts down to 0 and
   stays there. ``throttle`` is set at an edge when, in the cycle before it,
   the synchronized alarm, ``alarm_previous`` or a non-zero count was high
   with alarm throttling enabled (or the tag-window hold was high). If the
-  synchronized alarm is first seen low in cycle *t*, release 1.1 dropped
-  ``throttle`` at edge *t* + 1 and this release drops it at edge *t* + 9, so
-  every credit held by the alarm leaves exactly 8 core cycles later than in
-  release 1.1. An alarm that rises again before then holds ``throttle`` on
-  and loads the count again when it falls. The rise is not delayed, so
-  ``alarm_latency_cycles`` is unchanged.
+  synchronized alarm is first seen low in cycle *t*, ``throttle`` falls at
+  edge *t* + 9 instead of *t* + 1, so every credit held by the alarm leaves
+  exactly 8 core cycles later than it would without the hold-off. An alarm
+  that rises again before then holds ``throttle`` on and loads the count
+  again when it falls. The rise is not delayed, so ``alarm_latency_cycles``
+  stays 5.
 
   The hold-off acts only through the throttle enable: with ``CTRL`` bit 1
   clear (as synchronized into the core domain) it throttles nothing, and
@@ -362,16 +362,59 @@ Release hold-off
   meanwhile, so setting the bit again within a hold-off throttles for what is
   left of it.
 
+Gap between droops
+  The hold-off counts core cycles, so its length in time follows the clock.
+  Let the synchronizer's first stage sample the alarm low at *N* edges
+  between a fall and the next rise, the first of them edge 1. The
+  synchronized alarm is low from edge 2, and ``alarm_previous`` from edge 3,
+  at which the count is loaded with 7. The count reaches 0 at edge 10, so
+  ``throttle`` can fall at edge 11 at the earliest, and it does only if the
+  synchronized alarm is still low before that edge, that is, if *N* is 9 or
+  more. The rise, first sampled at edge *N* + 1, sets ``throttle`` again at
+  edge *N* + 3. ``throttle`` is therefore low for *N* - 8 cycles, and each
+  partition returns up to *N* - 8 owed credits, one a cycle, from edge 13
+  on. With *N* of 8 or less no credit leaves.
+
+  Both transitions take the same wire to the first stage, so a gap of *g*
+  at the monitor pin is sampled low at *g* / *T* edges rounded down or up,
+  as the phase of the clock falls (*T* the core period). A gap of 8 periods
+  or less is always held across, one of 9 periods or more always lets a
+  credit leave, and one in between lets one credit a partition leave or
+  none. A transition inside the first stage's setup and hold window may be
+  taken at either edge, which moves these bounds by no more than that
+  window.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - hold-off, 8 cycles
+       - gap always held across, 8 periods or less
+       - gap that always lets a credit leave, 9 periods or more
+     * - 833.33 ps (1.2 GHz)
+       - 6.67 ns
+       - 6.67 ns or less
+       - 7.50 ns or more
+     * - 941.17 ps (1.0625 GHz, release 1.2)
+       - 7.53 ns
+       - 7.53 ns or less
+       - 8.47 ns or more
+
+  A gap of 7 ns, for example, is always held across at 1.0625 GHz (7.4
+  periods), but at 1.2 GHz it is 8.4 periods and lets one credit a partition
+  leave when the edges fall so that it is sampled low 9 times.
+
 Hold-off through a core reset
-  ``holdoff_count`` sits on a spare flop without scan or reset. The core
-  reset sets ``alarm_previous``, and the alarm synchronizer, to the alarmed
-  value, so from the second reset edge on the count is loaded with 7 at every
-  edge, and it still holds 7 in the first cycles after the reset. The count
-  is therefore known after any reset of one or more cycles, whatever it held
-  before. After a core reset the alarm path runs as after an alarm that
+  ``holdoff_count`` has no reset. Synthesis makes it a scan flop like every
+  other register. The core reset sets ``alarm_previous``, and the alarm
+  synchronizer, to the alarmed value, so from the second reset edge on the
+  count is loaded with 7 at every edge, and it still holds 7 in the first
+  cycles after the reset. The count is therefore known after any reset of
+  one or more cycles, whatever it held before, a value shifted in by scan
+  included. After a core reset the alarm path runs as after an alarm that
   falls when the reset ends: the first of the eight credits that each
-  partition returns leaves 8 core cycles later than in release 1.1, and the
-  others follow one a cycle.
+  partition returns leaves 8 core cycles later than it would without the
+  hold-off, and the others follow one a cycle.
 
 The ring domain sees the alarm through a live bit (the alarm through a
 two-flop synchronizer of the ring clock) and a sticky bit. The core domain
@@ -398,8 +441,8 @@ registers and captures ``code`` when ``code_valid`` is high, all on
 ``ring_clk``.
 
 Trim lock
-  From release 1.2 ``TRIM`` may only change while the monitor is disabled,
-  since a trim change during a conversion corrupts its code. A write of
+  ``TRIM`` may only change while the monitor is disabled, since a trim
+  change during a conversion corrupts its code. A write of
   ``TRIM`` that is served while ``CTRL`` bit 0 (monitor enable) is 1 is
   refused: ``TRIM`` keeps its value, and the sticky bit ``ALARM`` bit 2
   ("trim refused") is set at the same edge. The word still leaves one ring
@@ -411,8 +454,10 @@ Trim lock
   enables the monitor again.
 
 Identity
-  ``ID`` reads 0x5C02 from release 1.2 (0x5C01 before). The low byte is the
-  metal revision.
+  ``ID`` reads 0x5C02. The low byte numbers the revision of the block's
+  function: 2 has the trim lock and the release hold-off, which releases 1.0
+  and 1.1 (0x5C01) lack. The clock grade is not visible to software, so the
+  block reads the same at 1.0625 GHz (release 1.2) and at 1.2 GHz.
 
 Latency
 -------
@@ -519,8 +564,10 @@ RTL freeze
   read clock by the read enable (``scu_sram``). The top's ir check in run T6
   drew 76.2 mW for each partition, and 46.8 mW of it was the banks' clock-pin
   energy, which the register file's Liberty charges at every edge although a
-  bank is read about one cycle in eight. Any further change is made as an ECO
-  on the frozen database, with the RTL change as a patch in ``eco/``.
+  bank is read about one cycle in eight. Release 1.2 changed the function
+  as an ECO on release 1.1's database, with the RTL change as a patch
+  (*Earlier releases*). The 1.2 GHz grade takes that change into the RTL
+  and is laid out anew at both levels, within the same outlines.
 
 Partition port budgets
 ----------------------
@@ -763,58 +810,28 @@ Cost (run T14, against release 1.0)
 Scan
   The spare flops have no scan, so a register that a metal change puts on
   one stands off every chain, and the block falls short of full scan by
-  that register. Release 1.2 puts four there (``trim_refused`` on
-  ``spare_c00_16_dffhqnx1``, ``holdoff_count`` on ``spare_c03_18``, ``_15``
-  and ``_17``). A later base should carry scan flops (``SDFHx1``) among the
+  that register. A later base should carry scan flops (``SDFHx1``) among the
   spares, with their scan enable and scan input on the cluster's ties, so
   that a metal change can also splice such a register into the nearest
   chain, between two of its flops, and keep full scan.
-
-Used by release 1.2
-  Metal revision 2 (*Metal revision 2* below) takes 27 spares of the top:
-  nine gates and a flop of ``c00`` and four inverters and ``NOR2`` gates of
-  ``c01`` for the ring node's cones, and six gates and three flops of
-  ``c03`` with the two ``NAND2`` of each of ``c02`` and ``c04`` for the
-  hold-off. The partition's spares are all left.
 
 The spares stand in the layout only, not in the RTL. The sign-off command's
 equivalence and RTL checks compare the outputs and registers that reach an
 output, which no spare does; its lvs, power and placement checks read the
 final layout, spares included; and the RTL, its bench, coverage and mutants
-are those of release 1.0.
+do not contain them.
 
-Metal revision 2
+Earlier releases
 ----------------
 
-Release 1.2 is release 1.1's layout of both levels with the top changed in
-metal alone: the trim lock and the new ``ID`` of the ring node, and the
-alarm's release hold-off. The partition does not change. The RTL and tests
-of release 1.1 stay in ``rtl/``, ``tb/``, ``model/`` and ``tests/``, so that
-``make`` rebuilds the base, and the change is the patch
-``eco/r2/function.patch``, which ``make`` applies to a copy.
-
-The layout is patched in four steps (``mk/top_revision.mk``):
-
-1. The changed cones are written in ``eco/r2/cones.sv`` on the signals of
-   the routed base that they join, which ``eco/r2/hookup.tsv`` names by the
-   pins that carry them, and synthesized onto the spare masters alone: 23
-   gates and 4 flops.
-2. ``scripts/eco_spares.py`` gives each cone cell the nearest free spare of
-   its function, each flop a leaf of its clock's tree, and a constant the
-   nearest cluster's tie cell.
-3. The router's ECO stage (``flow/crewel_scu/eco.tcl``) connects them on the
-   base's final database, takes the spares' inputs off their ties, and
-   routes the nets that changed. A net that lost a pin is routed anew; one
-   that only gained pins keeps its wires.
-4. The flow's last stages extract, report and stream the result, with the
-   base's fill.
-
-No cell is added, removed, moved or resized. The sign-off command's
-``frozen`` check holds the result to the base: the same cells in the same
-places, pins, ports and outline, the clock trees but for the four new
-sinks, and no change on V7, M8, V8 and M9. The revision's masks are M1 to M7
-and V1 to V6. Its equivalence checks compare the patched netlist with the
-synthesis of the revised RTL and with that RTL.
+Releases 1.0 (commit a9a36a7), 1.1 (4760edb) and 1.2 (e1697cc) run at
+1.0625 GHz, and each builds from its own commit with its own limits.
+Release 1.2 added the trim lock, ``ID`` 0x5C02 and the release hold-off as a
+metal-only revision of release 1.1's routed top, made on spare cells, so its
+four new registers (``trim_refused`` and the three bits of
+``holdoff_count``) sat on spare flops without scan. From release 2.0 the
+function is in the RTL. The four registers are ordinary registers, which
+synthesis makes scan flops, so no register stands off the chains.
 
 Throughput
 ----------
