@@ -24,7 +24,7 @@ All ports of the core domain are sampled and launched on the rising edge of
      - in
      - 1
      - 
-     - core clock, 941.17 ps
+     - core clock, 833.33 ps (1.2 GHz)
    * - ``rst_n``
      - in
      - 1
@@ -278,7 +278,8 @@ Ring registers
      - 15:0
      - RO
      - 0x5C02
-     - node identity; the low byte is the metal revision
+     - node identity; the low byte is the function revision (2: trim lock
+       and release hold-off), the same at every clock grade
 
 Other addresses read as zero and ignore writes; the word still gets its
 response bit.
