@@ -8,16 +8,21 @@ node in the spine between the rows, and the thermal and voltage monitor
 ``u_tvmon``. Behaviour at the ports is specified in *Crewel-SCU interface*,
 and the timing inside the block in *Crewel-SCU specification*.
 
-These notes are for release 1.2, commit e1697cc: release 1.1's layouts
-(commit 4760edb) with the top's function changed in metal alone (*Crewel-SCU
-specification*, Metal revision 2). What changed for the chip is the ring
-node's trim lock and identity and the alarm's release hold-off (below);
-pins, outline, abstract, grid and partitions are release 1.1's. Figures
-that the revision does not move are those of runs T14 and T15 on the base
-layouts, which runs T17 and T18 rebuilt byte for byte from clean
-checkouts of 5752f48 and e1697cc before patching the top; figures of the
-patched top are run T17's, which run T18 repeated on the same layout.
-Release 1.0's figures are in its run records (runs T11 to T13).
+These notes are for the 1.2 GHz grade, release 2.0, which the mainline
+builds. The grade is a drop-in for release 1.2 (commit e1697cc): the same
+outline of 738.72 x 247.86 um, the same ports, pin positions and pin order,
+and the same behaviour at every port, cycle for cycle, with ``clk`` at
+833.33 ps instead of 941.17 ps. The ring node's trim lock and identity and
+the alarm's release hold-off, which release 1.2 added, are part of the
+block's function (below).
+
+Both levels are laid out anew for the grade, and no figure of those layouts
+is given here. Figures of a layout below are release 1.2's, at 941.17 ps,
+and name their run: runs T14 and T15 on the base layouts that release 1.2
+shares with release 1.1 (commit 4760edb), and runs T17 and T18 on release
+1.2's top. Release 1.0's figures are in its run records (runs T11 to T13).
+Releases 1.0 (a9a36a7), 1.1 and 1.2 build from their own commits with their
+own limits.
 
 What the chip gets
 ------------------
@@ -66,7 +71,7 @@ edge and 4 to 7 on the south edge. The output leaves on the east edge.
 Clocks, resets, the ring, scan and ``strm_oldest_tag`` are on the west edge.
 Every pin of the west and east edges is on M4, and every stream pin on M5.
 
-.. list-table:: Pins of the routed layout (run T14, as in release 1.0)
+.. list-table:: Pins, as placed in release 1.2 (run T14, as in release 1.0) and kept by the grade
    :header-rows: 1
 
    * - pins
@@ -97,29 +102,31 @@ Every pin of the west and east edges is on M4, and every stream pin on M5.
 
 Signals use M1 to M7 inside the block, and the abstract obstructs those
 layers over the whole outline. M8 and M9 carry only the supply. The M9
-straps are the supply pins: 136 for each rail, 1.6 um wide, each rail every
-5.4 um and the two rails 2.7 um apart. The block's M8 straps run across
-them, 1.6 um wide on the same pitch (45 for VDD and 46 for VSS), and the
-abstract gives them as further ports of the VDD and VSS pins. A chip router
+straps are the supply pins. In release 1.2 there are 136 for each rail,
+1.6 um wide, each rail every 5.4 um and the two rails 2.7 um apart, and
+the block's M8 straps run across them, 1.6 um wide on the same pitch (45
+for VDD and 46 for VSS). The abstract gives the M8 straps as further ports
+of the VDD and VSS pins. A chip router
 therefore keeps its other nets off them, and a chip grid on M8 may join them
 on its own rail. Up to release 1.0 the abstract left them out.
 
 Clocks and port budgets
 -----------------------
 
-``clk`` runs at 941.17 ps (1.0625 GHz) and ``ring_clk`` at 5 ns, and the two
-are asynchronous. Both run at 10 ns in scan shift. The block's timing model
-gives the clock tree's insertion from each clock pin to the registers (at SS
-with a sharp rising edge, 437 to 529 ps on ``clk`` and 131 to 139 ps on
-``ring_clk``, ``make handoff`` on run T14).
+``clk`` runs at 833.33 ps (1.2 GHz; 941.17 ps in release 1.2) and
+``ring_clk`` at 5 ns, and the two are asynchronous. Both run at 10 ns in
+scan shift. The block's timing model gives the clock tree's insertion from
+each clock pin to the registers (in release 1.2 at SS with a sharp rising
+edge, 437 to 529 ps on ``clk`` and 131 to 139 ps on ``ring_clk``, ``make
+handoff`` on run T14).
 
 Every port budget counts from the clock pin of one register of the top, the
 one nearest the mean clock arrival of the top's own registers at SS, TT and
-FF, with the partitions taken as macros. An input delay of 425 ps means that
-the data reach the pin at most 425 ps after the clock edge reaches that
+FF, with the partitions taken as macros. An input delay of 376 ps means that
+the data reach the pin at most 376 ps after the clock edge reaches that
 register.
 
-.. list-table:: Reference registers of the routed layout (``make handoff`` on run T14)
+.. list-table:: Reference registers of release 1.2's routed layout (``make handoff`` on run T14)
    :header-rows: 1
 
    * - clock
@@ -144,24 +151,25 @@ The sign-off command times those registers.
 
 Flat timing of both levels reads the same constraints on the flat netlist,
 counts the ports from the pins that the top's sign-off chose, and passes in
-both modes. On release 1.2's layouts (run T17) its worst slack with ports
-included is +27.8 ps for setup at SS and +5.6 ps for hold at FF, and at TT
-+148.6 ps and +11.0 ps (release 1.1, run T14: +27.8, +5.8, +148.8 and
-+11.0 ps).
+both modes. On release 1.2's layouts at 941.17 ps (run T17) its worst
+slack with ports included is +27.8 ps for setup at SS and +5.6 ps for hold
+at FF, and at TT +148.6 ps and +11.0 ps (release 1.1, run T14: +27.8, +5.8,
++148.8 and +11.0 ps).
 
 The path that bounds the stream inputs runs from a stream's ``valid``
 through the top's input buffer, a hold buffer and the partition's input
 buffer into the enables of the partition's input FIFO clock gates. Those
 gates are clocked early in the partition's tree, so the path has less than
-the full period: in run T17 the worst is from ``strm4_valid``, +73.5 ps at
-SS, with the gate's clock at 400.8 ps against the port reference register's
-550.5 ps (run T14: +71.1 ps, 397.4 ps and 549.6 ps). In release 1.0 the same path from ``strm0_valid`` was the block's
-worst setup path with ports included, +60.8 ps at SS, with the gate's clock
-at 444.5 ps against 585.3 ps. An engine that drives ``valid`` later than
-the 425 ps budget eats into this margin first. The stream inputs' worst
-hold is +5.6 ps at FF (run T17; +5.8 ps in run T14), from
-``strm3_lanes[0]`` into partition 3's input FIFO, which is also the block's
-worst hold path.
+the full period. In release 1.2 at 941.17 ps (run T17) the worst is from
+``strm4_valid``, +73.5 ps at SS, with the gate's clock at 400.8 ps against
+the port reference register's 550.5 ps (run T14: +71.1 ps, 397.4 ps and
+549.6 ps). In release 1.0 the same path from ``strm0_valid`` was the
+block's worst setup path with ports included, +60.8 ps at SS, with the
+gate's clock at 444.5 ps against 585.3 ps. An engine that drives ``valid``
+later than the 376 ps budget eats into this margin first. In release 1.2
+the stream inputs' worst hold is +5.6 ps at FF (run T17; +5.8 ps in run
+T14), from ``strm3_lanes[0]`` into partition 3's input FIFO, which is also
+the block's worst hold path.
 
 .. list-table:: Port budgets (outside delay, ps)
    :header-rows: 1
@@ -173,21 +181,21 @@ worst hold path.
    * - ``strmN_valid``, ``_lanes``, ``_alive``, ``_tag``, ``_end``,
        ``strm_oldest_tag``
      - ``clk``
-     - input 425 / 0
-     - input 425 / 0
+     - input 376 / 0
+     - input 376 / 0
    * - ``strmN_credit``
      - ``clk``
-     - output 425 / 0
-     - output 425 / 0
+     - output 376 / 0
+     - output 376 / 0
    * - ``out_ready``
      - ``clk``
-     - input 470 / 0
-     - input 470 / 0
+     - input 416 / 0
+     - input 416 / 0
    * - ``out_valid``, ``out_lanes``, ``out_alive``, ``out_tag``,
        ``out_stream``, ``out_last``
      - ``clk``
-     - output 470 / 0
-     - output 470 / 0
+     - output 416 / 0
+     - output 416 / 0
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_scan_in``
      - ``ring_clk``
      - input 2000 / 0
@@ -206,10 +214,13 @@ worst hold path.
      - output 5000 / 0
    * - ``rst_n``, ``ring_rst_n``
      - none
-     - at most 940 to the first synchronizer stage, no hold
+     - at most 833 to the first synchronizer stage, no hold
      - the same
 
-Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output loads 5 fF.
+The stream and output budgets keep release 1.2's share of the period (425
+and 470 ps of 941.17 ps), as *Crewel-SCU specification*, Clocks, resets and
+modes, derives. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every
+output loads 5 fF.
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% derates early and
 late on cells and nets. ``scan_en`` is a static mode pin: 0 in functional
 mode and 1 in shift mode. The tester must let it settle for a shift period
@@ -225,7 +236,7 @@ hold or clock to output. The table gives the largest difference in each
 group, model less flat (``make handoff``, ``reports/ports_SS.txt`` and
 ``ports_FF.txt``).
 
-.. list-table:: Largest difference, model less flat (ps), ``make handoff`` on run T14
+.. list-table:: Largest difference, model less flat (ps), release 1.2, ``make handoff`` on run T14
    :header-rows: 1
 
    * - ports
@@ -282,8 +293,8 @@ value resolved. The
 lower row is mirrored about the horizontal axis (MX), which changes no x
 offset and no delay, so the same set holds for the R0 and MX copies. Budgets
 count from the mean clock arrival at the partition's own registers, with the
-same drivers and loads as at the block. In the routed partition (run T14,
-``make handoff``) that is the clock pin of
+same drivers and loads as at the block. In release 1.2's routed partition
+(run T14, ``make handoff``) that is the clock pin of
 ``u_in_port.g_entry[4].storage[185]$_DFF_P_``, at 204.4, 153.4 and 125.6 ps
 at SS, TT and FF, within 0.1 ps of the mean at each corner.
 
@@ -294,27 +305,29 @@ at SS, TT and FF, within 0.1 ps of the mean at each corner.
      - max / min (ps)
      - derivation
    * - ``in_valid``, ``in_lanes``, ``in_alive``, ``in_tag``, ``in_end``
-     - input 460 / 10
-     - the block's 425 ps, plus 35 ps for the top's port buffer and the
+     - input 411 / 10
+     - the block's 376 ps, plus 35 ps for the top's port buffer and the
        5.4 um edge band. The buffer takes at least 10.4 ps at FF with the
        early derate.
    * - ``in_credit``
-     - output 460 / 0
+     - output 411 / 0
      - as the stream inputs
    * - ``rst_n``, ``throttle``, ``desc_credit``, ``rd_grant``
-     - input 620 / 0
-     - launched by top registers; the top keeps 620 ps for its wiring
+     - input 512 / 0
+     - launched by top registers; the top keeps 512 ps for its wiring
    * - ``desc_*``, ``bound_*``, ``rd_lanes``, ``rd_alive``, ``rd_last``
-     - output 620 / 0
+     - output 512 / 0
      - captured by top registers, through the OR tree and the spine
    * - ``scan_in``, ``scan_out``
-     - 620 / 0
+     - 512 / 0
      - chains run from register to register between neighbouring partitions
 
+The partition keeps the 321 ps that it had inside the period in release 1.2
+(941.17 - 620), so the top's side of a spine port is 833.33 - 321 = 512 ps.
 Every partition output comes straight from a register, so the 291 ps left
-inside the period (941.17 - 620 - 30 of uncertainty) covers a flop's clock
-to output, the port buffer and up to 40 um of wire. The same delays hold in
-shift mode, because wires and top logic do not follow the period.
+inside (321 less 30 of uncertainty) covers a flop's clock to output, the
+port buffer and up to 40 um of wire. The same delays hold in shift mode,
+because wires and top logic do not follow the period.
 
 Resets
 ------
@@ -350,9 +363,11 @@ What the engine must do
 Power
 -----
 
-The block has one supply, VDD and VSS, fed on its M9 straps. At the
-testbench's sustained workload the top's sign-off (run T14, TT) gives
-305.8 mW, which each rail carries (0.44 A at 0.7 V).
+The block has one supply, VDD and VSS, fed on its M9 straps. In release
+1.2, at 941.17 ps and the testbench's sustained workload, the top's
+sign-off (run T14, TT) gives 305.8 mW, which each rail carries (0.44 A at
+0.7 V). The grade's power and drop have not been measured. Its clock is
+12.9% faster, and dynamic power and drop rise with it.
 
 .. list-table::
    :header-rows: 1
@@ -378,9 +393,9 @@ Liberty power at the workload is 0.86 to 0.93 mW. Sign-off counts each bank
 at that Liberty power plus the 1.6 mW that the requirements assume for a
 bank, because the sign-off command can only add to a macro's Liberty power.
 The addition therefore never counts a bank below the requirements' figure.
-Of the banks' 20.0 mW in each partition, 7.2 mW is Liberty power and
-12.8 mW the addition. The spare cells add 0.34 uW of leakage in each
-partition and 1.02 uW in the top.
+Of the banks' 20.0 mW in each partition in release 1.2, 7.2 mW is Liberty
+power and 12.8 mW the addition, and the spare cells add 0.34 uW of leakage
+in each partition and 1.02 uW in the top.
 
 The static drop is shared out between the levels: 1.0% inside a partition
 and 1.5% in the top, for 2.5% a rail counted from the M9 points under the
@@ -390,7 +405,7 @@ package is the chip's. The block is fed at bump sites on M9, in one array of
 Sign-off takes points on the M9 straps under each 16 um pad, listed in
 ``flow/crewel_scu/bump_sources.toml``.
 
-.. list-table::
+.. list-table:: Static drop in release 1.2
    :header-rows: 1
 
    * - level
@@ -423,8 +438,8 @@ Monitor
 -------
 
 The monitor (18 x 14 um) sits in the spine a third of the way in from the
-west edge, at (237.24, 103.92) um in run T14 with its pins north, under a
-4 um placement halo on every side. Its LEF blocks M1 to M5 over its body, and signals pass
+west edge, with its pins north, under a 4 um placement halo on every side
+(at (237.24, 103.92) um in release 1.2, run T14). Its LEF blocks M1 to M5 over its body, and signals pass
 over it on M6 and M7. Its layout comes from the analog team: the block's GDS
 holds an empty cell ``tv_monitor``, which the chip must replace with that
 team's GDS. Its timing and abstract views are the ones the block was built
@@ -433,7 +448,7 @@ corner (setup 120 ps, hold 40 ps, clock to output 300 ps on ``ring_clk``),
 which the constraints derate by 10% both ways.
 
 The monitor must hold the droop alarm high for at least one core period
-(1 ns), or the core's synchronizer may miss it.
+(833.33 ps), or the core's synchronizer may miss it.
 
 Ring registers
 --------------
