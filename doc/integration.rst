@@ -369,7 +369,7 @@ sign-off (run T14, TT) gives 305.8 mW, which each rail carries (0.44 A at
 0.7 V). The grade's power and drop have not been measured. Its clock is
 12.9% faster, and dynamic power and drop rise with it.
 
-.. list-table::
+.. list-table:: Power at the workload in release 1.2
    :header-rows: 1
 
    * - part
@@ -439,8 +439,8 @@ Monitor
 
 The monitor (18 x 14 um) sits in the spine a third of the way in from the
 west edge, with its pins north, under a 4 um placement halo on every side
-(at (237.24, 103.92) um in release 1.2, run T14). Its LEF blocks M1 to M5 over its body, and signals pass
-over it on M6 and M7. Its layout comes from the analog team: the block's GDS
+(at (237.24, 103.92) um in release 1.2, run T14). Its LEF blocks M1 to M5
+over its body, and signals pass over it on M6 and M7. Its layout comes from the analog team: the block's GDS
 holds an empty cell ``tv_monitor``, which the chip must replace with that
 team's GDS. Its timing and abstract views are the ones the block was built
 with, written from the data sheet. They give one set of arcs for every
@@ -479,18 +479,19 @@ of every access is in *Crewel-SCU interface*, Ring registers.
        bits 1 and 2 clear on a write of 1
    * - 0x04
      - ``ID``
-     - 0x5C02 from release 1.2 (0x5C01 before); the low byte is the metal
-       revision
+     - 0x5C02; the low byte numbers the function revision (2: trim lock and
+       release hold-off; 0x5C01 in releases 1.0 and 1.1) and is the same at
+       both clock grades
 
 Trim procedure
   The monitor's trim may only change while the monitor is disabled, since a
   change while it converts corrupts the code. Software clears ``CTRL`` bit 0,
   writes ``TRIM``, and sets ``CTRL`` bit 0 again; the ``TRIM`` write may be
-  the very next ring word after the ``CTRL`` write. From release 1.2 a
-  ``TRIM`` write while the monitor is enabled is refused: ``TRIM`` keeps its
-  value and ``ALARM`` bit 2 is set until software writes it with 1 or the
-  ring is reset. The word still returns with its response bit, so software
-  that must know reads ``ALARM`` after writing ``TRIM``.
+  the very next ring word after the ``CTRL`` write. A ``TRIM`` write while
+  the monitor is enabled is refused: ``TRIM`` keeps its value and ``ALARM``
+  bit 2 is set until software writes it with 1 or the ring is reset. The
+  word still returns with its response bit, so software that must know
+  reads ``ALARM`` after writing ``TRIM``.
 
 Alarm path
 ----------
@@ -500,19 +501,49 @@ and 2), the broadcast register ``throttle`` (edge 3), each partition's port
 register (edge 4) and its credit register (edge 5). No credit pulse leaves
 from edge 5 on, so the latency from the alarm to the last credit at any
 ``strmN_credit`` is 5 core cycles against a limit of 6. The top-level
-testbench measures 5 (run T14). The ring domain sees the alarm as a live bit
-and a sticky bit in the ``ALARM`` register.
+testbench measures 5 at 833.33 ps (``make bench``). The ring domain sees the
+alarm as a live bit and a sticky bit in the ``ALARM`` register.
 
 Release hold-off
-  From release 1.2 throttling stays on for 8 core cycles after the
-  synchronized alarm falls, so a droop alarm that chatters near its
-  threshold lets no credit leave between droops. Credits held by an alarm
-  therefore return 8 core cycles later than in release 1.1, one a cycle, and
-  an alarm that rises again within those cycles starts them again when it
-  falls. The rise is not delayed, and the alarm latency is unchanged. The
-  hold-off acts only while ``CTRL`` bit 1 is set. After a core reset the
-  path behaves as after an alarm that falls when the reset ends, so each
-  cull stage gets its first credit 8 core cycles later than in release 1.1.
+  Throttling stays on for 8 core cycles after the synchronized alarm falls,
+  so a droop alarm that chatters near its threshold lets no credit leave
+  between droops. Credits held by an alarm return one a cycle from the 13th
+  core edge after the alarm falls (5 for the alarm path and 8 for the
+  hold-off), and an alarm that rises again within those cycles starts them
+  again when it falls. The rise is not delayed, and the alarm latency stays
+  5 cycles. The hold-off acts only while ``CTRL`` bit 1 is set. After a core
+  reset the path behaves as after an alarm that falls when the reset ends,
+  so each cull stage gets its first credit 8 core cycles later than it
+  would without the hold-off.
+
+Gap between droops
+  The hold-off counts core cycles, so it is shorter in time at the 1.2 GHz
+  grade, and a gap between droops that release 1.2 held across may let
+  credits out. A gap at the monitor pin of 8 core periods or less never
+  lets a credit leave, and one of 9 periods or more always lets at least one
+  credit a stream leave. A gap in between lets one credit a stream leave or
+  none, as the phase of the core clock falls. *Crewel-SCU specification*,
+  Alarm, derives these bounds from the synchronizer and the count.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - hold-off, 8 cycles
+       - gap always held across
+       - gap that always lets a credit leave
+     * - 833.33 ps (1.2 GHz)
+       - 6.67 ns
+       - 6.67 ns or less
+       - 7.50 ns or more
+     * - 941.17 ps (1.0625 GHz, release 1.2)
+       - 7.53 ns
+       - 7.53 ns or less
+       - 8.47 ns or more
+
+  A monitor whose alarm can fall and rise again 7 ns later, for example,
+  was always held across in release 1.2 but can let one credit a stream
+  leave at 1.2 GHz.
 
 Scan
 ----
@@ -522,7 +553,7 @@ to 7 and then the top's own segment *k* to ``scan_out[k]``. The ring domain
 has one chain from ``ring_scan_in`` to ``ring_scan_out``. The kit's scan flop
 has only an inverted output, so a chain with an odd number of flops inverts.
 
-.. list-table:: Chains of the routed netlists (run T14)
+.. list-table:: Chains of release 1.2's routed netlists (run T14)
    :header-rows: 1
 
    * - chain
@@ -560,16 +591,13 @@ Each of these chains was shifted in simulation on the routed netlists from
 an unknown start, and repeated its input after exactly the length above
 (run T14). The spare flops are on no chain. The capture cycle and test patterns were not simulated.
 
-Release 1.2 leaves the chains as they are. Its four new registers sit on
-spare flops, which have no scan, so they stand off every chain:
-``spare_c00_16_dffhqnx1`` (``trim_refused``, ring clock) and
-``spare_c03_15_dffhqnx1``, ``spare_c03_17_dffhqnx1`` and
-``spare_c03_18_dffhqnx1`` (``holdoff_count``, core clock). The block falls
-short of full scan by these four of its 67,658 registers (0.006%). A stuck
-fault in their cones is not observed by scan, and a tester that loads the
-chains must expect ``throttle`` and ``ALARM`` bit 2 to follow these
-registers, which the chains neither set nor read; the core reset sets the
-count, and the ring reset clears ``trim_refused``.
+In release 1.2 the four registers of the trim lock and the hold-off
+(``trim_refused`` on the ring clock, the three bits of ``holdoff_count`` on
+the core clock) sat on spare flops without scan, off every chain. They are
+now ordinary registers, which synthesis makes scan flops like every other,
+so no register of the block stands off the chains. ``holdoff_count`` has no
+reset: the chains set it like any other flop, and the core reset loads it
+with 7.
 
 Spare cells
 -----------
@@ -585,14 +613,6 @@ not on the clock tree or on a scan chain. The chip's timing and power runs
 see them as cells with constant inputs. A metal-only fix inside the block is
 made on this release's base layers by the block's owners, not by the chip.
 
-Release 1.2 uses 27 of the top's spares (clusters ``c00`` to ``c04`` along
-the spine's west half) for metal revision 2, which the netlist names as
-before; their inputs now carry logic and their flops hang on the clock
-trees. The 792 left still keep every placed cell within 40 um of a cluster
-with a free spare, but a free ``NAND2``, ``NOR2`` or inverter is now up to
-88 to 127 um away from parts of the spine's west half, so a later fix there
-reaches farther.
-
 What was not checked
 --------------------
 
@@ -607,16 +627,16 @@ What was not checked
   of its 1,850 windows, and on five of the partition, each of 36 of its 180.
   The patched top of release 1.2 was judged on three draws, the sign-off
   run's and seeds 6 and 7 (runs T17 and T18), 685 of its 1,850 windows,
-  which hold 13 of the 29 10-um tiles in which the revision changed wires
-  (``make drc-windows``). The sign-off command does not say which windows
-  a draw took; the windows come from the clips that its runs keep.
+  which hold 13 of the 29 10-um tiles in which its metal revision changed
+  wires. The sign-off command does not say which windows a draw took; the
+  windows come from the clips that its runs keep.
 - The constraint that bounds the alarm from ``u_tvmon/alarm`` to its
   synchronizers names a pin that OpenSTA takes for no start point, so the
   sign-off command does not time that wire. Our own check gives the pin a
-  start point and times both paths against the bound at SS (run T14): the
-  ring's first stage is reached in 131.6 ps and the core's in 34.8 ps
-  against 940 ps. An OpenSTA run of the chip with the hand-off constraints
-  will not time this wire either.
+  start point and times both paths against the bound at SS. In release 1.2
+  (run T14) the ring's first stage is reached in 131.6 ps and the core's in
+  34.8 ps against 940 ps. At the grade the bound is 833 ps. An OpenSTA run
+  of the chip with the hand-off constraints will not time this wire either.
 - In shift mode an OpenSTA session on the stock Liberty leaves the registers
   behind clock gates unclocked, the partition's reference register among
   them. The shift SDCs were read on the netlists, but their budgets were
