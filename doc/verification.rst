@@ -45,6 +45,19 @@ and the testbench, and the testbench walks the survivors of the stream from
 the first one to build each expected beat. Dead lanes are driven with the
 inverted payload, so a dead lane that reaches the output is a mismatch.
 
+The ``trim`` and ``holdoff`` runs also read a script that one of the
+model's two cycle models writes:
+
+- ``RingNode`` holds the register map, the trim lock, ``ALARM`` bits 1 and
+  2 and ``ID``, and gives ``trim_ring.hex``: ring words with their expected
+  answers, ring resets and alarm pulses.
+- ``AlarmPath`` models the core reset and the alarm path edge by edge, and
+  gives ``holdoff_alarm.hex``: one row a core cycle with the alarm, the
+  reset port, ``CTRL`` bit 1 and the credits that the row allows (none, one
+  on every stream, or unchecked). With its hold-off turned off it models
+  the path without one, and in each scenario marked for it the generator
+  asserts that the hold-off releases the credits exactly 8 cycles later.
+
 .. list-table:: Segment flags
    :header-rows: 1
 
@@ -138,8 +151,10 @@ Checks
      - no stream ever holds more than 8 credits, and every stream holds
        exactly 8 at the end of a run
    * - alarm hold
-     - no credit from the fifth edge after the alarm rises until the fifth
-       edge after it falls, while throttling is enabled
+     - no credit from the fifth edge after the alarm rises until the 13th
+       edge after it falls (5 for the alarm path and 8 for the release
+       hold-off), while throttling is enabled; an alarm that rises again
+       within a hold extends that hold
    * - core reset
      - no credit from the fifth edge after ``rst_n`` falls until it rises,
        and ``out_valid`` low from the fifth edge until the first credit
@@ -285,14 +300,42 @@ Each run is one ``+test=NAME`` entry. Its case files are
      - Reset values of every register and of unused addresses; writes,
        read-only fields and write-1-to-clear; 96 back-to-back words mixing
        other nodes, answered words and served reads; monitor enable, trim
-       and captured code; a ring reset.
+       (written with the monitor disabled) and captured code; a ring reset.
      -
      - C4, ring node and monitor interface
+   * - ``trim``
+     - The ring script back to back: ``TRIM`` writes with the monitor
+       enabled and disabled, the ``TRIM`` write in the ring word right after
+       a ``CTRL`` write that clears or sets bit 0, writes of 1 to each
+       ``ALARM`` bit, reads of ``ALARM`` after every write near the
+       addresses and after words for other nodes or with the response bit,
+       a ring reset and the first word after it, and ``ID``.
+     -
+     - the trim lock, the sticky bit's set and clear and its reset, the
+       response bit of a refused word, ``ID`` 0x5C02
+   * - ``holdoff``
+     - Alarm scenarios from the alarm script, with the alarm driven a
+       quarter period after an edge, so that a gap of *n* cycles is sampled
+       low at exactly *n* edges: chatter with pulses of 1 to 3 cycles and
+       gaps of 3, 5, 7 and 8 cycles; gaps of 9 cycles; the same chatter with
+       ``CTRL`` bit 1 clear; bit 1 cleared 4 cycles after the fall (the ring
+       write placed in a chosen core cycle, which the bench checks); a core
+       reset with the alarm low and one with the alarm held through it.
+     -
+     - credits held through gaps of up to 8 cycles, exactly one credit on
+       every stream in each gap of 9, the first credit 13 cycles (5 + 8)
+       after the alarm port's last fall, the hold-off with throttling
+       disabled, and the credits after a core reset
    * - ``workload`` at width 8
      - The ``workload`` run on a build with ``SCU_SCATTER_WIDTH`` = 8
        (``make bench-w8``, outside CI).
      - ``accept_ppm`` of 500,000
      - R4
+
+The testbench, the model and the case files are release 1.2's. On release
+1.1's RTL, which has neither the trim lock nor the release hold-off and
+reads ``ID`` 0x5C01, that testbench failed the runs ``alarm``, ``order``,
+``resets``, ``ring``, ``trim`` and ``holdoff``.
 
 Figures
 -------
@@ -304,7 +347,7 @@ Figures
      - run
      - goal
      - specification
-     - measured on the RTL
+     - measured on the RTL at 833.33 ps
    * - ``accept_ppm``
      - ``workload``
      - at least 1,000,000
@@ -326,20 +369,26 @@ Figures
      - 5
      - 5
 
-The ten runs take about 1.6 s together in the simulator at full size, for
-about 47,000 core cycles. The RTL line and branch coverage of the ten runs
-is 100%, both for the partition (248 lines, 82 branches) and for the top
-with its partitions (518 lines, 185 branches).
+The twelve runs take about 2.0 s together in the simulator at full size,
+for about 50,000 core cycles (``make bench``). The top's RTL with its
+partitions is release 1.2's but for one comment, and on it the top's
+sign-off in run T16 measured 100% line and branch coverage of the twelve
+runs (530 lines, 192 branches). The partition's figure is older: before
+its banks' clocks were gated, ahead of release 1.0, the ten runs covered
+100% of its lines (248) and branches (82). The sign-off command's coverage
+check has not been run on the mainline at 833.33 ps.
 
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic for each configuration, and runs the ten runs on each. In the
-partition's configuration a mutant changes the module ``scu_partition``, and
-so all eight partitions of the top at once. In the top's configuration it
-sits in one instance (for example ``u_part1.u_ring_write``), so runs in which
-every stream carries traffic are needed to reach it.
+control logic for each configuration, and runs the twelve runs on each. It
+draws from the whole RTL, the trim lock and the release hold-off included.
+In the partition's configuration a mutant changes the module
+``scu_partition``, and so all eight partitions of the top at once. In the
+top's configuration it sits in one instance (for example
+``u_part1.u_ring_write``), so runs in which every stream carries traffic are
+needed to reach it.
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +397,18 @@ every stream carries traffic are needed to reach it.
      - all modules
      - control logic
      - bars
+     - measured on
    * - ``scu_partition``
      - 29 of 30
      - 19 of 20
      - 26 of 30, 14 of 20
+     - the ten runs, before the banks' clocks were gated (ahead of
+       release 1.0)
    * - ``crewel_scu``
      - 28 of 30
      - 19 of 20
      - 26 of 30, 14 of 20
+     - release 1.2's RTL with the twelve runs (run T16)
 
 Three survivors of earlier runs are now caught by the segments named here.
 
@@ -670,96 +723,14 @@ Not covered
   random segments vary gaps, survivor counts, ``end`` and ``out_ready``
   instead.
 
-Release 1.2
------------
-
-Release 1.2 changes the ring node and the alarm path of the top (*Crewel-SCU
-specification*, Alarm and Register ring and monitor). Its changes to the
-testbench, the model and the case files are part of the patch
-``eco/r2/function.patch``, like those of the RTL, and run on the patched copy
-(``make bench-eco``, and the top's sign-off through its design file
-``designs/crewel_scu_r2.json``). The partition's sign-off keeps release
-1.1's bench and runs.
-
-The model gains two cycle models. ``RingNode`` holds the register map, the
-trim lock, ``ALARM`` bits 1 and 2 and ``ID``, and ``gen_cases.py`` writes
-from it ``trim_ring.hex``, a script of ring words with their expected
-answers, ring resets and alarm pulses. ``AlarmPath`` models the core reset
-and the alarm path edge by edge, with an option that gives release 1.1, and
-writes ``holdoff_alarm.hex``: one row a core cycle with the alarm, the reset
-port, ``CTRL`` bit 1 and the credits that the row allows (none, one on
-every stream, or unchecked). The generator asserts that release 1.2 releases
-the credits exactly 8 cycles later than release 1.1 in every scenario.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 50 38
-
-   * - run
-     - stimulus
-     - covers
-   * - ``trim``
-     - The ring script back to back: ``TRIM`` writes with the monitor
-       enabled and disabled, the ``TRIM`` write in the ring word right after
-       a ``CTRL`` write that clears or sets bit 0, writes of 1 to each
-       ``ALARM`` bit, reads of ``ALARM`` after every write near the
-       addresses and after words for other nodes or with the response bit,
-       a ring reset and the first word after it, and ``ID``.
-     - the trim lock, the sticky bit's set and clear and its reset, the
-       response bit of a refused word, ``ID`` 0x5C02
-   * - ``holdoff``
-     - Alarm scenarios from the alarm script: pulses and gaps shorter than
-       the hold-off, gaps of 9 cycles that let exactly one credit out, the
-       same chatter with ``CTRL`` bit 1 clear, bit 1 cleared 4 cycles after
-       the fall (the ring write placed in a chosen core cycle, which the
-       bench checks), a core reset with the alarm low and one with the alarm
-       held through it.
-     - credits held through the chatter, the first credit 8 cycles later
-       than in release 1.1 after the last fall (the alarm port's fall plus
-       the 5 edges of the alarm path plus 8), the hold-off with throttling
-       disabled, and the credits after a core reset
-
-Earlier runs whose expectation the change alters were changed, and nothing
-else:
-
-- ``ring`` and ``resets`` expect ``ID`` 0x5C02.
-- ``ring`` disables the monitor around the ``TRIM`` write that it made
-  while the monitor converted, and ``resets`` writes ``TRIM`` before it
-  enables the monitor, since a write with the monitor enabled is refused.
-- Every run forbids credits until 5 + 8 cycles after the alarm port falls
-  (5 before), and an alarm that rises again within a hold extends that
-  hold, so the window check covers the merged hold. This tightens the
-  ``alarm`` and ``order`` runs.
-- The ``alarm`` run waits 8 cycles longer after the alarm falls following a
-  core reset, so that its margin stays 12 cycles.
-
-With release 1.1's RTL in the patched bench, the runs ``alarm``, ``order``,
-``resets``, ``ring``, ``trim`` and ``holdoff`` fail. Every new RTL line is
-reached by the runs, and both arms of each new ``if``: a line-coverage
-build of the simulator, made by hand outside ``make``, showed it, and the
-sign-off command's coverage check judges it in every sign-off run.
-
-``make eco-mutants`` runs the bench on 43 mutants of the lines that the
-patch adds or changes in the RTL (``tests/cases/r2_mutants.txt`` in the
-patch: operators, constants and conditions inverted or stuck, terms dropped,
-a lost reset), each built from a copy of the revised RTL, and every run must
-pass on the unchanged copy first. Each mutant must make a run fail or hang.
-Two survived the first version of the ``trim`` script (``served`` dropped
-from the write decode and from the clear), which now reads ``ALARM`` after
-every word that is not served and after writes near its address, and no
-longer lets a write of 0xFFFF clear bit 2 before the refusal is read.
-``make eco-mutants-bad`` gives the check a mutant that changes nothing, which
-must survive and fail it.
-
 Running
 -------
 
 .. code-block:: sh
 
    make cases      # regenerate tests/cases from the model
-   make bench      # build in build/bench and run the ten runs
+   make bench      # build in build/bench and run the twelve runs at 833.33 ps
    make bench-w8   # width-8 build, workload run
-   make bench-eco  # the twelve runs of release 1.2 on the patched copy
 
 A run passes when its last line is ``BENCH PASS``. Each run prints its
 figure as ``FIGURE name N`` and ``FIGURE cycles N``, and each failure as a
@@ -839,7 +810,7 @@ Alarm wire
 ----------
 
 The constraints bound the wire from the monitor's alarm pin to the core's
-and the ring's synchronizer first stages by one core period (940 ps), but
+and the ring's synchronizer first stages by one core period (833 ps), but
 the pin has no timing arc and OpenSTA takes it for no start point, so the
 sign-off command times nothing there. ``make alarm-wire`` reads the top's
 routed netlist and parasitics at SS with the committed functional
