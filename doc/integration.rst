@@ -106,9 +106,9 @@ straps are the supply pins. In release 1.2 there are 136 for each rail,
 1.6 um wide, each rail every 5.4 um and the two rails 2.7 um apart, and
 the block's M8 straps run across them, 1.6 um wide on the same pitch (45
 for VDD and 46 for VSS). The abstract gives the M8 straps as further ports
-of the VDD and VSS pins. A chip router
-therefore keeps its other nets off them, and a chip grid on M8 may join them
-on its own rail. Up to release 1.0 the abstract left them out.
+of the VDD and VSS pins. A chip router therefore keeps its other nets off
+them, and a chip grid on M8 may join them on its own rail. Up to release
+1.0 the abstract left them out.
 
 Clocks and port budgets
 -----------------------
@@ -150,11 +150,11 @@ leaves the gated registers unclocked in shift mode and would move the mean.
 The sign-off command times those registers.
 
 Flat timing of both levels reads the same constraints on the flat netlist,
-counts the ports from the pins that the top's sign-off chose, and passes in
-both modes. On release 1.2's layouts at 941.17 ps (run T17) its worst
-slack with ports included is +27.8 ps for setup at SS and +5.6 ps for hold
-at FF, and at TT +148.6 ps and +11.0 ps (release 1.1, run T14: +27.8, +5.8,
-+148.8 and +11.0 ps).
+counts the ports from the pins that the top's sign-off chose, and passed in
+both modes on release 1.2's layouts. There, at 941.17 ps (run T17), its
+worst slack with ports included is +27.8 ps for setup at SS and +5.6 ps for
+hold at FF, and at TT +148.6 ps and +11.0 ps (release 1.1, run T14: +27.8,
++5.8, +148.8 and +11.0 ps).
 
 The path that bounds the stream inputs runs from a stream's ``valid``
 through the top's input buffer, a hold buffer and the partition's input
@@ -440,9 +440,9 @@ Monitor
 The monitor (18 x 14 um) sits in the spine a third of the way in from the
 west edge, with its pins north, under a 4 um placement halo on every side
 (at (237.24, 103.92) um in release 1.2, run T14). Its LEF blocks M1 to M5
-over its body, and signals pass over it on M6 and M7. Its layout comes from the analog team: the block's GDS
-holds an empty cell ``tv_monitor``, which the chip must replace with that
-team's GDS. Its timing and abstract views are the ones the block was built
+over its body, and signals pass over it on M6 and M7. Its layout comes from
+the analog team: the block's GDS holds an empty cell ``tv_monitor``, which
+the chip must replace with that team's GDS. Its timing and abstract views are the ones the block was built
 with, written from the data sheet. They give one set of arcs for every
 corner (setup 120 ps, hold 40 ps, clock to output 300 ps on ``ring_clk``),
 which the constraints derate by 10% both ways.
