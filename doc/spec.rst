@@ -382,7 +382,8 @@ Gap between droops
   credit leave, and one in between lets one credit a partition leave or
   none. A transition inside the first stage's setup and hold window may be
   taken at either edge, which moves these bounds by no more than that
-  window.
+  window. All of this assumes alarm throttling enabled, credits owed and no
+  tag-window hold.
 
   .. list-table::
      :header-rows: 1
