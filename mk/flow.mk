@@ -232,7 +232,7 @@ PARTITION_SIGNOFF := build/signoff/scu_partition
 # --release applies the release bars.
 SIGNOFF_FLAGS ?=
 PARTITION_SIGNOFF_INPUTS = $(PARTITION_NETLIST) $(PARTITION_FINAL)/scu_partition.def $(PARTITION_FINAL)/scu_partition.gds \
-	signoff/scu_partition.toml signoff/scu_partition.limits.toml signoff/scu_partition.budget.toml signoff/pending \
+	signoff/scu_partition.toml signoff/scu_partition.limits.toml signoff/scu_partition.budget.toml tb/pending \
 	designs/scu_partition.json $(PARTITION_SDC) $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv ip/*/*.lef ip/*/*.lib tests/cases/*))
 
 $(PARTITION_BUILD)/signoff/inputs.sha: $(PARTITION_FINAL)/scu_partition.gds FORCE

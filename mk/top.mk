@@ -212,7 +212,7 @@ gds-top: $(TOP_FINAL)/timing.rpt doc/images/crewel_scu.png
 # The whole run takes long and much memory: one at a time on the machine.
 TOP_SIGNOFF := build/signoff/crewel_scu
 TOP_SIGNOFF_INPUTS = $(TOP_NETLIST) $(TOP_FINAL)/crewel_scu.def $(TOP_FINAL)/crewel_scu.gds \
-	signoff/crewel_scu.toml signoff/crewel_scu.limits.toml flow/crewel_scu/bump_sources.toml designs/crewel_scu.json \
+	signoff/crewel_scu.toml signoff/crewel_scu.limits.toml flow/crewel_scu/bump_sources.toml designs/crewel_scu.json tb/pending \
 	$(TOP_SDC) $(MONITOR_VIEWS) $(PARTITION_LEF) $(PARTITION_GDS) $(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) \
 	$(PARTITION_VIEW_DIR)/scu_partition_TT.lib $(sort $(wildcard rtl/*.sv rtl/*.svh tb/*.sv ip/*/*.sv tests/cases/*))
 

@@ -77,11 +77,23 @@ report_clock_skew -setup -corner slow >> $report
 report_clock_skew -hold -corner fast >> $report
 report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report
 report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $report
-section "retirement select loop" -path_delay max -corner slow -from [get_cells u_retire.*] -to [get_cells u_retire.*]
-section "merge across the spine" -path_delay max -corner slow \
-  -through [get_pins {u_part*/rd_lanes[*] u_part*/rd_alive[*] u_part*/rd_last}]
-section "output stage, from out_ready" -path_delay max -corner slow -from [get_ports out_ready]
-section "output stage, output register to port" -path_delay max -corner slow -to [get_ports out_*]
 section "worst setup path" -path_delay max -corner slow
 section "worst hold path" -path_delay min -corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# PATH CLASSES
+source $::env(PROJECT_ROOT)/flow/common/path_classes.tcl
+path_classes $report [list \
+  "read-out spine, partition to half register" {-through [get_pins {u_part*/rd_lanes[*] u_part*/rd_alive[*] u_part*/rd_last}]} \
+  "read-out spine, half register to output stage" {-from [get_cells {u_merge.west_* u_merge.east_* u_merge.half_*}]} \
+  "retirement select loop" {-from [get_cells u_retire.*] -to [get_cells u_retire.*]} \
+  "out_ready into the output stage and beat count" {-from [get_ports out_ready]} \
+  "output register to port" {-to [get_ports out_*]} \
+  "stream inputs into the partitions" {-from [get_ports strm*]} \
+  "stream credits" {-to [get_ports strm*]} \
+  "descriptor and bound ports into the top" {-through [get_pins {u_part*/desc_valid u_part*/desc_tag[*] u_part*/desc_count[*] u_part*/bound_*}]} \
+  "grant, credit, throttle and reset into the partitions" {-to [get_pins {u_part*/rd_grant u_part*/desc_credit u_part*/throttle u_part*/rst_n}]} \
+  "crossings and asynchronous inputs" {-from [list [get_clocks ring_clk] [get_ports {rst_n ring_rst_n}] [get_pins u_tvmon/alarm]] -to [get_clocks clk]} \
+  "core to ring crossing" {-from [get_clocks clk] -to [get_clocks ring_clk]} \
+  "ring clock domain" {-from [get_clocks ring_clk] -to [get_clocks ring_clk]} \
+]

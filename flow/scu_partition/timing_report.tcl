@@ -58,3 +58,17 @@ report_checks -path_delay min -corner fast -group_path_count 20 -format end >> $
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# PATH CLASSES
+source $::env(PROJECT_ROOT)/flow/common/path_classes.tcl
+path_classes $report [list \
+  "tail-pointer loop" {-from [get_cells u_slot_alloc.tail*] -to [get_cells u_slot_alloc.tail*]} \
+  "stream inputs" {-from [get_ports {in_valid in_lanes[*] in_alive[*] in_tag[*] in_end}]} \
+  "stream inputs into the input FIFO's clock gates" {-from [get_ports in_*] -to [get_pins u_in_port.*/ENA]} \
+  "credit output" {-to [get_ports in_credit]} \
+  "grant into the bank reads" {-from [get_ports rd_grant]} \
+  "throttle, descriptor credit and reset inputs" {-from [get_ports {throttle desc_credit rst_n}]} \
+  "read-out outputs" {-to [get_ports {rd_lanes[*] rd_alive[*] rd_last}]} \
+  "descriptor and bound outputs" {-to [get_ports {desc_* bound_*}]} \
+  "register to register" {-from [all_registers] -to [all_registers]} \
+]
