@@ -120,6 +120,7 @@ module scu_merge (
   logic       out_load;
   logic       skid_push;
   logic       skid_pop;
+  logic       skid_capture;
   logic [2:0] skid_count;
   logic [6:0] skid_write;   // one-hot write entry
   logic [6:0] skid_read;    // one-hot read entry
@@ -130,6 +131,12 @@ module scu_merge (
   assign skid_pop = stage_free & !skid_empty;
   assign skid_push = arrival_valid & !(stage_free & skid_empty);
   assign beat_sent = out_valid & out_ready;
+
+  // A beat is written into the free entry whenever it may have to wait, and
+  // out_ready only decides whether the entry is kept. out_ready arrives late
+  // and the entries' clock gates see the clock early, so it stays off their
+  // enables. The extra writes land in a free entry of an empty skid buffer.
+  assign skid_capture = arrival_valid & (out_valid | !skid_empty);
 
   // out_ready arrives late in the cycle, so the count is formed for both of its values and
   // out_ready only selects.
@@ -182,7 +189,7 @@ module scu_merge (
 
     scu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (skid_push & skid_write[i]),
+      .enable    (skid_capture & skid_write[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
