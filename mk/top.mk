@@ -81,7 +81,7 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_BUILD)/place/inputs.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
 		$(PARTITION_FAST_LIB) flow/crewel_scu/spine_chains.tcl flow/crewel_scu/regions.tcl flow/crewel_scu/global_place_finish.tcl \
-		flow/crewel_scu/scan_stitch.tcl flow/crewel_scu/repair_place.tcl \
+		flow/crewel_scu/scan_stitch.tcl flow/crewel_scu/repair_place.tcl tools/spine_layers.tcl \
 		-- "$(ROUTER_VERSION)" "$(TOP_PLACE_CORES)"
 
 # One round of setup repair follows detailed placement, and the clock tree

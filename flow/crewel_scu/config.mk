@@ -71,6 +71,8 @@ export SCU_SPARE_CLUSTERS = \
 # The read-out ORs become chains along the spine. The output register keeps
 # to the spine's east edge and the ring node to its west end.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spine_chains.tcl
+export SCU_SPINE_LAYERS = M4-M6
+export SCU_SPINE_LAYERS_TCL = $(PROJECT_ROOT)/tools/spine_layers.tcl
 export SCU_OUTPUT_REGISTER_LENGTH = 20
 export SCU_RING_NODE_LENGTH = 40
 export PLACE_DENSITY = 0.55

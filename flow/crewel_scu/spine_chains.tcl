@@ -44,3 +44,41 @@ utl::info FLW 945 "$chains four-way ORs of partition outputs made chains along t
 
 # REGIONS
 source $::env(FLOW_DIR)/regions.tcl
+
+# READ-OUT BUS LAYERS
+# The bus runs west to east on M4 and M6, with M5 for the hops to the
+# partitions' pins: on the layers that the router chose, M2 and M3 among
+# them, its repeated wire took 1.3 ps/um against 0.33 ps/um on the best
+# layers, and the spine stage missed by 100 ps. The bus is the partitions'
+# read-out nets, the chains, and the half registers' outputs with the merge
+# gates behind them.
+set spine_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "scu_partition"} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^rd_(lanes|alive|last)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        dict set spine_nets [[$iterm getNet] getName] 1
+      }
+    }
+  } elseif {[regexp {_chain[123]$} $name]} {
+    dict set spine_nets [[[$inst findITerm Y] getNet] getName] 1
+  } elseif {[regexp {^u_merge\.(west|east)_(lanes|alive)\[} $name]} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      dict set spine_nets [[$iterm getNet] getName] 1
+      foreach load [[$iterm getNet] getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$master isSequential] || [$master isBlock]} continue
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            dict set spine_nets [[$output getNet] getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set spine_nets [dict keys $spine_nets]
+utl::info FLW 946 "read-out bus: [llength $spine_nets] nets kept to $::env(SCU_SPINE_LAYERS)"
+source $::env(SCU_SPINE_LAYERS_TCL)
