@@ -224,6 +224,18 @@ def trace_chain(design, nets, start_port, end_port, partitions):
     return None
 
 
+def scan_flops(design, nets):
+    """Scan flops but the spares, whose clock a tie cell drives."""
+    flops = set()
+    for name, record in design["components"].items():
+        if not record[0].startswith("SDF"):
+            continue
+        clock = design["nets"].get(nets.get((name, "CLK")), {"connections": []})["connections"]
+        if not any(design["components"].get(inst, ("",))[0].startswith("TIE") for inst, _ in clock):
+            flops.add(name)
+    return flops
+
+
 # CHECKS
 class Report:
     def __init__(self):
@@ -279,10 +291,10 @@ def check_partition(report, design, macros, config, config_path):
         traced = trace_chain(design, nets, f"scan_in[{chain}]", f"scan_out[{chain}]", set())
         complete &= traced is not None
         on_chain += traced[0] if traced else []
-    scan_flops = {name for name, record in design["components"].items() if record[0].startswith("SDF")}
-    report.check(complete and chains == CORE_CHAINS and set(on_chain) == scan_flops
-                 and len(on_chain) == len(scan_flops),
-                 f"partition scan: {chains} chains hold {len(on_chain)} of {len(scan_flops)} scan flops, each once")
+    flops = scan_flops(design, nets)
+    report.check(complete and chains == CORE_CHAINS and set(on_chain) == flops
+                 and len(on_chain) == len(flops),
+                 f"partition scan: {chains} chains hold {len(on_chain)} of {len(flops)} scan flops, each once")
 
 
 def check_top(report, design, macros, config, config_path):
@@ -386,11 +398,11 @@ def check_top(report, design, macros, config, config_path):
         on_chain += traced[0] if traced else []
     traced = trace_chain(design, nets, "ring_scan_in", "ring_scan_out", set())
     ring_flops = traced[0] if traced else None
-    scan_flops = {name for name, record in components.items() if record[0].startswith("SDF")}
-    ring_domain = {name for name in scan_flops if nets.get((name, "CLK")) == ring_clock}
-    report.check(order_ok and set(on_chain) == scan_flops - ring_domain and len(on_chain) == len(set(on_chain)),
+    flops = scan_flops(design, nets)
+    ring_domain = {name for name in flops if nets.get((name, "CLK")) == ring_clock}
+    report.check(order_ok and set(on_chain) == flops - ring_domain and len(on_chain) == len(set(on_chain)),
                  f"top scan: {chains} core chains through partitions 0 to 7 hold {len(on_chain)} of "
-                 f"{len(scan_flops - ring_domain)} core scan flops, each once")
+                 f"{len(flops - ring_domain)} core scan flops, each once")
     report.check(ring_flops is not None and set(ring_flops) == ring_domain,
                  f"top scan: the ring chain holds {len(ring_flops or [])} of {len(ring_domain)} "
                  "ring-domain scan flops")

@@ -177,8 +177,25 @@ def trace_design(path, chains, blocks, ring, allowed=()):
         for item in visited:
             on_chain[item] = on_chain.get(item, 0) + 1
 
-    # Every scan flop and every block's chain lies on exactly one chain.
-    flops = [instance for instance, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
+    # Flops whose clock a tie cell drives are idle spares, scan flops among
+    # them, and stand off every chain until a revision uses them.
+    drivers = {}
+    for instance, (cell, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            if pin in OUTPUT_PINS:
+                for net in nets:
+                    drivers[net] = cell
+    idle = []
+    for instance, (cell, pins) in sorted(netlist.instances.items()):
+        if not (SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell)):
+            continue
+        clock = pins.get("CLK", [None])[0]
+        if TIE.match(drivers.get(netlist.aliases.get(clock, clock), "")):
+            idle.append(instance)
+
+    # Every other scan flop and every block's chain lies on exactly one chain.
+    flops = [instance for instance, (cell, _) in netlist.instances.items()
+             if SCAN_FLOP.match(cell) and instance not in idle]
     off_chain = [flop for flop in flops if on_chain.get(flop, 0) != 1]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops on no chain or several, such as {off_chain[0]}")
@@ -190,24 +207,10 @@ def trace_design(path, chains, blocks, ring, allowed=()):
                 if on_chain.get(f"{instance}/scan_in[{index}]", 0) != 1:
                     failures.append(f"{instance} chain {index} is on no chain or several")
 
-    # Flops without scan: a spare whose clock is tied is idle; any other is a
-    # register off every chain, and must be one of those allowed.
-    drivers = {}
-    for instance, (cell, pins) in netlist.instances.items():
-        for pin, nets in pins.items():
-            if pin in OUTPUT_PINS:
-                for net in nets:
-                    drivers[net] = cell
-    idle = []
-    off_scan = []
-    for instance, (cell, pins) in sorted(netlist.instances.items()):
-        if not PLAIN_FLOP.match(cell):
-            continue
-        clock = pins.get("CLK", [None])[0]
-        if TIE.match(drivers.get(netlist.aliases.get(clock, clock), "")):
-            idle.append(instance)
-        else:
-            off_scan.append(instance)
+    # A flop without scan that is not idle is a register off every chain, and
+    # must be one of those allowed.
+    off_scan = [instance for instance, (cell, _) in sorted(netlist.instances.items())
+                if PLAIN_FLOP.match(cell) and instance not in idle]
     unlisted = [instance for instance in off_scan if instance not in allowed]
     if unlisted:
         failures.append(f"{len(unlisted)} registers without scan that are not allowed, such as {unlisted[0]}")
@@ -247,7 +250,7 @@ def main():
         failures.append(f"the chains hold {total} flops of {design['flops']}")
     print(f"{design['flops']} scan flops on {len(design['chains'])} chains")
     if design["idle"]:
-        print(f"{len(design['idle'])} spare flops with tied clocks, no registers")
+        print(f"{len(design['idle'])} spare flops with tied clocks, on no chain")
     if design["off_scan"]:
         registers = design["flops"] + len(design["off_scan"])
         print(f"{len(design['off_scan'])} registers off every chain ({arguments.off_scan_reason or 'no reason given'}): "

@@ -37,7 +37,7 @@ set items {}
 set spare_clocks 0
 foreach line [concat $lines [list "END"]] {
   if {$line eq "" || [string match {[ \t]*} $line]} {
-    if {[string match "*unclocked register*" $heading] && [regexp {^\s+spare_c[0-9]+_[0-9]+_dffhqnx1/CLK$} $line]} {
+    if {[string match "*unclocked register*" $heading] && [regexp {^\s+spare_c[0-9]+_[0-9]+_sdfhx1/CLK$} $line]} {
       incr spare_clocks
     } else {
       lappend items $line

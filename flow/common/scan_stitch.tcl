@@ -28,10 +28,11 @@ proc inner_net {port_name direction} {
 # FLOPS BY PLACE
 # Flops are split into equal groups from north to south, one a chain. Each
 # chain runs east along the upper half of its group and back west along the
-# lower half, so it starts and ends near its pins on the west edge.
+# lower half, so it starts and ends near its pins on the west edge. Spare scan
+# flops keep their inputs on their cluster's ties and stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y [$inst getName]]
   }

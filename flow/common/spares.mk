@@ -4,12 +4,17 @@
 # It is sized for the fixes that a metal-only change is expected to make here:
 # a credit or port condition (NAND, NOR, AOI and OAI gates, an inverter), a
 # select or merge term (AO22 or OA22 with an inverter is a 2:1 multiplexer),
-# a tag or parity compare (XOR2), a buffer to repair a longer wire, and up to
-# four registers for a delayed or held bit of the ring or the port logic.
+# a tag or parity compare (XOR2), a buffer to repair a longer wire, and
+# registers for a delayed or held bit of the ring or the port logic.
+# The registers are scan flops, so that a revision can splice a new register
+# into a chain and keep full scan. A plain flop would do nothing that an
+# unstitched scan flop cannot, so none is kept. Two a cluster keep the share
+# of cells under 2% in the top, and a fix of up to four registers (release
+# 1.2 needed four) takes them from two neighbouring clusters.
 export SCU_SPARE_MIX = \
   INVx2_ASAP7_75t_L 1 INVx4_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
   NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
   AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 \
-  OA22x2_ASAP7_75t_L 1 DFFHQNx1_ASAP7_75t_L 4
+  OA22x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 2
 export SCU_SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 export SCU_SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L

@@ -8,8 +8,9 @@
 # and TIELO for the rest, the flops' clocks and data too; every output stays
 # open. Spares are fixed (FIRM, FIXED in DEF) and marked do-not-touch, as are their tie nets, so
 # that no repair, resizing or buffering step moves, sizes or removes them.
-# The flops are plain DFFHQN cells, and the scan swap before this step and
-# the stitching after it take SDFH cells only, so no spare joins a chain.
+# The flops are SDFH scan flops with SE and SI tied low as well. The
+# stitching after placement passes over every spare_ instance, so no spare
+# joins a chain until a revision splices one in.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

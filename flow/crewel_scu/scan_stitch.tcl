@@ -53,11 +53,13 @@ proc serpentine {group} {
 }
 
 # FLOPS BY DOMAIN
+# Spare scan flops stay off the chains.
 set ring_clock [[$block findBTerm ring_clk] getNet]
 set core_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set entry [list $inst $x $y [$inst getName]]
   if {[[$inst findITerm CLK] getNet] eq $ring_clock} {

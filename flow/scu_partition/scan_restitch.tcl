@@ -24,10 +24,10 @@ proc chain_sink {port_name} {
 
 # LEAVES
 # Flops are grouped by the net on their clock pin, and each group stands at
-# the mean place of its flops.
+# the mean place of its flops. Spare scan flops stay off the chains.
 set leaf_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     dict lappend leaf_flops [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y [$inst getName]]
   }
