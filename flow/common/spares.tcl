@@ -62,6 +62,26 @@ foreach blockage [$block getBlockages] {
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Keep-outs that no cluster centre may fall on: macros with their halos, and
+# blockages. The search below would otherwise push such a cluster to any
+# free rows within reach and leave a gap where its centre was given.
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || ![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    lappend keep_outs [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lappend keep_outs [list [$inst getName] [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_outs [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 proc is_free {x0 y0 x1 y1} {
   foreach box $::spare_local {
     lassign $box bx0 by0 bx1 by1
@@ -109,6 +129,12 @@ foreach centre $::env(SCU_SPARE_CLUSTERS) {
   set cx [expr {round($cx * $dbu)}]
   set cy [expr {round($cy * $dbu)}]
   set prefix [format "spare_c%02d" $cluster]
+  foreach keep_out $keep_outs {
+    lassign $keep_out owner bx0 by0 bx1 by1
+    if {$cx >= $bx0 && $cx <= $bx1 && $cy >= $by0 && $cy <= $by1} {
+      utl::error FLW 984 "spare cluster $cluster centre $centre lies on $owner"
+    }
+  }
 
   # Only what lies near the centre can stand in the cluster's way.
   set reach [expr {40 * $dbu}]
