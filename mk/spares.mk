@@ -2,22 +2,23 @@
 
 # SPARE CELLS
 # Each level's placed and final layouts are held to the spare clusters that
-# the floorplan made: the mix, the ties and the spread (every placed standard
-# cell within 40 um of a cluster). The final layout must also keep every
-# spare of the placed one, and the spares must make 1 to 2% of its cells,
-# taps and fill aside; at placement the tree and the repairs have not yet
-# added theirs, so the share is only printed there.
+# the floorplan made: the mix, the ties and the spread (a free NAND2, NOR2,
+# inverter and flop within 40 um of every placed cell). The final layout must
+# also keep every spare of the placed one, and the spares must make 1 to 2%
+# of its cells, taps and fill aside; at placement the tree and the repairs
+# have not yet added theirs, so the share is only printed there.
 include flow/common/spares.mk
 
-SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+# The partition's abstract is the one that the top was built on
+# (PARTITION_VIEW_DIR), which top.mk sets after this file is read.
+SPARE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeregfile_128x64.lef) \
-	$(PARTITION_VIEWS_DIR)/scu_partition.lef ip/tv_monitor/tv_monitor.lef
+	$(PARTITION_LEF) ip/tv_monitor/tv_monitor.lef
 SPARE_LIMIT_UM := 40
 SPARE_SHARE_PCT := 1 2
 SPARE_CHECK = python3 scripts/check_spares.py --lef $(SPARE_LEFS) --mix "$(SCU_SPARE_MIX)" \
 	--ties $(SCU_SPARE_TIE_HIGH) $(SCU_SPARE_TIE_LOW) --limit $(SPARE_LIMIT_UM)
-SPARE_DEFS := build/scu_partition/place/scu_partition.def build/scu_partition/final/scu_partition.def \
-	build/crewel_scu/place/crewel_scu.def build/crewel_scu/final/crewel_scu.def
+SPARE_PLACED_DEFS := build/scu_partition/place/scu_partition.def build/crewel_scu/place/crewel_scu.def
 SPARE_WORK := build/spares
 
 # The spares' power comes from each sign-off run's table by instance, which
@@ -40,22 +41,30 @@ $(SPARE_WORK)/%.txt: scripts/check_spares.py flow/common/spares.mk $(PARTITION_V
 check-spares: $(SPARE_WORK)/scu_partition.txt $(SPARE_WORK)/crewel_scu.txt
 	@cat $^
 
-# The same check on each level's placed layout with one cluster taken out: a
-# corner cluster of the partition and a cluster of the top's south band. Each
-# must fail on the spread alone.
-SPARE_BAD_CLUSTERS := scu_partition:00 crewel_scu:13
+# BAD INPUTS
+# Each level's placed layout is checked again with cells of some clusters cut
+# out. Without the whole clusters it must fail on the spread and on nothing
+# else. Without their flops it must fail on the spread of flops, and may fail
+# on those clusters' mix, but the other kinds must still pass. The partition's
+# clusters are close enough that the loss of any one leaves every cell within
+# the limit, so its two north-west clusters go. The top loses the cluster east
+# of the monitor.
+SPARE_BAD := scu_partition:04+08 crewel_scu:05
 
-check-spares-bad: $(SPARE_DEFS) scripts/check_spares.py
+# Cut and check the level:clusters in $$entry: $(call spare_bad,WHAT,PATTERN,MUST FAIL,MAY FAIL)
+spare_bad = level=$${entry%%:*}; clusters=$${entry\#\#*:}; clusters=$${clusters//+/|}; \
+	case=$(SPARE_WORK)/bad/$${level}_$(1); \
+	grep -Ev "^ *- spare_c($$clusters)_$(2)" build/$$level/place/$$level.def > $$case.def; \
+	cmp -s build/$$level/place/$$level.def $$case.def && { echo "check-spares-bad: nothing cut from $$level"; exit 1; }; \
+	if $(SPARE_CHECK) --level "$$level without the $(1) of c$$clusters" --def $$case.def > $$case.txt; then \
+	  cat $$case.txt; echo "check-spares-bad: $$level passed without the $(1) of c$$clusters"; exit 1; \
+	fi; \
+	cat $$case.txt; \
+	grep -Eq "^FAIL ($(3)):" $$case.txt || { echo "check-spares-bad: $$level did not fail on $(3)"; exit 1; }; \
+	! grep "^FAIL" $$case.txt | grep -Ev "^FAIL ($(4)):" || { echo "check-spares-bad: other failures"; exit 1; }
+
+check-spares-bad: $(SPARE_PLACED_DEFS) scripts/check_spares.py
 	mkdir -p $(SPARE_WORK)/bad
-	@for entry in $(SPARE_BAD_CLUSTERS); do \
-	  level=$${entry%%:*}; cluster=$${entry##*:}; \
-	  grep -v "^ *- spare_c$${cluster}_" build/$$level/place/$$level.def > $(SPARE_WORK)/bad/$$level.def; \
-	  if $(SPARE_CHECK) --level "$$level without cluster c$$cluster" --def $(SPARE_WORK)/bad/$$level.def \
-	      > $(SPARE_WORK)/bad/$$level.txt; then \
-	    cat $(SPARE_WORK)/bad/$$level.txt; echo "check-spares-bad: $$level passed without cluster c$$cluster"; exit 1; \
-	  fi; \
-	  cat $(SPARE_WORK)/bad/$$level.txt; \
-	  grep -q "^FAIL spread" $(SPARE_WORK)/bad/$$level.txt || { echo "check-spares-bad: $$level failed, but not on the spread"; exit 1; }; \
-	  ! grep "^FAIL" $(SPARE_WORK)/bad/$$level.txt | grep -v "^FAIL spread" || { echo "check-spares-bad: other failures"; exit 1; }; \
-	done
-	@echo "check-spares-bad: each level fails on the spread without one cluster"
+	@for entry in $(SPARE_BAD); do $(call spare_bad,clusters,,spread [a-zA-Z0-9]+,spread [a-zA-Z0-9]+); done
+	@for entry in $(SPARE_BAD); do $(call spare_bad,flops,[0-9]*_sdfh,spread flop,spread flop|mix); done
+	@echo "check-spares-bad: each level fails on the spread without some clusters, and on the flops' spread without their flops"

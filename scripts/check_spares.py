@@ -1,36 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a level's layout to its spare cells.
-
-Reads a DEF and the LEFs of its cells, finds the spare clusters by their
-instance names (spare_cNN_...), and checks:
-
-- mix: each cluster holds the mix that flow/common/spares.mk gives, one tie
-  cell of each kind, and nothing else; every spare is fixed;
-- ties: every input of a spare is on a net that its cluster's tie cell
-  drives, every output is open, and the tie cells drive only their spares;
-- used: with --revised, a layout changed in metal may use spares. A spare
-  whose output drives a net is used: it is named and counted apart, and
-  none of its inputs may still be on its cluster's ties. A spare with an
-  input off the ties and an open output fails, and so does any used spare
-  without --revised. A tie net may then also give its constant to the
-  revision's cells, which are listed;
-- spread: every other placed standard cell, taps included, lies within the
-  limit of the centre (the middle of its cells' bounding box) of a cluster
-  that still holds a spare that is not used; the same distance to a free
-  spare of each master is printed and not judged;
-- share: with --share, the spares that are not used are within the given
-  range of the level's standard cells, taps and fill aside (judged on the
-  final layout, since the clock tree and the repairs add cells after
-  placement);
-- kept: with --placed, every spare of the placed layout stands in this one
-  with the same master, place and orientation, and there are no others.
-
-It also prints the spares' cost: cells and area, and with --power their
-power at the workload from the sign-off run's table by instance.
-
-Prints one line per check and a last line SPARES PASS or SPARES FAIL; exits
-1 on any failure, and on a file or line that it cannot read.
-"""
 import argparse
 import math
 import re
@@ -38,6 +6,17 @@ import sys
 
 SPARE = re.compile(r"^spare_c(\d+)_")
 NUMBER = re.compile(r"^-?\d+$")
+
+# Kinds of spare that every placed cell must have within the limit, by master.
+KINDS = {
+    "NAND2": re.compile(r"^NAND2x"),
+    "NOR2": re.compile(r"^NOR2x"),
+    "inverter": re.compile(r"^INVx"),
+    "flop": re.compile(r"^(SDFH|DFFHQN)x"),
+}
+
+# Cells that are not judged: taps, fill, decaps and other physical cells.
+PHYSICAL = ("WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL")
 
 
 def read_lefs(paths):
@@ -140,19 +119,18 @@ def centre(component, macros, units):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Holds a level's layout to its spare cells.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--mix", required=True, help="master and count, in turn, as one string")
     parser.add_argument("--ties", nargs=2, required=True, metavar=("HIGH", "LOW"))
-    parser.add_argument("--limit", type=float, required=True, help="largest distance to a cluster, um")
+    parser.add_argument("--limit", type=float, required=True,
+                        help="largest distance from a placed cell to a free spare of each kind, um")
     parser.add_argument("--share", nargs=2, type=float, metavar=("MIN", "MAX"),
                         help="spares as a percentage of the standard cells, taps and fill aside; "
                         "without it the share is printed and not judged")
     parser.add_argument("--placed", help="the placed layout whose spares this one must keep")
     parser.add_argument("--power", help="the sign-off run's power by instance (TSV), for the spares' cost")
-    parser.add_argument("--revised", action="store_true",
-                        help="the layout was changed in metal, and spares may be used")
     parser.add_argument("--level", required=True)
     args = parser.parse_args()
 
@@ -180,6 +158,9 @@ def main():
     expected = dict(mix)
     expected[high] = expected.get(high, 0) + 1
     expected[low] = expected.get(low, 0) + 1
+    for kind, pattern in KINDS.items():
+        if not any(pattern.match(master) for master in mix):
+            sys.exit(f"SPARES FAIL: the mix holds no {kind}")
 
     clusters = {}
     for name, component in components.items():
@@ -204,30 +185,28 @@ def main():
     report("mix", not wrong, f"{len(clusters)} clusters of {sum(expected.values())} cells, all fixed"
            if not wrong else "; ".join(wrong[:5]))
 
-    # TIES AND USE
+    # TIES
+    # A spare is free while every input is on its own cluster's ties and its
+    # output is open; only free spares count for the spread below.
     pin_net = {}
     for net, pins in connections.items():
         for inst, pin in pins:
             pin_net[(inst, pin)] = net
     wrong = []
-    used = {}
-    constants = []
+    free = []
     for number, names in sorted(clusters.items()):
         prefix = f"spare_c{number:02d}_"
-        tie_nets = {}
+        tie_nets = set()
         for name in names:
             master = components[name][0]
             if master in (high, low):
                 for pin, data in macros[master]["pins"].items():
                     if data["direction"] == "OUTPUT" and (name, pin) in pin_net:
-                        tie_nets[pin_net[(name, pin)]] = name
-        for net in tie_nets:
+                        tie_nets.add(pin_net[(name, pin)])
+        for net in sorted(tie_nets):
             strangers = [inst for inst, _ in connections[net] if not inst.startswith(prefix)]
-            if strangers and (not args.revised or any(SPARE.match(inst) for inst in strangers)):
+            if strangers:
                 wrong.append(f"{net} also drives {strangers[:3]}")
-            elif strangers:
-                constants.extend(f"{inst}/{pin} on {net}" for inst, pin in connections[net]
-                                 if not inst.startswith(prefix))
         for name in names:
             master = components[name][0]
             if master in (high, low):
@@ -236,75 +215,58 @@ def main():
                     if data["use"] not in ("POWER", "GROUND")]
             driving = any(direction == "OUTPUT" and net is not None and len(connections[net]) > 1
                           for _, direction, net in pins)
-            tied = [pin for pin, direction, net in pins if direction == "INPUT" and net in tie_nets]
             inputs = [pin for pin, direction, _ in pins if direction == "INPUT"]
+            untied = [pin for pin, direction, net in pins if direction == "INPUT" and net not in tie_nets]
             if driving:
-                used[name] = master
-                if not args.revised:
-                    wrong.append(f"{name} drives a net")
-                elif tied:
-                    wrong.append(f"{name} is used, but {'/'.join(tied)} still on its cluster's ties")
-            elif len(tied) != len(inputs):
-                wrong.append(f"{name} has {'/'.join(p for p in inputs if p not in tied)} off its cluster's ties "
-                             f"and drives nothing")
-    report("ties", not wrong, ("every input of a spare left tied in its cluster, every output of one open"
+                wrong.append(f"{name} drives a net")
+            elif untied:
+                wrong.append(f"{name} has {'/'.join(untied)} off its cluster's ties")
+            elif inputs:
+                free.append(name)
+    report("ties", not wrong, ("every input of a spare tied in its cluster, every output of one open"
                                if not wrong else "; ".join(wrong[:5]) + (f" and {len(wrong) - 5} more"
                                                                          if len(wrong) > 5 else "")))
-    if args.revised:
-        print(f"INFO used: {len(used)} spares used by the revision, counted apart from here on: "
-              + ", ".join(f"{name} ({master})" for name, master in sorted(used.items())))
-        if constants:
-            print(f"INFO constants: the revision takes {len(constants)} from tie cells: {'; '.join(constants)}")
 
     # SPREAD
-    centres = {}
-    free_places = {}
-    for number, names in clusters.items():
-        if all(name in used or components[name][0] in (high, low) for name in names):
-            continue
-        for name in names:
-            if name not in used and components[name][0] not in (high, low):
-                free_places.setdefault(components[name][0], []).append(centre(components[name], macros, units))
-        boxes = []
-        for name in names:
-            master, _, x, y, orient = components[name]
-            width, height = macros[master]["size"]
-            boxes.append((x / units, y / units, x / units + width, y / units + height))
-        centres[number] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
-                           (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
-    worst = (0.0, None, None)
-    worst_master = {master: (0.0, None) for master in free_places}
+    # Every placed cell but the spares, taps, fill and physical cells must
+    # have a free spare of each kind within the limit, centre to centre.
+    spares_of = {kind: [] for kind in KINDS}
+    for name in free:
+        for kind, pattern in KINDS.items():
+            if pattern.match(components[name][0]):
+                spares_of[kind].append((name, *centre(components[name], macros, units)))
+    worst = {kind: (0.0, None, None) for kind in KINDS}
     cells = 0
+    judged = 0
     for name, component in components.items():
-        master = component[0]
-        kind = macros[master]["class"]
-        if not kind.startswith("CORE") or "SPACER" in kind:
+        kind_class = macros[component[0]]["class"]
+        if not kind_class.startswith("CORE") or "SPACER" in kind_class:
             continue
         if component[1] == "UNPLACED":
             sys.exit(f"SPARES FAIL: {name} is not placed")
-        if "WELLTAP" not in kind:
+        if "WELLTAP" not in kind_class:
             cells += 1
-        if SPARE.match(name):
+        if SPARE.match(name) or any(word in kind_class for word in PHYSICAL):
             continue
+        judged += 1
         x, y = centre(component, macros, units)
-        distance, number = min((math.hypot(x - cx, y - cy), n) for n, (cx, cy) in centres.items())
-        if distance > worst[0]:
-            worst = (distance, name, number)
-        if used:
-            for master, points in free_places.items():
-                nearest = min(math.hypot(x - px, y - py) for px, py in points)
-                if nearest > worst_master[master][0]:
-                    worst_master[master] = (nearest, name)
-    report("spread", worst[0] <= args.limit,
-           f"farthest cell {worst[1]} lies {worst[0]:.1f} um from cluster c{worst[2]:02d} (limit {args.limit:g} um)"
-           + (f", counting the {len(centres)} clusters that keep a free spare" if used else ""))
-    if used:
-        for master in sorted(mix):
-            distance, name = worst_master.get(master, (math.inf, None))
-            print(f"INFO spread of the free {master}: farthest cell {name} lies {distance:.1f} um from one")
+        for kind, places in spares_of.items():
+            distance, spare = min(((math.hypot(x - px, y - py), spare) for spare, px, py in places),
+                                  default=(math.inf, None))
+            if distance > worst[kind][0]:
+                worst[kind] = (distance, name, spare)
+    if not judged:
+        sys.exit(f"SPARES FAIL: no placed standard cell in {args.def_file}")
+    for kind in KINDS:
+        distance, name, spare = worst[kind]
+        if spare is None:
+            report(f"spread {kind}", False, f"no free {kind} spare for {judged} placed cells")
+            continue
+        report(f"spread {kind}", distance <= args.limit,
+               f"{len(spares_of[kind])} free; farthest cell {name} lies {distance:.1f} um from {spare} "
+               f"(limit {args.limit:g} um, {judged} cells)")
 
     # SHARE
-    spares -= len(used)
     share = 100.0 * spares / cells
     text = f"{spares} spares of {cells} standard cells, taps and fill aside: {share:.2f}%"
     if args.share:
@@ -319,12 +281,12 @@ def main():
     area = {"spare": 0.0, "all": 0.0}
     for name, component in components.items():
         master = component[0]
-        kind = macros[master]["class"]
-        if not kind.startswith("CORE") or "SPACER" in kind or "WELLTAP" in kind:
+        kind_class = macros[master]["class"]
+        if not kind_class.startswith("CORE") or "SPACER" in kind_class or "WELLTAP" in kind_class:
             continue
         width, height = macros[master]["size"]
         area["all"] += width * height
-        if SPARE.match(name) and name not in used:
+        if SPARE.match(name):
             area["spare"] += width * height
     text = (f"{spares} cells of {area['spare']:.1f} um2, {100.0 * area['spare'] / area['all']:.2f}% of the "
             f"standard cell area ({area['all']:.0f} um2, taps and fill aside)")
@@ -338,14 +300,14 @@ def main():
             for row in rows:
                 total = float(row[columns["total_w"]])
                 power["all"] += total
-                if SPARE.match(row[columns["instance"]]) and row[columns["instance"]] not in used:
+                if SPARE.match(row[columns["instance"]]):
                     power["spare"] += total
                     power["leak"] += float(row[columns["leakage_w"]])
                     power["count"] += 1
         except (OSError, ValueError, IndexError) as error:
             sys.exit(f"SPARES FAIL: cannot read the power table {args.power}: {error}")
         if power["count"] != spares:
-            sys.exit(f"SPARES FAIL: the power table has {power['count']} spares left, the layout {spares}")
+            sys.exit(f"SPARES FAIL: the power table has {power['count']} spares, the layout {spares}")
         text += (f"; power at the workload {power['spare'] * 1e6:.3f} uW, of which leakage "
                  f"{power['leak'] * 1e6:.3f} uW, against {power['all'] * 1e3:.2f} mW over all the table's instances")
     print(f"INFO cost: {text}")
