@@ -40,14 +40,15 @@ export SCU_READOUT_BAND = 3
 export PDN_TCL = $(PROJECT_ROOT)/flow/scu_partition/pdn.tcl
 
 # SPARE CELLS
-# Thirteen clusters: four through the bank channels, where the bank pins
-# face each other, two rows of four across the cell field north of the
-# banks, each in line with a channel, and one in the read-out band under the
-# banks' middle. No placed cell then lies more than about 31 um from a
-# cluster. They are made after the grid.
+# Fifteen clusters: four through the bank channels, where the bank pins face
+# each other, two rows of four across the cell field north of the banks, each
+# in line with a channel, and three in the read-out band under the banks.
+# Thirteen would cover every site, but would leave the spares at about 1.0%
+# of the partition's cells, on the edge of the range. They are made after
+# the grid.
 include $(PROJECT_ROOT)/flow/common/spares.mk
 export SCU_SPARE_CLUSTERS = 23.6,25 66.9,25 109.6,25 152.6,25 \
-  23.6,55 66.9,55 109.6,55 152.6,55 23.6,77 66.9,77 109.6,77 152.6,77 88,5
+  23.6,55 66.9,55 109.6,55 152.6,55 23.6,77 66.9,77 109.6,77 152.6,77 30,5 88,5 146,5
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/spares.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 
