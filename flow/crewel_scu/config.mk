@@ -52,16 +52,17 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_finish.tcl
 
 # SPARE CELLS
-# Thirty-nine clusters: thirteen along the middle of the spine, from the ring
+# Forty-one clusters: fifteen along the middle of the spine, from the ring
 # node at the west end to the output stage at the east, ten in each edge
 # band, and one in each half of the three channels between the columns. The
-# spine's pitch of 56.8 um keeps its corners within 40 um of a cluster, and
-# the bands' 73.9 um their ends. The cluster nearest the monitor is pushed
-# off its keep-out by the spare placer's search.
+# spine's pitch of 49.1 um keeps every site of the spine within 37 um of a
+# cluster, and the bands' pitch of 73.9 um every site of theirs. Clusters c04
+# and c05 stand either side of the monitor, just north of its keep-out.
 include $(PROJECT_ROOT)/flow/common/spares.mk
 export SCU_SPARE_CLUSTERS = \
-  28.4,123.93 85.2,123.93 142.0,123.93 198.9,123.93 255.7,123.93 312.5,123.93 369.3,123.93 \
-  426.2,123.93 483.0,123.93 539.8,123.93 596.6,123.93 653.5,123.93 710.3,123.93 \
+  25.6,123.93 74.7,123.93 123.8,123.93 172.9,123.93 222.0,123.93 271.2,123.93 320.3,123.93 \
+  369.4,123.93 418.5,123.93 467.6,123.93 516.7,123.93 565.8,123.93 614.9,123.93 664.0,123.93 \
+  713.1,123.93 \
   36.9,2.7 110.8,2.7 184.7,2.7 258.5,2.7 332.4,2.7 406.3,2.7 480.2,2.7 554.0,2.7 627.9,2.7 701.8,2.7 \
   36.9,245.16 110.8,245.16 184.7,245.16 258.5,245.16 332.4,245.16 406.3,245.16 480.2,245.16 \
   554.0,245.16 627.9,245.16 701.8,245.16 \
