@@ -1,4 +1,4 @@
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-placed check-spares-bad
 
 # SPARE CELLS
 # Each level's placed and final layouts are held to the spare clusters that
@@ -40,6 +40,14 @@ $(SPARE_WORK)/%.txt: scripts/check_spares.py flow/common/spares.mk $(PARTITION_V
 
 check-spares: $(SPARE_WORK)/scu_partition.txt $(SPARE_WORK)/crewel_scu.txt
 	@cat $^
+
+# The placed layouts alone, for a build that stops at placement.
+check-spares-placed: $(SPARE_PLACED_DEFS) scripts/check_spares.py
+	mkdir -p $(SPARE_WORK)
+	@status=0; for level in scu_partition crewel_scu; do \
+	  $(SPARE_CHECK) --level "$$level placed" --def build/$$level/place/$$level.def > $(SPARE_WORK)/$$level.placed.txt || status=1; \
+	  cat $(SPARE_WORK)/$$level.placed.txt; \
+	done; exit $$status
 
 # BAD INPUTS
 # Each level's placed layout is checked again with cells of some clusters cut
