@@ -619,17 +619,19 @@ Power
 Spare cells
 -----------
 
-From release 1.1 both levels carry clusters of spare cells, so that a later
-change of function can be made in the metal layers alone on the base layers
-that this release lays down. They are sized for a fix of up to about 20 gates
-and 4 registers anywhere in either level.
+Both levels carry clusters of spare cells, so that a later change of
+function can be made in the metal layers alone on the base layers that a
+release lays down. Every new base lays them down again with the rest of the
+layout. They are sized for a fix of up to about 20 gates and 4 registers
+anywhere in either level, and a register added this way stays on a scan
+chain.
 
 Mix
-  Each cluster holds the same 21 cells (``flow/common/spares.mk``): an
+  Each cluster holds the same 19 cells (``flow/common/spares.mk``): an
   inverter at two drives (``INVx2``, ``INVx4``) and a buffer at two drives
   (``BUFx2``, ``BUFx4``), two ``NAND2x1`` and two ``NOR2x1``, one each of
   ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` and ``OAI22x1``, one ``XOR2x1``, one
-  ``AO22x1`` and one ``OA22x2``, four ``DFFHQNx1`` flops, and a ``TIEHIx1``
+  ``AO22x1`` and one ``OA22x2``, two ``SDFHx1`` scan flops, and a ``TIEHIx1``
   and a ``TIELOx1``. The mix follows the fixes that this design is expected
   to need:
 
@@ -641,107 +643,124 @@ Mix
     make the select's terms;
   - tags and the ring's sequence bits are compared and toggled: ``XOR2``;
   - a bit delayed by a cycle, held, or registered again for timing, in the
-    ring registers or the port logic: up to four flops in one cluster;
+    ring registers or the port logic, goes on a scan flop that can join a
+    chain;
   - a buffer of either drive mends a longer wire that a fix adds, and the tie
     cells give a fix its constants.
 
-  A fix of 20 gates takes the spares of two neighbouring clusters, and one of
-  four registers those of one.
+  A fix of 20 gates or of four registers takes the spares of two
+  neighbouring clusters.
+
+  Release 1.1 had four plain ``DFFHQNx1`` flops in each cluster instead.
+  Release 1.2 put four registers on them, and these stood off every chain.
+  An ``SDFHx1`` whose scan pins stay tied does all that a plain flop does, so
+  no plain flop is kept. Two a cluster keep the top at 779 spares, fewer
+  than the 819 of release 1.1.
 
 Placement
   The clusters are made when the outline, macros, taps and grid stand, before
   any cell is placed (``flow/common/spares.tcl``), each in three adjacent rows
   around a centre given in the level's flow settings. They are fixed, so the
-  placer works round them. In the partition there are 13: four in the bank
-  channels, where the bank pins face each other, two rows of four across the
-  cell field north of the banks, each in line with a channel, and one in the
-  read-out band under the banks' middle. In the top there are 39: 13 along
-  the middle of the spine from the ring node at the west end to the output
-  stage at the east, 10 in each edge band, and one in each half of the three
-  channels between the columns. The spine's pitch of 56.8 um keeps its
-  corners within 40 um of a cluster, and the bands' pitch of 73.9 um their
-  ends.
+  placer works round them. A centre must not lie on a macro, its halo or a
+  placement blockage (the partitions and the monitor's 4 um keep-out among
+  them), and the floorplan stops if one does. In the partition there are 15:
+  four in the bank channels, where the bank pins face each other, two rows of
+  four across the cell field north of the banks, each in line with a
+  channel, and three in the read-out band under the banks. In the top there
+  are 41: 15 along the middle of the spine at a pitch of 49.1 um, from the
+  ring node at the west end to the output stage at the east, 10 in each edge
+  band at 73.9 um, and one in each half of the three channels between the
+  columns. Clusters ``c04`` and ``c05`` stand either side of the monitor,
+  just north of its keep-out.
+
+Coverage
+  Every placed cell, taps, fill and other physical cells aside, must have a
+  free spare of each of four kinds within 40 um, centre to centre: a
+  ``NAND2``, a ``NOR2``, an inverter and a flop. A spare is free while each
+  of its inputs is on its own cluster's ties and its output is open. The
+  rule is kept for each kind because the nearest cluster can hold no free
+  spare of the kind that a fix needs. After release 1.2 used 27 spares of
+  the top, every cell was still within 40 um of a cluster with a free spare,
+  but parts of the spine's west half were 88 to 127 um from a free
+  ``NAND2``, ``NOR2`` or inverter.
 
 Ties, clocks and scan
   Every input of a spare is tied to its own cluster's tie cells: ``TIEHI``
   for the NAND, AOI and AO22 gates, whose inputs idle high in use, and
-  ``TIELO`` for the rest, the flops' data and clock pins included. Every
-  output is open. The spare flops' clocks are tied low, not hung on the
-  tree: they draw no clock power, and the tree builder sees no spare. A fix
-  that uses a spare flop connects its clock pin to the nearest leaf net of
-  the tree, or to a clock gate's copy, in metal. The flops are plain
-  ``DFFHQN`` cells; the scan swap before the spares are made and the
-  stitching after it take scan flops only, so no spare is on a chain.
+  ``TIELO`` for the rest, the flops' ``D``, ``SE``, ``SI`` and ``CLK``
+  included. Every output is open. The spare flops' clocks are tied low, not
+  hung on the tree. They draw no clock power, and the tree builder sees no
+  spare. The stitching after global placement, and the partition's
+  restitching by clock leaf after the tree, pass over every ``spare_``
+  instance, so no spare is on a chain. The scan checks count a flop whose
+  clock a tie cell drives as an idle spare. A fix that
+  uses a spare flop connects its clock pin to the nearest leaf net of its
+  tree and splices it into a chain in metal (*Crewel-SCU integration notes*,
+  Spare cells).
 
 Kept by the flow
   Spares and their tie nets are marked do-not-touch when they are made, so
-  no repair, resizing or buffering step moves, sizes or removes them.
+  no repair, resizing or buffering step moves, sizes or removes them. The
+  ``SDF*`` entry of ``DONT_USE_CELLS`` keeps the repairs from choosing a scan
+  flop, and does not apply to the spare script, which makes its cells
+  itself.
 
 Checks
   ``make check-spares`` (``scripts/check_spares.py``) holds each level's
-  placed and final layouts to the mix and the ties, and to the spread: every
-  placed standard cell, taps included, lies within 40 um of a cluster's
-  centre. On the final layout it also holds the spares to 1 to 2% of the
-  level's standard cells, taps and fill aside, and finds every spare of the
-  placed layout in the same place, with the same master. ``make
-  check-spares-bad`` takes one cluster out of each level's placed layout,
-  and the check must then fail on the spread.
+  placed and final layouts to the mix, the ties and the coverage rule, and
+  names the farthest cell for each kind. On the final layout it also holds
+  the spares to 1 to 2% of the level's standard cells, taps and fill aside,
+  and finds every spare of the placed layout in the same place, with the
+  same master. ``make check-spares-placed`` runs the check on the placed
+  layouts alone. ``make check-spares-bad`` cuts cells out of each level's
+  placed layout. Without whole clusters (``c04`` and ``c08`` of the
+  partition, ``c05`` of the top) the check must fail on coverage and on
+  nothing else. Without only their flops it must fail on the coverage of
+  flops, and may fail on the mix. One partition cluster alone is not enough,
+  since its neighbours still cover every cell.
 
-Cost (run T14, against release 1.0)
+Placed layouts (``make check-spares-placed``)
   .. list-table::
      :header-rows: 1
 
      * - level
+       - clusters
        - spares
-       - share of cells
-       - area (um2)
-       - share of cell area
-       - leakage at the workload
+       - share of placed cells
+       - farthest from a free ``NAND2``
+       - from a ``NOR2``
+       - from an inverter
+       - from a flop
      * - partition
-       - 273
-       - 1.12%
-       - 37.7
-       - 0.81%
-       - 0.34 uW
+       - 15
+       - 285
+       - 1.35%
+       - 27.7 um (``output847``)
+       - 28.4 um (``output847``)
+       - 28.4 um (``output1078``)
+       - 27.1 um (``output847``)
      * - top
-       - 819
-       - 1.90%
-       - 113.2
-       - 1.98%
-       - 1.02 uW
+       - 41
+       - 779
+       - 2.44%
+       - 37.8 um (``load_slew16086``)
+       - 37.6 um (``load_slew16086``)
+       - 38.0 um (``load_slew16086``)
+       - 37.9 um (``load_slew16083``)
 
-  The spares switch nothing, so their power at the workload is their
-  leakage, 3.7 uW over the block against its 305.8 mW. Shares count the
-  level's standard cells with taps and fill aside. The partition's
-  utilization is 47.3% with them (47.4% in release 1.0), since its repairs
-  added fewer cells. Timing did not suffer: the partition, whose netlist is
-  release 1.0's, gained setup slack (+115.5 ps against +82.5 ps) and kept
-  its hold (+8.0 ps against +7.9 ps). The top, synthesized anew on the
-  partition's new views, closed at +23.5 ps setup and +5.5 ps hold, and the
-  same netlist laid out without spares at +17.6 ps and +8.0 ps.
-
-Scan
-  The spare flops have no scan, so a register that a metal change puts on
-  one stands off every chain, and the block falls short of full scan by
-  that register. Release 1.2 puts four there (``trim_refused`` on
-  ``spare_c00_16_dffhqnx1``, ``holdoff_count`` on ``spare_c03_18``, ``_15``
-  and ``_17``). A later base should carry scan flops (``SDFHx1``) among the
-  spares, with their scan enable and scan input on the cluster's ties, so
-  that a metal change can also splice such a register into the nearest
-  chain, between two of its flops, and keep full scan.
-
-Used by release 1.2
-  Metal revision 2 (*Metal revision 2* below) takes 27 spares of the top:
-  nine gates and a flop of ``c00`` and four inverters and ``NOR2`` gates of
-  ``c01`` for the ring node's cones, and six gates and three flops of
-  ``c03`` with the two ``NAND2`` of each of ``c02`` and ``c04`` for the
-  hold-off. The partition's spares are all left.
+  The top's farthest cells stand at a channel's mouth onto the spine. The
+  share at placement is printed and not judged, because the clock tree and
+  the repairs add their cells after it. Release 1.1's 819 spares were 1.90%
+  of the top's final cells and its 273 were 1.12% of the partition's (run
+  T14). The final share, the spares' area and their power at the workload
+  come from ``make check-spares`` on the routed layouts, which have not been
+  built on this base.
 
 The spares stand in the layout only, not in the RTL. The sign-off command's
 equivalence and RTL checks compare the outputs and registers that reach an
-output, which no spare does; its lvs, power and placement checks read the
-final layout, spares included; and the RTL, its bench, coverage and mutants
-are those of release 1.0.
+output, which no spare does. Its lvs, power and placement checks read the
+final layout, spares included. The RTL, its bench, coverage and mutants never
+see them.
 
 Metal revision 2
 ----------------
