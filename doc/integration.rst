@@ -559,24 +559,75 @@ count, and the ring reset clears ``trim_refused``.
 Spare cells
 -----------
 
-From release 1.1 both levels hold clusters of spare cells for a change of
-function in the metal layers alone (*Crewel-SCU specification*, Spare
-cells): 13 clusters in each partition and 39 in the top, each of 21 cells.
-They are named ``spare_cNN_...`` in each level's netlist, and every placed
-standard cell of a level lies within 40 um of a cluster. Their inputs are
-tied to the cluster's own ``TIEHI`` and ``TIELO`` cells and their outputs
-are open, so they switch nothing; their flops' clocks are tied low and are
-not on the clock tree or on a scan chain. The chip's timing and power runs
-see them as cells with constant inputs. A metal-only fix inside the block is
-made on this release's base layers by the block's owners, not by the chip.
+Both levels hold clusters of spare cells for a change of function in the
+metal layers alone (*Crewel-SCU specification*, Spare cells): 15 clusters
+in each partition and 41 in the top, each of 19 cells. They are named
+``spare_cNN_...`` in each level's netlist (``spare_c05_15_sdfhx1``, for
+example), and every placed cell of a level has a free ``NAND2``, ``NOR2``,
+inverter and flop within 40 um. Their inputs are tied to the cluster's own
+``TIEHI`` and ``TIELO`` cells and their outputs are open, so they switch
+nothing. The chip's timing and power runs see them as cells with constant
+inputs. The two flops of each cluster are ``SDFHx1`` scan flops with every
+input tied low. They are on no clock tree and no scan chain. A metal-only
+fix inside the block is made on the base layers by the block's owners, not
+by the chip.
 
-Release 1.2 uses 27 of the top's spares (clusters ``c00`` to ``c04`` along
-the spine's west half) for metal revision 2, which the netlist names as
-before; their inputs now carry logic and their flops hang on the clock
-trees. The 792 left still keep every placed cell within 40 um of a cluster
-with a free spare, but a free ``NAND2``, ``NOR2`` or inverter is now up to
-88 to 127 um away from parts of the spine's west half, so a later fix there
-reaches farther.
+Using a scan spare
+  A register that a metal revision adds goes on a free ``SDFHx1`` near its
+  logic and is spliced into a chain, so the block keeps full scan. We
+  reconnect its four inputs and its output:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - pin
+       - in the base
+       - after the revision
+     * - ``D``
+       - cluster's ``TIELO``
+       - the new logic
+     * - ``CLK``
+       - cluster's ``TIELO``
+       - the nearest leaf net of the register's own tree (``clk`` or ``ring_clk``)
+     * - ``SI``
+       - cluster's ``TIELO``
+       - the ``QN`` net of flop A, the chain flop before the splice
+     * - ``SE``
+       - cluster's ``TIELO``
+       - the scan enable net on flop A or flop B (a leaf of the scan enable tree)
+     * - ``QN``
+       - open
+       - the new logic's loads, and ``SI`` of flop B, the chain flop after the splice
+
+  The splice breaks one link of a chain, from flop A's ``QN`` to flop B's
+  ``SI``, and puts the spare between them. We take the link from a chain of
+  the register's own clock domain: the ring chain for a ring-clock register
+  of the top, and a core chain otherwise. The nearest link whose flops hang
+  on the same leaf as the spare's new clock is the best choice, because a
+  link to a leaf that is clocked later needs hold buffers in shift mode.
+
+  The chain then holds one flop more, and every flop after the splice
+  reaches the scan output one shift later. The kit's scan flop has only an
+  inverted output, so the chain's inversion flips as well. A partition is
+  placed eight times, so a spare spliced into its chain *k* adds eight flops
+  to the block's chain *k*. A splice at the end of a chain must not leave
+  the chain ending on a synchronizer's first stage. Test patterns must be
+  generated again for the new lengths and order.
+
+  Note that the spares and their tie nets are marked do-not-touch, and the
+  database refuses any change to the connections of such an instance or
+  net. The revision clears the mark on the spare that it uses and on the
+  cluster's ``TIELO`` net, and leaves it on the rest of the cluster.
+
+  After the revision the scan-shift check must be run on the new netlists
+  (``make scan-shift`` on placed ones, ``make scan-shift-routed`` on those
+  of the sign-off runs). It traces every chain from the netlist, shifts it
+  in simulation from an unknown start, and passes only if each chain repeats
+  its input after exactly the traced length, with the traced inversion, and
+  the chains together hold every scan flop that is not an idle spare. On
+  this base's placed netlists it passed in the partition (7,662 scan flops
+  on 8 chains, 30 idle spares) and in the top (67,658 scan flops on 9
+  chains, and the top's own 82 idle spares).
 
 What was not checked
 --------------------
