@@ -7,10 +7,10 @@
 # a tag or parity compare (XOR2), a buffer to repair a longer wire, and
 # registers for a delayed or held bit of the ring or the port logic.
 # The registers are scan flops, so that a revision can splice a new register
-# into a chain and keep full scan. A plain flop would do nothing that an
-# unstitched scan flop cannot, so none is kept. Two a cluster keep the share
-# of cells under 2% in the top, and a fix of up to four registers (release
-# 1.2 needed four) takes them from two neighbouring clusters.
+# into a chain and keep full scan. An unstitched scan flop does all that a
+# plain one does, so no plain flop is kept. Two a cluster hold the top to 779
+# spares, fewer than the 819 that were 1.90% of its cells in release 1.1, and
+# a fix of four registers, as in release 1.2, takes two neighbouring clusters.
 export SCU_SPARE_MIX = \
   INVx2_ASAP7_75t_L 1 INVx4_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
   NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
