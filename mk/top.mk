@@ -250,9 +250,9 @@ FLOORPLAN_LEFS = $(PARTITION_LEF) ip/tv_monitor/tv_monitor.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --lef ,$(FLOORPLAN_LEFS)) \
 	--partition-def $(PARTITION_BUILD)/place/scu_partition.def --partition-config flow/scu_partition/config.mk \
-	--top-def $(TOP_BUILD)/place/crewel_scu.def --top-config $(TOP_CONFIG)
+	--top-def $(TOP_BUILD)/place/crewel_scu.def --top-config $(TOP_CONFIG) --ports-reference $(PORTS_REFERENCE)
 
-check-floorplan: $(TOP_BUILD)/place/crewel_scu.def $(PARTITION_BUILD)/place/scu_partition.def
+check-floorplan: $(TOP_BUILD)/place/crewel_scu.def $(PARTITION_BUILD)/place/scu_partition.def $(PORTS_REFERENCE)
 	$(FLOORPLAN_CHECK)
 
 ci-floorplan-check: check-floorplan check-floorplan-bad
@@ -262,6 +262,10 @@ ci-floorplan-check: check-floorplan check-floorplan-bad
 # a broken chain, and on an input that is missing.
 FLOORPLAN_BAD_FAILURES = "FAIL partitions 0-3 R0" "FAIL monitor centre" "FAIL monitor keep-out" \
 	"FAIL pins" "FAIL top scan"
+
+# A trimmed copy of release 1.2's final top must match its own port table,
+# and fail it with one pin moved and with two pins swapped in order.
+DROPIN_BAD_CASES = moved_pin:"location 1" swapped_pins:"order 2"
 
 check-floorplan-bad:
 	@mkdir -p $(TOP_BUILD)
@@ -275,6 +279,29 @@ check-floorplan-bad:
 		> $(TOP_BUILD)/check_floorplan_missing.log
 	@grep -q "^FAIL DEF tests/cases/missing.def is missing" $(TOP_BUILD)/check_floorplan_missing.log
 	@echo "check_floorplan.py caught the bad floorplan and the missing input"
+	@python3 scripts/port_table.py tests/cases/dropin_top.def -o $(TOP_BUILD)/dropin_ports.tsv
+	@python3 scripts/check_floorplan.py --top-def tests/cases/dropin_top.def --ports-reference $(TOP_BUILD)/dropin_ports.tsv \
+		> $(TOP_BUILD)/check_dropin_good.log
+	@grep -q "^PASS drop-in" $(TOP_BUILD)/check_dropin_good.log
+	@! python3 scripts/check_floorplan.py --top-def tests/cases/dropin_top.def --ports-reference tests/cases/missing.tsv \
+		> $(TOP_BUILD)/check_dropin_missing.log
+	@grep -q "^FAIL drop-in: port table tests/cases/missing.tsv is missing" $(TOP_BUILD)/check_dropin_missing.log
+	@for case in $(DROPIN_BAD_CASES); do \
+		! python3 scripts/check_floorplan.py --top-def tests/cases/dropin_$${case%%:*}.def \
+			--ports-reference $(TOP_BUILD)/dropin_ports.tsv > $(TOP_BUILD)/check_dropin_bad.log \
+		&& grep -q "^FAIL drop-in .*differences by kind: $${case#*:};" $(TOP_BUILD)/check_dropin_bad.log \
+		|| { echo "not caught: $$case"; cat $(TOP_BUILD)/check_dropin_bad.log; exit 1; }; \
+	done
+	@echo "check_floorplan.py caught the moved pin, the swapped pins and the missing reference"
+	@sed '/^DIEAREA/d' tests/cases/dropin_top.def > $(TOP_BUILD)/dropin_no_die.def
+	@sed '/^PINS/,/^END PINS/d' tests/cases/dropin_top.def > $(TOP_BUILD)/dropin_no_pins.def
+	@sed '0,/+ LAYER M5 (/s//+ LAYER M5 (( /' tests/cases/dropin_top.def > $(TOP_BUILD)/dropin_unparsed.def
+	@for case in no_die:"has no DIEAREA" no_pins:"has no PINS section" unparsed:"cannot parse the LAYER shape"; do \
+		! python3 scripts/port_table.py $(TOP_BUILD)/dropin_$${case%%:*}.def 2> $(TOP_BUILD)/port_table_bad.log \
+		&& grep -q "$${case#*:}" $(TOP_BUILD)/port_table_bad.log \
+		|| { echo "not caught: $$case"; cat $(TOP_BUILD)/port_table_bad.log; exit 1; }; \
+	done
+	@echo "port_table.py failed on a DEF without DIEAREA, one without PINS and an unparsed pin"
 
 # BUMP FEED POINTS
 # Sign-off's supply sources, generated from the M9 straps of the layout.

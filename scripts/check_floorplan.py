@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from port_table import PortError, read_table, table_of
+
 # TARGETS
 # Crewel-SCU requirements (Targets and Floorplan) and Crewel-SCU architecture (Floorplan; Power, clock and scan).
 PARTITION_UTILIZATION_PCT = 48.0
@@ -396,6 +398,66 @@ def check_top(report, design, macros, config, config_path):
                  "ring-domain scan flops")
 
 
+# DROP-IN
+# Ports are matched by name. Order is compared over the ports that both hold,
+# so that one missing port is not also counted as every later port out of order.
+DROPIN_FIELDS = (("direction", "direction"), ("layer", "layer"), ("rect", "shape"),
+                 ("location", "location"), ("orient", "orientation"))
+
+
+def first_difference(value, expected):
+    # Supply pins hold a list of strap shapes, separated by ';'.
+    values, expectations = value.split(";"), expected.split(";")
+    if len(values) == 1 and len(expectations) == 1:
+        return f"{value}, reference {expected}"
+    if len(values) != len(expectations):
+        return f"has {len(values)} entries, reference {len(expectations)}"
+    index = next(i for i, (a, b) in enumerate(zip(values, expectations)) if a != b)
+    return f"entry {index} of {len(values)} is {values[index]}, reference {expectations[index]}"
+
+
+def check_dropin(report, def_path, reference_path):
+    die, units, ports = table_of(def_path)
+    reference_die, reference_units, reference = read_table(reference_path)
+    differences = {}
+    examples = []
+
+    def differ(kind, text):
+        differences[kind] = differences.get(kind, 0) + 1
+        if len(examples) < 5:
+            examples.append(text)
+
+    if units != reference_units:
+        differ("units", f"units {units}, reference {reference_units}")
+    if die != reference_die:
+        differ("die area", f"die area {' '.join(map(str, die))}, reference {' '.join(map(str, reference_die))}")
+
+    for name, record in sorted(ports.items(), key=lambda item: item[1]["order"]):
+        if name not in reference:
+            differ("extra", f"{name} is not in the reference")
+            continue
+        for field, kind in DROPIN_FIELDS:
+            if record[field] != reference[name][field]:
+                differ(kind, f"{name} {kind} {first_difference(record[field], reference[name][field])}")
+    for name in sorted(set(reference) - set(ports), key=lambda name: reference[name]["order"]):
+        differ("missing", f"{name} is missing")
+
+    common = set(ports) & set(reference)
+    placed_order = sorted(common, key=lambda name: ports[name]["order"])
+    reference_order = sorted(common, key=lambda name: reference[name]["order"])
+    for index, (name, expected) in enumerate(zip(placed_order, reference_order)):
+        if name != expected:
+            differ("order", f"{name} is port {index} in order where the reference has {expected}")
+
+    if differences:
+        counts = ", ".join(f"{kind} {count}" for kind, count in differences.items())
+        report.check(False, f"drop-in against {reference_path}: differences by kind: {counts}; first: "
+                     + "; ".join(examples))
+    else:
+        report.check(True, f"drop-in against {reference_path}: die area {' '.join(map(str, die))} and "
+                     f"{len(ports)} ports match in direction, layer, shape, location, orientation and order")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-def")
@@ -403,9 +465,12 @@ def main():
     parser.add_argument("--partition-def")
     parser.add_argument("--partition-config")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--ports-reference", help="port table of the release that the top must replace")
     arguments = parser.parse_args()
     if not (arguments.top_def or arguments.partition_def):
         parser.error("give --top-def, --partition-def or both")
+    if arguments.ports_reference and not arguments.top_def:
+        parser.error("--ports-reference needs --top-def")
 
     report = Report()
     try:
@@ -415,7 +480,8 @@ def main():
                 raise Failure("--partition-def needs --partition-config")
             check_partition(report, read_def(arguments.partition_def), macros,
                             read_config(arguments.partition_config), arguments.partition_config)
-        if arguments.top_def:
+        # A top given with a port reference alone is held to that reference only.
+        if arguments.top_def and (arguments.top_config or not arguments.ports_reference):
             if not arguments.top_config:
                 raise Failure("--top-def needs --top-config")
             check_top(report, read_def(arguments.top_def), macros,
@@ -423,6 +489,12 @@ def main():
     except Failure as error:
         print(f"FAIL {error}")
         report.failed += 1
+
+    if arguments.ports_reference:
+        try:
+            check_dropin(report, arguments.top_def, arguments.ports_reference)
+        except PortError as error:
+            report.check(False, f"drop-in: {error}")
     print(f"check_floorplan: {'FAIL' if report.failed else 'PASS'} ({report.failed} failed)")
     return 1 if report.failed else 0
 
