@@ -1,4 +1,4 @@
-.PHONY: check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
+.PHONY: alarm-burst alarm-burst-bad check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
 	scan-shift scan-shift-partition scan-shift-top scan-shift-routed scan-shift-routed-bad scan-shift-bad checks-bad
 
 include tools/four_state.mk
@@ -214,4 +214,27 @@ scan-shift-bad: check-partition-placed $(CHECK_CELL_MODELS)
 	grep "SCAN-SHIFT FAIL" $(SCAN_BUILD)/bad/shift.log
 	@echo "the scan shift caught the broken link"
 
-checks-bad: equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad placement-checks-bad
+# ALARM BURSTS
+# Four one-period alarm pulses against a ring clock 0.2% slow, at 2,000
+# phases: the sticky bit must be set by every burst. A copy of the alarm
+# path whose edge count has two bits, as in release 1.2, must miss some.
+ALARM_BURST_BUILD := $(CHECKS_BUILD)/alarm_burst
+alarm_burst_run = mkdir -p $(ALARM_BURST_BUILD)/$(1); \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module alarm_burst_tb \
+		--Mdir $(ALARM_BURST_BUILD)/$(1) -o tb rtl/scu_sync.sv $(2) rtl/scu_mon_if.sv tests/alarm_burst/alarm_burst_tb.sv \
+		> $(ALARM_BURST_BUILD)/$(1)/build.log 2>&1 || { tail -20 $(ALARM_BURST_BUILD)/$(1)/build.log; false; }; \
+	$(ALARM_BURST_BUILD)/$(1)/tb > $(ALARM_BURST_BUILD)/$(1).log 2>&1; \
+	grep "^ALARM-BURST" $(ALARM_BURST_BUILD)/$(1).log
+
+alarm-burst:
+	@$(call alarm_burst_run,rtl,rtl/scu_alarm.sv) | tee /dev/stderr | grep -q "^ALARM-BURST PASS"
+
+alarm-burst-bad:
+	mkdir -p $(ALARM_BURST_BUILD)/bad
+	sed 's/alarm_count <= count_next ^ (count_next >> 1);/alarm_count <= {1'"'"'b0, alarm_count[0], !alarm_count[1]};/' \
+		rtl/scu_alarm.sv > $(ALARM_BURST_BUILD)/bad/scu_alarm.sv
+	! cmp -s rtl/scu_alarm.sv $(ALARM_BURST_BUILD)/bad/scu_alarm.sv
+	@$(call alarm_burst_run,two_bit,$(ALARM_BURST_BUILD)/bad/scu_alarm.sv) | grep -q "^ALARM-BURST FAIL"
+	@echo "the burst check caught the two-bit edge count"
+
+checks-bad: alarm-burst-bad equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad placement-checks-bad

@@ -412,7 +412,7 @@ module crewel_scu (
   // ALARM PATH
   logic       alarm;
   logic       throttle_enable;
-  logic [1:0] alarm_count;
+  logic [2:0] alarm_count;
 
   scu_alarm u_alarm (
     .clk             (clk),

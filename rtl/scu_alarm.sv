@@ -6,7 +6,7 @@ module scu_alarm (
   input  logic       throttle_enable,   // ring-domain CTRL bit
   input  logic       window_hold,       // tag window from the retirement select
   output logic       throttle,
-  output logic [1:0] alarm_count        // Gray-coded rising edges of the alarm
+  output logic [2:0] alarm_count        // Gray-coded rising edges of the alarm
 );
 
   // SYNCHRONIZERS
@@ -53,16 +53,25 @@ module scu_alarm (
   assign holdoff = alarm_previous | (holdoff_count != 3'd0);
 
   // BROADCAST AND EDGE COUNT
+  // The count has three bits, so eight edges pass before a code comes back:
+  // at 833.33 ps four one-period pulses span 6 periods, about one ring
+  // period, and a two-bit count could show the ring domain the same code.
+  logic [2:0] count_binary;
+  logic [2:0] count_next;
+
+  assign count_binary = {alarm_count[2], alarm_count[2] ^ alarm_count[1], alarm_count[2] ^ alarm_count[1] ^ alarm_count[0]};
+  assign count_next = count_binary + 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       throttle       <= 1'b1;
       alarm_previous <= 1'b1;
-      alarm_count    <= 2'b00;
+      alarm_count    <= 3'b000;
     end else begin
       throttle       <= ((alarm_synced | holdoff) & enable_synced) | window_hold;
       alarm_previous <= alarm_synced;
       if (alarm_synced && !alarm_previous) begin
-        alarm_count <= {alarm_count[0], !alarm_count[1]};
+        alarm_count <= count_next ^ (count_next >> 1);
       end
     end
   end

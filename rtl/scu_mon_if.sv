@@ -6,7 +6,7 @@ module scu_mon_if (
   input  logic [7:0] monitor_trim,
   input  logic       sticky_clear,
   input  logic       alarm,            // asynchronous level from the monitor
-  input  logic [1:0] alarm_count,      // Gray-coded, core domain
+  input  logic [2:0] alarm_count,      // Gray-coded, core domain
   input  logic [9:0] code,
   input  logic       code_valid,
   output logic       tvmon_enable,
@@ -46,11 +46,11 @@ module scu_mon_if (
   // STICKY BIT
   // The counter synchronizer and its previous value keep running through the ring reset,
   // so that the end of a ring reset is never taken for an alarm edge.
-  logic [1:0] count_synced;
-  logic [1:0] count_previous;
+  logic [2:0] count_synced;
+  logic [2:0] count_previous;
 
   scu_sync #(
-    .WIDTH       (2),
+    .WIDTH       (3),
     .RESET_VALUE (1'b0)
   ) u_count_sync (
     .clk   (ring_clk),
