@@ -21,13 +21,22 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 # SPINE
 # Each spine port meets a top register on the other side. The partition keeps
 # the 321 ps that its port registers and port buffers had at 941.17 ps, and the
-# top the other 512 ps for its broadcast wiring, the read-out OR tree and the spine.
+# top the other 512 ps for its broadcast wiring.
 set spine_inputs [get_ports {rst_n throttle desc_credit rd_grant}]
-set spine_outputs [get_ports {desc_valid desc_tag[*] desc_count[*] bound_valid bound_tag[*] rd_lanes[*] rd_alive[*] rd_last}]
+set spine_outputs [get_ports {desc_valid desc_tag[*] desc_count[*] bound_valid bound_tag[*]}]
 set_input_delay {*}$outside -max 512 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 512 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# READ-OUT
+# The read-out bus crosses up to three columns in the top's first spine
+# stage, so the top takes 603 ps and the partition 230 ps: its read-out
+# register's clock to output and port buffer took 176 ps at SS (run T19),
+# which leaves 24 ps beside the 30 ps of uncertainty.
+set readout_outputs [get_ports {rd_lanes[*] rd_alive[*] rd_last}]
+set_output_delay {*}$outside -max 603 $readout_outputs
+set_output_delay {*}$outside -min 0 $readout_outputs
 
 # SCAN
 # Chains pass from one partition's register to the next partition's, so they

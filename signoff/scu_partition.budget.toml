@@ -38,9 +38,15 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name = "rd_*"
+name = "rd_grant"
 input_ns = [0.0, 0.512]
-output_ns = [0.0, 0.512]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# The top's first spine stage takes 603 ps of the read-out outputs.
+[[timing.port]]
+name = "rd_*"
+output_ns = [0.0, 0.603]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
