@@ -81,7 +81,7 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_BUILD)/place/inputs.sha: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) \
 		$(PARTITION_FAST_LIB) flow/crewel_scu/spine_chains.tcl flow/crewel_scu/regions.tcl flow/crewel_scu/global_place_finish.tcl \
-		flow/crewel_scu/scan_stitch.tcl flow/crewel_scu/repair_place.tcl tools/spine_layers.tcl \
+		flow/crewel_scu/scan_stitch.tcl flow/crewel_scu/repair_place.tcl \
 		-- "$(ROUTER_VERSION)" "$(TOP_PLACE_CORES)"
 
 # One round of setup repair follows detailed placement, and the clock tree
@@ -135,7 +135,7 @@ top_report = REPORT_STAGE=$(1) REPORT_DESIGN=$(2) REPORT_PARASITICS=$(3) REPORT_
 $(TOP_BUILD)/cts/inputs.sha: $(TOP_RESULTS)/3_place.odb FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_CONFIG) $(TOP_SDC) \
 		$(PARTITION_SLOW_LIB) $(PARTITION_FAST_LIB) flow/crewel_scu/cts_prepare.tcl flow/crewel_scu/cts_finish.tcl \
-		flow/common/clock_gate_copies.tcl flow/common/scan_enable_tree.tcl flow/common/place_groups.tcl \
+		flow/common/clock_gate_copies.tcl flow/common/scan_enable_tree.tcl flow/common/place_groups.tcl flow/crewel_scu/scan_restitch.tcl \
 		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)"
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/cts/inputs.sha
@@ -151,7 +151,7 @@ cts-top: $(TOP_BUILD)/cts/timing.rpt
 $(TOP_BUILD)/grt/inputs.sha: $(TOP_RESULTS)/4_cts.odb FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) flow/crewel_scu/global_route.tcl \
 		flow/crewel_scu/global_route_finish.tcl \
-		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)"
+		-- "$(ROUTER_VERSION)" "$(TOP_LAYOUT_CORES)" "$(SCU_GLOBAL_ROUTE_REPAIR_OPTIONS)"
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/grt/inputs.sha
 	$(TOP_LAYOUT_FLOW) do-5_1_grt

@@ -72,9 +72,12 @@ export SCU_SPARE_CLUSTERS = \
 # The read-out ORs become chains along the spine. The output register keeps
 # to the spine's east edge and the ring node to its west end.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/spine_chains.tcl
-export SCU_SPINE_LAYERS = M4-M6
-export SCU_SPINE_LAYERS_TCL = $(PROJECT_ROOT)/tools/spine_layers.tcl
 export SCU_OUTPUT_REGISTER_LENGTH = 20
+# Half registers: x of the bits at the partitions' west edge, and bands of
+# rows either side of the spine's middle, clear of its spare clusters.
+export SCU_HALF_REGISTER_X = 404
+export SCU_HALF_REGISTER_ROWS = 12
+export SCU_HALF_REGISTER_GAP = 4.05
 export SCU_RING_NODE_LENGTH = 40
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_finish.tcl

@@ -1,6 +1,13 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SCAN CHAINS BY CLOCK LEAF
+# The chains stitched by place hop between the skid entries' gated leaves,
+# and release 1.2 took 3,744 hold buffers on those links alone. Now that the
+# tree stands, the top's segments and the ring chain are stitched again leaf
+# by leaf.
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # SCAN ENABLE
 # Built behind the tree, so that it reaches the copies of the clock gates.
 source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl

@@ -15,5 +15,14 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# HALF REGISTERS
+# They were fixed for global placement alone. Repairs may size them up, and
+# the detailed placer must then be free to move them the few sites needed.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match u_merge.*_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -45,40 +45,87 @@ utl::info FLW 945 "$chains four-way ORs of partition outputs made chains along t
 # REGIONS
 source $::env(FLOW_DIR)/regions.tcl
 
-# READ-OUT BUS LAYERS
-# The bus runs west to east on M4 and M6, with M5 for the hops to the
-# partitions' pins: on the layers that the router chose, M2 and M3 among
-# them, its repeated wire took 1.3 ps/um against 0.33 ps/um on the best
-# layers, and the spine stage missed by 100 ps. The bus is the partitions'
-# read-out nets, the chains, and the half registers' outputs with the merge
-# gates behind them.
-set spine_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getName] eq "scu_partition"} {
-    foreach iterm [$inst getITerms] {
-      if {[regexp {^rd_(lanes|alive|last)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        dict set spine_nets [[$iterm getNet] getName] 1
+# HALF REGISTERS
+# Each bit's half registers stand where the two spine stages take the same
+# time: SCU_HALF_REGISTER_X um
+# from the west plus half the bit's offset in its partition, so that the
+# bits at the partitions' west ends no longer travel furthest. The placer
+# drew them towards the skid buffer, up to 565 um from a western pin. Both
+# rows' registers of a bit stand at the same x, the upper row's in a band of
+# rows above the spine's middle and the lower row's below it, and are fixed
+# there before global placement.
+proc free_spot {row x_wanted width occupied_name} {
+  upvar $occupied_name occupied
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + round(double($x_wanted - $origin) / $site) * $site}]
+  while {1} {
+    set clear 1
+    foreach span [dict get $occupied $row] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set clear 0
+        set x [expr {$origin + int(ceil(double($high - $origin) / $site)) * $site}]
+        break
       }
     }
-  } elseif {[regexp {_chain[123]$} $name]} {
-    dict set spine_nets [[[$inst findITerm Y] getNet] getName] 1
-  } elseif {[regexp {^u_merge\.(west|east)_(lanes|alive)\[} $name]} {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      dict set spine_nets [[$iterm getNet] getName] 1
-      foreach load [[$iterm getNet] getITerms] {
-        set master [[$load getInst] getMaster]
-        if {![$load isInputSignal] || [$master isSequential] || [$master isBlock]} continue
-        foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            dict set spine_nets [[$output getNet] getName] 1
-          }
-        }
-      }
+    if {$clear} {
+      return $x
     }
   }
 }
-set spine_nets [dict keys $spine_nets]
-utl::info FLW 946 "read-out bus: [llength $spine_nets] nets kept to $::env(SCU_SPINE_LAYERS)"
-source $::env(SCU_SPINE_LAYERS_TCL)
+
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set band_rows $::env(SCU_HALF_REGISTER_ROWS)
+set band_gap [expr {round($::env(SCU_HALF_REGISTER_GAP) * $dbu)}]
+set upper_rows {}
+set lower_rows {}
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y >= $spine_middle + $band_gap} {
+    lappend upper_rows [list $row $y]
+  } elseif {$y + [[$row getSite] getHeight] <= $spine_middle - $band_gap && $y >= $spine_bottom} {
+    lappend lower_rows [list $row $y]
+  }
+}
+set upper_rows [lmap entry [lrange [lsort -integer -index 1 $upper_rows] 0 [expr {$band_rows - 1}]] { lindex $entry 0 }]
+set lower_rows [lmap entry [lrange [lsort -integer -decreasing -index 1 $lower_rows] 0 [expr {$band_rows - 1}]] { lindex $entry 0 }]
+
+# Cells already fixed in those rows (taps and spares) are kept clear of.
+set occupied [dict create]
+set band [concat $upper_rows $lower_rows]
+foreach row $band {
+  dict set occupied $row {}
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach row $band {
+    set row_box [$row getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      dict lappend occupied $row [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+set half_x [expr {round($::env(SCU_HALF_REGISTER_X) * $dbu)}]
+set partition_west [dict create west [[[$block findInst u_part0] getBBox] xMin] east [[[$block findInst u_part4] getBBox] xMin]]
+set placed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_merge\.(west|east)_(lanes|alive)\\?\[(\d+)\\?\]} [$inst getName] -> half field bit]} continue
+  set partition [expr {$half eq "west" ? "u_part0" : "u_part4"}]
+  set pin [[$block findInst $partition] findITerm "rd_$field\[$bit\]"]
+  set pin_box [$pin getBBox]
+  set offset [expr {[$pin_box xMin] - [dict get $partition_west $half]}]
+  set rows [expr {$half eq "west" ? $upper_rows : $lower_rows}]
+  set index [expr {($field eq "alive" ? 512 : 0) + $bit}]
+  set row [lindex $rows [expr {$index % $band_rows}]]
+  set width [[$inst getMaster] getWidth]
+  set x [free_spot $row [expr {$half_x + $offset / 2}] $width occupied]
+  dict lappend occupied $row [list $x [expr {$x + $width}]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  incr placed
+}
+utl::info FLW 947 "half registers: $placed placed in $band_rows rows either side of the spine's middle"
