@@ -1,4 +1,4 @@
-.PHONY: alarm-burst alarm-burst-bad check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
+.PHONY: alarm-burst alarm-burst-bad drc-windows drc-windows-bad check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
 	scan-shift scan-shift-partition scan-shift-top scan-shift-routed scan-shift-routed-bad scan-shift-bad checks-bad
 
 include tools/four_state.mk
@@ -237,4 +237,34 @@ alarm-burst-bad:
 	@$(call alarm_burst_run,two_bit,$(ALARM_BURST_BUILD)/bad/scu_alarm.sv) | grep -q "^ALARM-BURST FAIL"
 	@echo "the burst check caught the two-bit edge count"
 
-checks-bad: alarm-burst-bad equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad placement-checks-bad
+# DRC DRAWS AND WINDOWS
+# The sign-off run's drc draws a share of a level's windows, and each seed
+# draws others. Further draws of the signed-off layouts are kept in
+# build/signoff/drc_LEVEL_sN, and drc-windows says which tiles of each level
+# all draws together held.
+DRC_SEEDS ?= 2 3
+DRC_LEVELS := scu_partition crewel_scu
+drc_draws = $(sort $(wildcard build/signoff/drc_$(1)_s*/drc))
+
+drc-draws-%:
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$*.toml --only drc --seed $$seed -j $(CHECK_THREADS) --out build/signoff/drc_$*_s$$seed \
+	    > build/signoff/drc_$*_s$$seed.log 2>&1; \
+	  tail -1 build/signoff/drc_$*_s$$seed.log; \
+	done
+
+drc-windows:
+	@for level in $(DRC_LEVELS); do \
+	  $(PYTHON_EXE) scripts/drc_windows.py --drc build/signoff/$$level/drc $$(ls -d build/signoff/drc_$${level}_s*/drc 2>/dev/null) \
+	    --def build/$$level/final/$$level.def > build/signoff/drc_windows_$$level.txt || { cat build/signoff/drc_windows_$$level.txt; exit 1; }; \
+	  cat build/signoff/drc_windows_$$level.txt; \
+	done
+
+drc-windows-bad:
+	mkdir -p build/signoff/drc_windows_bad
+	! $(PYTHON_EXE) scripts/drc_windows.py --drc build/signoff/drc_windows_bad --def build/crewel_scu/final/crewel_scu.def \
+		> build/signoff/drc_windows_bad.txt
+	grep -q "^DRC WINDOWS FAIL: no window clips" build/signoff/drc_windows_bad.txt
+	@echo "drc-windows-bad: a drc folder without clips fails"
+
+checks-bad: alarm-burst-bad drc-windows-bad equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad placement-checks-bad

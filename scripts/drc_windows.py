@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Say which drc windows of a sign-off run hold the wires of given nets.
+"""Say which drc windows of sign-off runs were drawn, and which hold given nets.
 
 The sign-off command's drc report gives the number of windows that it drew,
 not their places; its folder keeps the clip of each drawn window
 (windowN.gds). A window is a tile of a grid of tiles of about 10 um over the
 die, clipped with a small margin, so each clip's tile is the one that holds
-the middle of its shapes. The nets' wires and vias are read from the DEF.
-Prints the tiles of each run and of the nets, and which nets have a wire in
-a drawn tile.
+the middle of its shapes. Prints the tiles of each run and their union as a
+share of the die, by band of rows, and, where nets are named, which nets
+have a wire in a drawn tile; their wires and vias are read from the DEF.
 """
 import argparse
 import glob
@@ -115,12 +115,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--drc", nargs="+", required=True, help="drc folders of sign-off runs")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--nets", required=True, help="file of net names, one a line")
+    parser.add_argument("--nets", help="file of net names, one a line")
     arguments = parser.parse_args()
 
-    nets = set(line.strip() for line in open(arguments.nets) if line.strip())
-    if not nets:
-        fail(f"no nets in {arguments.nets}")
+    nets = set()
+    if arguments.nets:
+        nets = set(line.strip() for line in open(arguments.nets) if line.strip())
+        if not nets:
+            fail(f"no nets in {arguments.nets}")
     units, die, wires = read_def(arguments.def_file, nets)
     missing = sorted(nets - set(wires))
     if missing:
@@ -135,7 +137,8 @@ def main():
             net_tiles[net] |= tiles_of([(x / units, y / units) for x, y in segment], tile_w, tile_h)
     patched = set().union(*net_tiles.values())
     print(f"die {width:g} x {height:g} um in {columns} x {rows} tiles of {tile_w:.3f} x {tile_h:.3f} um")
-    print(f"the {len(nets)} nets have wires in {len(patched)} tiles")
+    if nets:
+        print(f"the {len(nets)} nets have wires in {len(patched)} tiles")
 
     drawn = set()
     for folder in arguments.drc:
@@ -146,9 +149,19 @@ def main():
         if len(tiles) != len(clips):
             fail(f"{folder}: {len(clips)} clips fall in {len(tiles)} tiles")
         hit = tiles & patched
-        print(f"{folder}: {len(tiles)} windows, {len(hit)} of them hold the nets' wires"
+        print(f"{folder}: {len(tiles)} windows" + (f", {len(hit)} of them hold the nets' wires" if nets else "")
               + (": " + " ".join(f"({c},{r})" for c, r in sorted(hit)) if hit else ""))
         drawn |= tiles
+    total = columns * rows
+    print(f"all runs: {len(drawn)} of {total} tiles drawn ({100.0 * len(drawn) / total:.1f}% of the die)")
+    band = max(1, rows // 5)
+    for low in range(0, rows, band):
+        high = min(rows, low + band)
+        count = sum(1 for column, row in drawn if low <= row < high)
+        print(f"  rows {low} to {high - 1} (y = {low * tile_h:.1f} to {high * tile_h:.1f} um): "
+              f"{count} of {columns * (high - low)} tiles drawn")
+    if not nets:
+        return 0
     covered = [net for net in sorted(net_tiles) if net_tiles[net] & drawn]
     print(f"all runs: {len(drawn)} windows; {len(patched & drawn)} of the nets' {len(patched)} tiles drawn; "
           f"{len(covered)} of {len(nets)} nets have a wire in a drawn window")
