@@ -390,6 +390,8 @@ Release 1.2
 
 Release 1.2 changes the top's function (*Crewel-SCU specification*, Alarm
 and Register ring and monitor) in metal alone, on release 1.1's layout.
+The rows below describe release 1.2 at its own commit; the mainline has since
+taken the function into its RTL and dropped the revision's stage.
 The change and the plan to lay it out were worked through case by case
 against the specification and release 1.1's layout while the RTL and the
 patch were written. These are the faults that this reading and the first
@@ -476,3 +478,106 @@ runs showed, with those of a reading of release 1.1 itself (R1 to R4).
        touched nets are held below M4 and routed first. The masks changed
        are stated; V7, M8, V8 and M9 are held by the sign-off command.
      - the top's ``frozen`` check (run T16)
+
+The 1.2 GHz grade
+-----------------
+
+The grade's plan was reviewed twice by readers who had no part in it. The
+first had the requirements, the plan, the locked limits and bench, and
+release 1.2's records (R11 to R13). The second had the requirements and the
+plan as it stood after the trial, run T19, with its first fixes (G1 to G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - Read-out spine, ``u_part4`` into ``u_merge.east_lanes[189]``: +23.5 ps
+       at 941.17 ps is about -85 ps at 833.33 ps, and the locked bench
+       allows no twelfth cycle. M7 runs north to south, and a shallower OR
+       saves one gate.
+     - major
+     - Each bit's half registers of both rows are fixed where the two
+       spine stages take the same time (*Crewel-SCU specification*,
+       Read-out spine at 1.2 GHz). Holding the bus to the west-east layers
+       sped it up on the global routes, but detailed routing did not close
+       (T20, T21), so the bus keeps the router's layers. Routed, the two
+       stages meet by +7.9 and +13.7 ps in the flow's final report (T25).
+     - the top's class reports of runs T19 to T23; ``saturate`` at
+       1,000,000 ppm; flat timing, not yet run at the grade
+   * - R12
+     - The retirement select loop is single-cycle (+31.9 ps at the first
+       top placement, about -76 ps at 833.33 ps), and
+       ``out_ready`` has 387 ps inside the block.
+     - major
+     - ``out_ready`` leaves the skid entries' clock gate enables, which see
+       the clock 147 ps early: from -73.8 ps to +35.9 ps on the global
+       routes (T20), +25.0 ps routed (T25). The select loop read +8.8 ps
+       on T23's global routes, with its two registers on leaves 52 ps apart;
+       a placement guide for ``u_retire`` took the beat count away from
+       ``out_ready`` and cost 80 ps there (T24), and was dropped. Routed
+       without it, the loop meets by +45.8 ps (T25).
+     - the class reports of every run from T19; the top's and flat
+       sign-off at 833.33 ps, not yet run
+   * - R13
+     - The alarm hold-off is 8 core cycles: 7.53 ns at 1.0625 GHz and 6.67
+       ns at 1.2 GHz, so a gap between droops that the slower grade holds
+       across can let credits out in the faster one.
+     - minor
+     - The specification and the integration notes give the window and the
+       longest gap held across for both grades; the cycles stay as the
+       locked bench has them.
+     - ``holdoff``; *Crewel-SCU specification*, Release hold-off
+   * - G1
+     - The partition kept 321 ps of its spine ports from release 1.2, but
+       the top's first spine stage needs about 584 ps of the period, and
+       the two do not add up to 833.33 ps. The top met only because the
+       partition beat its budget by about 165 ps.
+     - major
+     - The read-out outputs get their own budget: 603 ps for the top and
+       230 ps for the partition, whose read-out register and port buffer
+       take 176 ps at SS. The partition meets it with +39.5 ps (T24).
+     - the partition's final class report; its sign-off ``slack`` check
+   * - G2
+     - Only the western partitions' read-out nets were held to M4 to M7,
+       but the last chain gate stands near the half register, 106 um on
+       average from the east column's pin. Where the monitor's keep-out
+       meets the lower row, the wider pin strip left no rows for the chain
+       gates of 83 pins.
+     - major
+     - The east columns' read-out nets were held too, and the strip
+       narrowed to 2.16 um under the monitor (T24). Both fell away when the
+       held layers were dropped: no net is held, and the strip is 2.16 um
+       all along (T25).
+     - runs T24 and T25
+   * - G3
+     - The specification's spine section named other layers and nets than
+       the flow held, and its table's columns did not add up to its slack
+       column.
+     - minor
+     - The section states the layers and nets that the flow holds, and the
+       worst path's own components.
+     - *Crewel-SCU specification*, Read-out spine at 1.2 GHz
+   * - G4
+     - The skid change clocks one skid entry at every beat that passes
+       straight to the output register, 544 flops at 1.2 GHz in the
+       ``saturate`` run; power and drop rest on release 1.2's activity.
+     - minor
+     - The workload's power and the static drop are measured again at
+       833.33 ps by the sign-off command; not yet run.
+     - the top's ``power`` and ``ir`` checks
+   * - G5
+     - Four one-period alarm pulses span 6 core periods, 4.99998 ns against
+       the 5 ns ring period. The two-bit Gray count then returns to its
+       code between two ring samples, and the sticky bit stays clear,
+       against the specification's promise.
+     - major
+     - The count has three bits, so a code returns only after eight edges,
+       11.7 ns at the shortest.
+     - ``make alarm-burst`` (2,000 bursts against a ring clock 0.2% slow;
+       the two-bit count misses 4 of them, ``make alarm-burst-bad``)

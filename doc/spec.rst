@@ -320,7 +320,11 @@ Because every beat passes the same registers, grants on consecutive cycles
 never meet on the bus. The top carries each beat's tag and stream number
 beside the read path, and ORs ``rd_last`` along the spine with the lanes.
 The output stage holds eight beats (the output register and a skid buffer),
-enough for every beat in flight when ``out_ready`` falls. ``out_*`` follows
+enough for every beat in flight when ``out_ready`` falls. A beat that
+arrives while the output register or the skid buffer holds one is written
+into the skid buffer's free entry, and ``out_ready`` decides only whether
+the write pointer moves, so ``out_ready`` reaches no clock gate's enable; a
+write that is not kept lands in a free entry of an empty skid buffer. ``out_*`` follows
 valid/ready: a beat transfers at each edge where ``out_valid`` and
 ``out_ready`` are both high, and the outputs hold while ``out_ready`` is low.
 
@@ -419,10 +423,13 @@ Hold-off through a core reset
 
 The ring domain sees the alarm through a live bit (the alarm through a
 two-flop synchronizer of the ring clock) and a sticky bit. The core domain
-counts rising edges of its synchronized alarm in a two-bit Gray counter; the
-ring domain synchronizes the counter and sets the sticky bit whenever it
-changes. An alarm of one core period is therefore never lost to the slower
-ring clock. An alarm that is already high when the core reset ends counts no
+counts rising edges of its synchronized alarm in a three-bit Gray counter;
+the ring domain synchronizes the counter and sets the sticky bit whenever it
+changes. Rising edges are at least two core periods apart, so a code comes
+back only after eight edges, 11.7 ns at 833.33 ps, and an alarm of one core
+period is never lost to the slower ring clock. A two-bit count would come
+back after four edges, six core periods, which at 833.33 ps is shorter than
+a ring period by 20 fs (design review G5). An alarm that is already high when the core reset ends counts no
 edge (the live bit still shows it). The counter's synchronizer and the copy
 that it is compared with are not cleared by the ring reset, so the end of a
 ring reset is never taken for an alarm edge.
@@ -652,6 +659,73 @@ read-out bus from west to east, with the ring node and monitor interface at
 its west end and the output stage at its east end. The monitor sits in the
 spine a third of the way in from the west edge, pins north, with a 4 um
 placement keep-out; its LEF blocks M1 to M5 over its body only.
+
+Read-out spine at 1.2 GHz
+-------------------------
+
+A beat crosses the spine in two cycles, and the locked latencies leave no
+third. Stage 1 runs from a partition's read-out register through the OR
+chain of its row to the row's half register. Stage 2 runs from the half
+registers through the merge gate into the skid entries and the output
+register at the east edge. Each row's bus is ORed in a chain of two-input
+gates, one at each of the two inner columns' pins and the last one next to
+the half register, so one wire a bit runs along the spine.
+
+The half registers are placed, not left to the placer. Placed by wire
+length, they sat next to the skid buffer, between x = 473 and 642 um, and a
+bit whose pins lie at the west end of its partitions travelled up to 565 um
+in stage 1 against 240 um in stage 2 (run T20). Bit *b*, whose pin lies *o*
+um from its partition's west edge, has its pins at about 1 + *o*, 188 + *o*,
+375 + *o* and 562 + *o* um, and its output register at about 720 um. Stage 2
+costs about 65 ps more than stage 1 before any wire (its launch, gates and
+skew against it), or about 87 um of repeated wire at 0.75 ps/um. Balancing
+the two stages from the western pin gives
+
+    x = 404 + *o* / 2 um,
+
+between 404 and 492 um, where stage 1 runs at most 403 um and stage 2 at
+most 316 um. Both rows' registers of a bit stand at that x, so every beat
+still passes the same registers (design review R2): the upper row's in 12
+rows above the spine's middle and the lower row's in 12 rows below it, 4 um
+clear of the spare clusters on the middle line. The registers are fixed for
+global placement and freed after it, so that repairs can size them.
+
+The bus runs on the layers that the router chooses. Held to the west-east
+layers (M4 and M6, with M5 and M7 for the hops), the repeated wire was
+faster on the global routes, but detailed routing left 6,331 and 17,455
+violations within 15 um of the spine's edges, where the held bus, its
+repeaters' via stacks and the partitions' pins met (runs T20 and T21).
+The bus needs about half of the spine's M4 and M6 tracks on its own.
+
+The worst path of each stage on the routed layout of run T25, at SS with 5%
+OCV, where slack is the period and the clock skew less the launching arc,
+the path, uncertainty and setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - skew and CRPR (ps)
+     - launch (ps)
+     - gates, repeaters and wire (ps)
+     - uncertainty and setup (ps)
+     - slack (ps)
+   * - 1, ``u_part0/rd_lanes[468]`` to ``u_merge.west_lanes[468]``
+     - +153.6 and +19.8
+     - 334.5 (the partition's clock pin to its output pin)
+     - 601.2 (three ORs and eight repeaters)
+     - 30.0 and 33.1
+     - +7.9
+   * - 2, ``u_merge.west_valid`` to ``u_merge.out_lanes[474]``
+     - -87.4 and +24.9
+     - 58.5
+     - 633.2 (the merge gate's select and ten repeaters)
+     - 30.0 and 35.4
+     - +13.7
+
+Stage 1 counts its skew from the partition's clock pin; its launching arc
+holds the partition's own insertion delay of about 230 ps. In stage 2 the
+output register's clock comes 87 ps before the half registers'.
 
 Clocking
 --------

@@ -259,3 +259,63 @@ macros and taps.
      - 0 (router), none beyond stock rules (drc: three draws of the patched top)
      - 6,975 (47.3%) partition
      - `t18_release.rst`
+   * - T19
+     - both
+     - 1.2 GHz trial: partition to final and sign-off slack; top to global routes
+     - +89.5 (partition, sign-off), -102.3 (top, global routes)
+     - -12,609 (top)
+     - +5.0 (partition), +6.0 (top)
+     - 1,241 tracks (top)
+     - 
+     - 6,957 (47.2%) partition
+     - `t19_grade_trial.rst`
+   * - T20
+     - top
+     - read-out bus held to M4-M6, skid gates free of out_ready; detailed route
+     - +27.5 (global routes)
+     - 0
+     - +6.2
+     - 2 edges
+     - 6,331 (router did not close)
+     - 
+     - `t20_spine_layers.rst`
+   * - T21
+     - both
+     - long bus nets held to M4-M7, 6.48 um pin strip, new spares; detailed route
+     - -158.1 (global routes)
+     - -84,151
+     - +6.2
+     - 0 edges
+     - 17,455 (router did not close)
+     - 
+     - `t21_long_nets.rst`
+   * - T22
+     - top
+     - repair on global routes for failing paths alone, chains restitched by leaf
+     - -27.2 (global routes)
+     - -2,052
+     - +6.2
+     - 0 edges
+     - 
+     - 
+     - `t22_repair_few_cells.rst`
+   * - T23
+     - top
+     - half registers placed where the spine stages balance
+     - +8.8 (global routes)
+     - 0
+     - +6.1
+     - 1 edge
+     - 
+     - 
+     - `t23_half_registers.rst`
+   * - T24
+     - both
+     - read-out budget 603 ps, east columns held, select-loop guide; edge capacity cut
+     - -70.1 and -129.7 (global routes, unrepaired)
+     - -11,661 and -29,417
+     - +7.0 and +3.3
+     - 0 edges
+     - 
+     - 7,009 (47.5%) partition
+     - `t24_budget_and_guides.rst`
