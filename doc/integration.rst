@@ -315,18 +315,23 @@ at SS, TT and FF, within 0.1 ps of the mean at each corner.
    * - ``rst_n``, ``throttle``, ``desc_credit``, ``rd_grant``
      - input 512 / 0
      - launched by top registers; the top keeps 512 ps for its wiring
-   * - ``desc_*``, ``bound_*``, ``rd_lanes``, ``rd_alive``, ``rd_last``
+   * - ``desc_*``, ``bound_*``
      - output 512 / 0
-     - captured by top registers, through the OR tree and the spine
+     - captured by top registers
+   * - ``rd_lanes``, ``rd_alive``, ``rd_last``
+     - output 603 / 0
+     - captured by the half registers, through the OR chain and the spine
    * - ``scan_in``, ``scan_out``
      - 512 / 0
      - chains run from register to register between neighbouring partitions
 
-The partition keeps the 321 ps that it had inside the period in release 1.2
-(941.17 - 620), so the top's side of a spine port is 833.33 - 321 = 512 ps.
-Every partition output comes straight from a register, so the 291 ps left
-inside (321 less 30 of uncertainty) covers a flop's clock to output, the
-port buffer and up to 40 um of wire. The same delays hold in shift mode,
+On the spine ports the partition keeps the 321 ps that it had inside the
+period in release 1.2 (941.17 - 620), so the top's side is 833.33 - 321 =
+512 ps. The read-out outputs are the exception: the top's first spine stage
+crosses up to three columns, so it takes 603 ps, and the partition keeps
+230 ps for its read-out register's clock to output and port buffer, which
+took 176 ps at SS (run T19). Every partition output comes straight from a
+register. The same delays hold in shift mode,
 because wires and top logic do not follow the period.
 
 Resets

@@ -606,10 +606,15 @@ arrival at the partition's registers. Every input is driven by a
      - 512 ps
      - 0
      - launched by top registers; the broadcast of ``throttle`` spans the block
-   * - ``desc_*``, ``bound_*``, ``rd_lanes``, ``rd_alive``, ``rd_last``
+   * - ``desc_*``, ``bound_*``
      - 512 ps
      - 0
-     - captured by top registers; ``rd_*`` pass the OR tree and the spine
+     - captured by top registers
+   * - ``rd_lanes``, ``rd_alive``, ``rd_last``
+     - 603 ps
+     - 0
+     - captured by the half registers after the OR chain and up to three
+       columns of the spine
    * - ``scan_in``, ``scan_out``
      - 512 ps
      - 0
@@ -621,12 +626,18 @@ in release 1.2 and the top takes the whole cut of the period:
 
 - release 1.2: 941.17 - 620 = 321 ps inside the partition;
 - 1.2 GHz: 833.33 - 321 = 512 ps for the top, 61% of the period (two thirds
-  in release 1.2), so the top's wiring, the read-out OR tree and the spine
-  lose the 108 ps by which the period shrank.
+  in release 1.2), so the top's wiring loses the 108 ps by which the period
+  shrank.
 
-Every partition output comes straight from a register, so the 291 ps left
-inside (321 ps less 30 ps of uncertainty) covers a flop's clock to output,
-the port buffer and up to 40 um of wire. The same delays apply in shift
+The read-out outputs cannot keep that split. The top's first spine stage
+needs about 600 ps of its own (*Read-out spine at 1.2 GHz*), and with 512
+ps the two sides added up to more than the period (design review G1). The
+partition's read-out register and port buffer take 176 ps at SS (run T19),
+so it keeps 230 ps, 24 ps beside the 30 ps of uncertainty, and the top gets
+833.33 - 230 = 603 ps. Every partition output comes straight from a
+register, so the 291 ps left inside the other spine ports (321 ps less 30
+ps of uncertainty) covers a flop's clock to output, the port buffer and up
+to 40 um of wire. The same delays apply in shift
 mode, since wires and top logic do not follow the period. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode,
 so it has no budget.
 
