@@ -35,8 +35,12 @@ lef = "ip/tv_monitor/tv_monitor.lef"
 lib = { SS = "ip/tv_monitor/tv_monitor_SS.lib", TT = "ip/tv_monitor/tv_monitor_TT.lib", FF = "ip/tv_monitor/tv_monitor_FF.lib" }
 model = ["ip/tv_monitor/tv_monitor.sv"]
 
+# The partition's own sign-off run, which the levels check needs, is named
+# here: further drc draws of the partition under build/signoff are runs of
+# the same name that judge drc alone.
 [[macro]]
 name = "scu_partition"
+report = "build/signoff/scu_partition/report.json"
 lef = "build/scu_partition/views/scu_partition.lef"
 gds = "build/scu_partition/views/scu_partition.gds"
 lib = { SS = "build/scu_partition/views/scu_partition_SS.lib", TT = "build/scu_partition/views/scu_partition_TT.lib", FF = "build/scu_partition/views/scu_partition_FF.lib" }
