@@ -828,6 +828,26 @@ there. ``build/targets/alarm/alarm_wire.txt`` gives each path's arrival,
 required time and slack, and the worst path in full. It is a step of
 ``make signoff``.
 
+Alarm bursts
+------------
+
+The ring domain's sticky bit must catch every alarm that the core domain
+saw, however short the gaps between alarms. The locked testbench has no run
+with several alarm pulses inside one ring period, so ``make alarm-burst``
+drives the alarm path (``scu_alarm``, ``scu_mon_if`` and their
+synchronizers) alone: 2,000 bursts of four pulses, each one core period high
+and one low at 833.33 ps, against a ring clock of 5.01 ns, 0.2% slow. Each
+burst starts at the first core edge after a delay behind a ring edge that
+steps by 2.5 ps through a ring period, so the first counted edge passes
+every phase of the ring clock in steps finer than the 10 ps by which six
+core periods fall short of a ring period. Every burst must set the sticky
+bit, which the check reads four ring cycles later and then clears. It is a
+step of CI and of ``make signoff``.
+
+``make alarm-burst-bad`` builds a copy whose edge count has two bits, as
+release 1.2's had, and must see it miss some bursts: it misses 4 of the
+2,000.
+
 Targets outside sign-off
 ------------------------
 
