@@ -319,3 +319,23 @@ macros and taps.
      - 
      - 7,009 (47.5%) partition
      - `t24_budget_and_guides.rst`
+   * - T25
+     - top
+     - half registers placed, bus on the router's layers, repair of failing paths alone; routed
+     - +7.9 (final report)
+     - 0
+     - +8.8
+     - 0 edges
+     - 0 (router)
+     - 
+     - `t25_grade_routed.rst`
+   * - T26
+     - both
+     - sign-off at 833.33 ps with --record, flat timing and own checks; two further drc draws of the partition
+     - +33.2 (partition), +4.5 (top), +3.0 (flat)
+     - 0
+     - +7.9 (partition), +8.6 (top), +7.9 (flat)
+     - 
+     - 0 (router), none beyond stock rules (three draws of the partition, one of the top)
+     - 7,009 (47.5%) partition
+     - `t26_grade_signoff.rst`

@@ -3,67 +3,60 @@
 Crewel-SCU is the wave compaction and repack unit of one GPU shader engine.
 It takes the survivors of culling from eight geometry streams, packs them into
 dense 32-lane waves in a staging ring of SRAMs, and retires the waves in tag
-order onto one 16-lane output. It is built in ASAP7 for a 1.0625 GHz core
-clock as one hardened partition (`scu_partition`, eight 128 x 64 register
-files each) placed eight times under a top (`crewel_scu`) that holds the
-retirement select, the read-out merge, a register-ring node and a thermal and
-voltage monitor. The block is 738.72 x 247.86 um.
+order onto one 16-lane output. It is built in ASAP7 for a 1.2 GHz core clock
+(833.33 ps at SS) as one hardened partition (`scu_partition`, eight 128 x 64
+register files each) placed eight times under a top (`crewel_scu`) that holds
+the retirement select, the read-out merge, a register-ring node and a thermal
+and voltage monitor. The block is 738.72 x 247.86 um, with release 1.2's
+ports, pin positions and pin order, so it drops into release 1.2's place.
 
 ![Routed block](doc/images/crewel_scu_small.png)
 
 ## Status
 
-Release 1.2 is commit e1697cc. It is release 1.1's layout with the top's
-function changed in metal alone: a `TRIM` write while the monitor is
-enabled is refused and flagged in `ALARM` bit 2, `ID` reads 0x5C02, and
-throttling holds 8 core cycles after the alarm falls. The partition and
-every base layer of the top are release 1.1's.
+The mainline is release 2.0 in the making: the same block at 1.2 GHz, cycle
+for cycle the same at every port as release 1.2, which stays the signed-off
+release at 1.0625 GHz (commit e1697cc). Release 2.0 is not cut: it still
+needs one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+its commit, the release bars at both levels, two more drc draws of the top
+(the partition has had three) and `make handoff` at the grade. None of
+these has run.
 
-In a clean clone of e1697cc with an empty build folder, an empty `HOME`
-and the locked limits beside it, one `make signoff SIGNOFF_FLAGS=--record`
-ran all 12 of its steps and passed in 148 minutes (run T18): it rebuilt
-release 1.1's layouts byte for byte (`make check-base`), patched the top,
-and gave SIGNOFF PASS for `scu_partition` (28 checks) and for the patched
-`crewel_scu` (30 checks, the `frozen` check against release 1.1's top
-among them); then the spare check, flat timing, the alarm wire, the
-targets, scan shift, four-state reset and the 43 mutants of the revised
-lines passed. The figures it recorded equal the committed
-`runs/signoff.csv`. The sign-off command takes `--release` only in a run
-of its own: in the same clone, after `make signoff`, the partition
-passed the release bars (29 checks) and so did the top (31 checks), each
-record within its bars of the committed one. `make handoff` then passed in the clone on the patched top, whose GDS and
-timing model it hands off. CI (`.ci/run` on a clean clone of e1697cc
-with an empty `HOME`) passed 7 of 7 steps in 17 minutes. `signoff/pending`
-is empty. The figures below are run T18's, on e1697cc.
-
-Release 1.2 was first cut at 5752f48 (run T17), whose clean-checkout
-`make signoff` ended in error after the kernel's out-of-memory killer
-stopped its top's first sign-off. e1697cc adds the move of the router's
-own options for the revision into `tools/`, run T17's figures in
-`runs/signoff.csv`, and documents; it builds the same layouts (final DEF
-SHA-256 `f1f02fc53fde13e5` in both).
+In the working checkout, with the layouts of runs T24 and T25 (commit
+49722c6), run T26 signed off both levels at 833.33 ps: SIGNOFF PASS for
+`scu_partition` (28 checks, at 9eda6dc) and for `crewel_scu` (29 checks, at
+42da835), each run with `--record`, so `runs/signoff.csv` holds their
+figures. The project's own checks then passed on the same layouts: flat
+timing of both levels with extracted parasitics and the monitor's arcs, the
+targets, the spares, the alarm wire and the routed scan shift; four-state
+reset, placed scan shift and the alarm bursts passed in CI. CI (`.ci/run` on
+a clean clone of 9eda6dc with an empty `HOME`) passed 8 of 8 steps in 21
+minutes, beside the top's sign-off. The figures below are run T26's.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, partition | 941.17 ps at SS, hold at FF | setup +115.5 ps, hold +8.0 ps | partition sign-off |
-| core clock, top | 941.17 ps at SS, hold at FF | setup +23.5 ps, hold +5.2 ps | top sign-off |
-| flat timing across both levels | no negative slack | every path, ports included: setup +27.8 ps at SS, hold +5.6 ps at FF | `make flat-timing` |
+| core clock, partition | 833.33 ps at SS, hold at FF | setup +33.2 ps, hold +7.9 ps | partition sign-off |
+| core clock, top | 833.33 ps at SS, hold at FF | setup +4.5 ps, hold +8.6 ps | top sign-off |
+| flat timing across both levels | no negative slack | ports included: setup +3.0 ps at SS (register to register +23.7 ps), hold +7.9 ps at FF | `make flat-timing` |
+| stream links, wave output | 376 ps, 416 ps both ways | met within the core clock's figures above | sign-off `slack`, `sdc` |
 | accepted beats a cycle, slowest stream | 1,000,000 ppm | 1,000,000 | testbench `workload` |
 | output beats a cycle, saturated | 1,000,000 ppm | 1,000,000 | testbench `saturate` |
-| dense-wave latency | 12 cycles | 11 | testbench `latency` |
-| alarm to last credit | 6 cycles | 5 | testbench `alarm` |
-| partition utilization | 48% | 47.3% | partition sign-off |
+| dense-wave latency | 12 cycles (11 as release 1.2) | 11 | testbench `latency` |
+| alarm to last credit | 6 cycles (5 as release 1.2) | 5 | testbench `alarm` |
+| partition utilization | 48% | 47.5% | partition sign-off |
 | die area | partition 15,876 um2, block 183,100 um2 | 15,875 and 183,099 um2 | sign-off goals |
+| drop-in for release 1.2 | same outline, ports, pin shapes, places and order | 4,993 ports match | `make check-floorplan` |
 | plain channel width | 12 um | 10.82 um | `make check-targets` |
-| SLVT share | 35% of cells | partition 0.2%, top 5.7%, block 1.1% | `make check-targets` |
-| static drop in a partition | 1.0% | 0.27% | partition sign-off |
-| static drop in the top | 1.5% | 0.87% | top sign-off |
+| SLVT share | 35% of cells | partition 0.2%, top 11.0%, block 2.3% | `make check-targets` |
+| static drop in a partition | 1.0% | 0.33% | partition sign-off |
+| static drop in the top | 1.5% | 0.94% | top sign-off |
 | static drop at the monitor's pins | 1.5% | 0.13% | `make check-targets` |
-| static drop, both levels | 2.5% | 1.14% (0.27% + 0.87%) | `make check-targets` |
-| power at the workload | none | partition 35.5 mW, block 305.8 mW | sign-off power |
-| spare cells: spread | every placed cell within about 40 um of a cluster | partition 31.6 um, top 39.8 um (clusters with a free spare) | `make check-spares` |
-| spare cells: share | about 1 to 2% of a level's cells | partition 1.12% (273), top 1.84% (792 left of 819) | `make check-spares` |
-| DRC | no rule beyond a stock block's | none beyond, in the sampled windows of every draw (see below) | sign-off drc |
+| static drop, both levels | 2.5% | 1.27% (0.33% + 0.94%) | `make check-targets` |
+| power at the workload | none | partition 38.4 mW, block 335.6 mW | sign-off power |
+| spare cells: coverage | a free `NAND2`, `NOR2`, inverter and flop within about 40 um of every placed cell | partition 28.7 um, top 38.4 um at the farthest | `make check-spares` |
+| spare cells: share | about 1 to 2% of a level's cells | partition 1.13% (285), top 1.65% (779) | `make check-spares` |
+| full scan | every register on a chain | every functional register; spares' flops idle | `make scan-shift-routed`, `make check-floorplan` |
+| DRC | no rule beyond a stock block's | none beyond, in the drawn windows (see below) | sign-off drc |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
 
 The register file's Liberty is typical only, so paths through a bank and the
@@ -76,89 +69,95 @@ the requirements' figure, so the drop is judged on the safe side.
 ### Limits of what was checked
 
 - drc draws a fifth of the windows in each run, and `--seed N` draws
-  others. The patched top of release 1.2 was judged on three draws: the
-  sign-off run's (runs T17 and T18, and the release-bar runs on the same
-  layout) and `--seed 6` and `--seed 7` (run T18). None found a rule
-  beyond a stock block's. The sign-off command's report does not say which
-  windows a draw took. Its working folder keeps a clip of each window, and
-  `make drc-windows` reads from them that the three draws took 685 of the
-  1,850 windows (37%), which hold 13 of the 29 10-um tiles in which the
-  revision changed wires: 8 of its 49 nets lie wholly in drawn windows, 31
-  in part and 9 in none (one, left with its driver alone, has no wire).
-  So the patched region is known to lie only in part in drawn windows: the
-  other 16 tiles are not known to have been through the deck on this
-  layout. The base layers and the rest of the metal are release 1.1's,
-  which had two draws of the top and five of the partition.
+  others. The partition was judged on three draws (the sign-off run's and
+  seeds 2 and 3), which together took 73 of its 180 tiles (40.6%,
+  `make drc-windows`); the top only on its sign-off run's draw, 370 of its
+  1,850 windows. None found a rule beyond a stock block's. The top's two
+  further draws have not run.
+- The setup margins are thin: +4.5 ps at the top's sign-off and +3.0 ps in
+  flat timing, on the read-out spine and the stream inputs (runs T25 and
+  T26).
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
-- The four registers of release 1.2 sit on spare flops, which have no scan,
-  so they stand off every chain: the block falls short of full scan by 4 of
-  its 67,658 registers (0.006%). The routed scan check names them.
-- The revision's masks are M1 to M7 and V1 to V6, more than its 49 nets
-  need, because the router climbs to M6 and M7 for some of them whatever
-  their global routes say (run T16).
-- Of the spares left, every placed cell is within 40 um of a cluster with a
-  free spare, but the nearest free `NAND2`, `NOR2` or inverter is now up to
-  127 um away from parts of the spine's west half.
+- The locked testbench does not reach every mutant of the new alarm count:
+  the top's mutants check kept 27 of 30 and 19 of 20, and one survivor
+  sits in the count's Gray-to-binary logic. `make alarm-burst` catches that
+  mutant (672 of 2,000 bursts missed), but it is no bench of the sign-off
+  command.
+- Power at the grade rests on the testbench's activity at 833.33 ps; the
+  skid buffer's extra writes (design review G4) are in it, and were not
+  counted apart.
 
 ## Releases
 
 Each release is named by its commit on `main`, from which a clone can build
-it:
+it with that commit's own limits:
 
 | release | commit | what it is |
 |---|---|---|
+| 2.0 | not cut | the block at 1.2 GHz on a new base, cycle for cycle release 1.2 (runs T19 to T26) |
 | 1.2 | e1697cc | metal revision 2 of the top on release 1.1's base layers: trim lock, `ID` 0x5C02, alarm release hold-off (runs T16 to T18; first cut at 5752f48) |
 | 1.1 | 4760edb | spare cells in both levels, M8 straps in the abstract, the findings on 1.0 answered (runs T14 and T15) |
 | 1.0 | a9a36a7 | the first signed-off release (run T12) |
 
+### Release 2.0, so far
+
+What changed from 1.2:
+
+- Clock and budgets: `clk` at 833.33 ps at SS; stream links 376 ps and the
+  wave output 416 ps both ways, the same shares of the period as 425 and
+  470 ps were of 941.17 ps; crossings and asynchronous inputs bounded by
+  833 ps. The partition's budgets follow: stream ports 411 ps, spine ports
+  512 ps, and the read-out outputs 603 ps for the top's first spine stage
+  (specification, Partition port budgets).
+- Revision 2 in the RTL: the trim lock, `ID` 0x5C02 and the release hold-off
+  are the block's function, and their four registers are ordinary scan
+  flops, so scan is full again. The twelve runs of the locked bench pass at
+  833.33 ps with the same cycle counts (wave latency 11, alarm latency 5).
+  `ID` names the function; the grade is not visible to software. The
+  hold-off window is 6.67 ns at 1.2 GHz against 7.53 ns at 1.0625 GHz.
+- Two RTL changes that no port sees: the skid entries are written whenever a
+  beat may have to wait, so `out_ready` reaches no clock gate's enable; and
+  the alarm's edge count to the ring domain has three bits, so the ring's
+  sticky bit sees four one-period alarm pulses, which a two-bit count could
+  miss at 1.2 GHz (design review G5, `make alarm-burst`).
+- Layout: both levels laid out anew from the RTL. The half registers of
+  each bit stand where the spine's two stages balance, the top's scan
+  chains are stitched by clock leaf after the tree, and repair on the
+  global routes changes failing paths alone (runs T19 to T25).
+- Spares: clusters laid anew with two scan flops (`SDFHx1`) each, 15 in
+  each partition and 41 in the top; every placed cell has a free `NAND2`,
+  `NOR2`, inverter and flop within 40 um, the spine's west half included.
+- Drop-in: `make check-floorplan`, a CI step, holds the placed top's die
+  area and 4,993 ports to release 1.2's (`tests/cases/release_1_2_ports.tsv`).
+
+Figures that moved, release 1.2 (run T18) against the grade (run T26):
+
+| figure | release 1.2 | grade |
+|---|---|---|
+| setup slack, partition / top / flat (ps) | +115.5 / +23.5 / +27.8 | +33.2 / +4.5 / +3.0 |
+| hold slack, partition / top / flat (ps) | +8.0 / +5.2 / +5.6 | +7.9 / +8.6 / +7.9 |
+| power at the workload, partition / block (mW) | 35.5 / 305.8 | 38.4 / 335.6 |
+| static drop, partition / top / both (%) | 0.27 / 0.87 / 1.14 | 0.33 / 0.94 / 1.27 |
+| SLVT share, partition / top / block (%) | 0.2 / 5.7 / 1.1 | 0.2 / 11.0 / 2.3 |
+| cells, partition / top, taps and fill aside | 24,470 / 43,011 | 25,134 / 47,263 |
+| of which the top's hold buffers / repairs | 10,734 / 9,474 | 6,559 / 18,012 |
+| registers off the scan chains | 4 | 0 |
+
 ### Release 1.2
 
-What changed from 1.1:
+Release 1.2 changed the top's function in metal alone, on release 1.1's
+routed layout: the trim lock, `ID` 0x5C02 and the alarm's release hold-off,
+on 27 spare cells of the top (runs T16 to T18). Its commit keeps the patch
+and the revision's stage (`mk/top_revision.mk`), and its README tells that
+release in full.
 
-- Function of the top (specification, Alarm, Register ring and monitor;
-  interface, Ring registers): a `TRIM` write while `CTRL` bit 0 is 1 is
-  refused, keeps `TRIM` and sets the sticky `ALARM` bit 2 (write 1 to
-  clear, cleared by the ring reset); `ID` reads 0x5C02; after the
-  synchronized alarm falls, throttling holds 8 more core cycles, so every
-  credit held by an alarm, or by a core reset, returns 8 cycles later than
-  in 1.1. The alarm latency is unchanged (5 cycles).
-- How: the RTL and test changes are a patch, `eco/r2/function.patch`, that
-  `make` applies to a copy, so `rtl/` still builds release 1.1's base. The
-  changed cones (`eco/r2/cones.sv`) are synthesized onto the spare masters,
-  23 gates and 4 flops, and mapped onto 27 spares of clusters `c00` to
-  `c04`; the router connects them on 1.1's routed top, hangs the 4 flops on
-  the nearest leaves of `ring_clk` and `clk`, and routes the 49 nets whose
-  pins changed (`mk/top_revision.mk`, `flow/crewel_scu/eco.tcl`).
-- Masks: M1 to M7 and V1 to V6 change; V7, M8, V8, M9, V9 and the pad layer
-  do not. The top's `frozen` check against 1.1's final DEF passes with 0
-  cells added, removed, resized or moved and 49 nets rerouted, the clock
-  trees changed only by the 4 new sinks.
-- Tests: the runs `trim` and `holdoff` join the ten; `ring`, `resets` and
-  `alarm` changed where the new function changes their outcome (verification
-  plan, Release 1.2). All twelve pass on the revised RTL, its synthesis and
-  the patched netlist; 43 mutants of the new RTL lines are all caught
-  (`make eco-mutants`).
-- Figures that moved: the top's hold slack from +5.5 to +5.2 ps; setup
-  stays +23.5 ps. Flat timing's hold fell from +5.8 to +5.6 ps at FF, and its setup stays +27.8 ps. The spares left in the top fell from 819 to
-  792 (1.90% to 1.84%). Power and drop are unchanged to the shown digits.
-
-Release 1.2 was first cut at 5752f48 (run T17). Commit 8b0da8c then
-moved the router's own options of the revision's detailed route into
-`tools/`; with run T17's record and documents, e1697cc is the release.
-The patched top's DEF is the same byte for byte at all three commits, and
-run T18's clean-checkout `make signoff` of e1697cc passed every step.
-
-![Revised region](doc/images/crewel_scu_r2.png)
-
-The picture shows the spine from the ring node (left) to the alarm path,
-with the spares in use and the revision's nets highlighted (`make gds-eco`
-on the layout of runs T16 and T17).
 
 ### Rebuilding a release
 
 From a clone of `main`, with `build/` empty or a link to an empty folder
-on a larger disk:
+on a larger disk, and the specification's locked limits of that release
+beside the clone:
 
     git checkout e1697cc                # release 1.2; 4760edb for 1.1, a9a36a7 for 1.0
     make signoff
@@ -168,7 +167,8 @@ At release 1.2, `make signoff` builds release 1.1's layouts from `rtl/`,
 holds their final DEF files to release 1.1's (`make check-base`), applies
 the revision's patch to a copy, patches the routed top, and signs off the
 partition and the patched top. At 4760edb and a9a36a7 it builds and signs
-off those releases' own layouts.
+off those releases' own layouts. On the mainline it builds and signs off
+the 1.2 GHz layouts of both levels.
 
 `make signoff` compares its figures with the `runs/signoff.csv` of that
 commit, and `make signoff SIGNOFF_FLAGS=--record` writes them there
@@ -213,14 +213,14 @@ The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of function, coverage and mutants, the partition flow through global placement, equivalence, early sign-off, the floorplan check, four-state reset and scan shift |
-| `make bench`, `make bench-w8` | the ten testbench runs on release 1.1's RTL with the bank check, and the width-8 build |
+| `make ci` | the landing checks: sign-off of function, coverage and mutants, the partition flow through global placement, equivalence, early sign-off, the floorplan and drop-in check, four-state reset, scan shift and the alarm bursts |
+| `make bench`, `make bench-w8` | the twelve testbench runs at 833.33 ps with the bank check, and the width-8 build |
 | `make model` | the Murphi models of the protocols (outside CI) |
-| `make gds-partition`, `make gds-top` | each level from its RTL to GDS (the top of release 1.1, the base) |
-| `make gds-eco` | metal revision 2 on the routed base top: the released top's DEF and GDS, its timing reports and the picture of the revised region |
-| `make bench-eco`, `make eco-mutants` | the twelve runs on the revised RTL, and the runs on each mutant of its new lines |
-| `make drc-windows` | which windows of the top's drc draws hold the revision's wires |
-| `make check-spares` | each level's placed and final layouts held to the spare clusters' mix, ties, spread and share |
+| `make gds-partition`, `make gds-top` | each level from its RTL to GDS |
+| `make check-floorplan` | the placed layouts held to the floorplan and scan targets, and the top to release 1.2's die area and ports |
+| `make check-spares` | each level's placed and final layouts held to the spare clusters' mix, ties, coverage and share |
+| `make alarm-burst` | 2,000 bursts of one-period alarm pulses against the ring domain's sticky bit |
+| `make drc-draws-LEVEL`, `make drc-windows` | drc of a signed-off level with the seeds of `DRC_SEEDS`, and which tiles of each level all draws held |
 | `make signoff` | both levels to GDS, the sign-off command on each, the spare check, flat timing, the alarm wire and the project's other checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars (the sign-off command takes one of the two in a run) |
 | `make handoff` | the hand-off views of the signed-off layouts, in `build/handoff` |
 | `make checks-bad`, `make handoff-bad` | each of our own checks on a bad input, where it must fail |
@@ -233,23 +233,19 @@ checkout gives the same databases on any machine.
 
 | level | unit | cells at synthesis | registers |
 |---|---|---|---|
-| partition | `scu_xbar` | 6,109 | 1,073 |
-| partition | `scu_in_port` | 4,422 | 4,354 |
-| partition | `scu_slot_alloc` | 4,225 | 1,224 |
-| partition | `scu_readout` | 1,239 | 585 |
-| partition | `scu_wave_builder` | 1,143 | 337 |
+| partition | `scu_xbar` | 6,054 | 1,073 |
+| partition | `scu_in_port` | 4,425 | 4,354 |
+| partition | `scu_slot_alloc` | 4,237 | 1,224 |
+| partition | `scu_wave_builder` | 1,363 | 337 |
+| partition | `scu_readout` | 1,267 | 585 |
 | partition | bank wrappers and clock gates | 608 | 0 |
-| partition | `scu_ring_write` | 340 | 88 |
-| partition | partition level | 756 | 1 |
-| partition | total | 18,842 | 7,662 |
-| top | own logic, partitions and monitor as black boxes | 15,146 (15,408 in release 1.0); 15,187 with release 1.2's RTL | 6,358; 6,362 with release 1.2's RTL |
+| partition | `scu_ring_write` | 353 | 88 |
+| partition | partition level | 776 | 1 |
+| partition | total | 19,083 | 7,662 |
+| top | own logic, partitions and monitor as black boxes | 15,206 | 6,366 |
 
-The partition's synthesis is release 1.0's. The top is synthesized on the
-partition's timing views, which changed with its layout. The synthesis of
-release 1.2's RTL is the reference of its equivalence checks; its layout is
-release 1.1's with the revision's cells on spares. The routed block
-holds 238,698 placed cells, taps and fill aside: 24,462 in each partition
-and 43,002 in the top, spare cells included (273 and 819).
+Both levels are synthesized at 833.33 ps; the top on the partition's timing
+views. The routed block holds 248,335 placed cells, taps and fill aside: 25,134 in each partition and 47,263 in the top, spare cells included (285 and 779).
 
 ## Documents
 
