@@ -508,8 +508,9 @@ plan as it stood after the trial, run T19, with its first fixes (G1 to G5).
        sped it up on the global routes, but detailed routing did not close
        (T20, T21), so the bus keeps the router's layers. Routed, the two
        stages meet by +7.9 and +13.7 ps in the flow's final report (T25).
-     - the top's class reports of runs T19 to T23; ``saturate`` at
-       1,000,000 ppm; flat timing, not yet run at the grade
+     - the top's class reports of runs T19 to T25; ``saturate`` at
+       1,000,000 ppm; the top's sign-off and flat timing (T26: +4.5 and
+       +3.0 ps)
    * - R12
      - The retirement select loop is single-cycle (+31.9 ps at the first
        top placement, about -76 ps at 833.33 ps), and
@@ -522,8 +523,8 @@ plan as it stood after the trial, run T19, with its first fixes (G1 to G5).
        a placement guide for ``u_retire`` took the beat count away from
        ``out_ready`` and cost 80 ps there (T24), and was dropped. Routed
        without it, the loop meets by +45.8 ps (T25).
-     - the class reports of every run from T19; the top's and flat
-       sign-off at 833.33 ps, not yet run
+     - the class reports of every run from T19; the top's sign-off and
+       flat timing at 833.33 ps (T26)
    * - R13
      - The alarm hold-off is 8 core cycles: 7.53 ns at 1.0625 GHz and 6.67
        ns at 1.2 GHz, so a gap between droops that the slower grade holds
@@ -568,8 +569,10 @@ plan as it stood after the trial, run T19, with its first fixes (G1 to G5).
        straight to the output register, 544 flops at 1.2 GHz in the
        ``saturate`` run; power and drop rest on release 1.2's activity.
      - minor
-     - The workload's power and the static drop are measured again at
-       833.33 ps by the sign-off command; not yet run.
+     - The workload's power and the static drop were measured again at
+       833.33 ps by the sign-off command: 335.6 mW for the block, 0.94%
+       drop in the top, 1.27% with the partition's (T26). The extra writes
+       were not counted apart.
      - the top's ``power`` and ``ir`` checks
    * - G5
      - Four one-period alarm pulses span 6 core periods, 4.99998 ns against
