@@ -298,7 +298,7 @@ macros and taps.
      - 0 edges
      - 
      - 
-     - `t22_repair_few_cells.rst`
+     - `t22_repair_failing_paths.rst`
    * - T23
      - top
      - half registers placed where the spine stages balance

@@ -59,11 +59,10 @@ Detailed routing
 ----------------
 
 The router did not close. It started from 161,716 violations, came down to
-5,328 after seven iterations, and gave up after three rounds at 6,331::
-
-    [WARNING DRT-9910] 6331 violations are left after 3 rounds; this layout does not close.
-    [INFO DRT-9984] Why: the call before gave up on the same cells, pins and layers.
-    [WARNING DRT-9860] 4877 net(s) miss the layers or lengths of set_net_routing
+5,328 after seven iterations, and gave up after three rounds at 6,331, on
+the same cells, pins and layers each time; 4,877 of the held nets did not
+keep to their layers. The router's own lines are in *tools/README.rst*,
+Log excerpts.
 
 Of the 10,197 violations in the last report written, 97% lie within 10 um
 of the spine's two edges (y = 95 to 105 and 140 to 152 um), on M4, M5, M6

@@ -18,11 +18,8 @@ Global routes
 
 Setup repair on the global routes started at -135.7 ps, reached +16.7 ps
 with sizing alone, and then, in its final step, sized and buffered the
-whole design together::
-
-    final |       0 |   36016 |    21084 |      0 |    65 |    +1.3% |  -65.056 |   -36272.5 |    979 |
-    [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area,
-    whichever ends fail: most of these are on paths that met. -few_cells changes cells of failing paths alone.
+whole design together: 36,016 cells resized, 21,084 buffers added, -65.1
+ps at the end (the router's lines are in *tools/README.rst*, Log excerpts).
 
 The 21,084 buffers went onto the read-out bus, a BUFx2 every 20 to 30 um
 (a repair against coupling between neighbours, which no limit asks for), and
