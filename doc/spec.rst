@@ -292,7 +292,10 @@ wave's last grant.
 Reference tag
   The reference tag is the oldest of the heads, the valid bounds and the
   delayed ``strm_oldest_tag``, computed each cycle from registers, before
-  that edge's select and queue writes, and registered. Every tag
+  that edge's select and queue writes, and registered. In the core reset,
+  which leaves no head and no bound, it is the delayed engine tag: the three
+  registers that delay ``strm_oldest_tag`` keep sampling through the reset,
+  and the reference tag takes their output. Every tag
   that the select compares is at or after it. It advances when waves retire
   and also when no wave closes at all, because the engine's oldest tag and
   the partitions' bounds move with the traffic. The tag-window hold is

@@ -320,22 +320,32 @@ Each run is one ``+test=NAME`` entry. Its case files are
        gaps of 3, 5, 7 and 8 cycles; gaps of 9 cycles; the same chatter with
        ``CTRL`` bit 1 clear; bit 1 cleared 4 cycles after the fall (the ring
        write placed in a chosen core cycle, which the bench checks); a core
-       reset with the alarm low and one with the alarm held through it.
+       reset with the alarm low and one with the alarm held through it;
+       core resets of 5 and 10 cycles with ``CTRL`` bit 1 clear, no live
+       wave and ``strm_oldest_tag`` held at 3900 (the traffic's tags end
+       there).
      -
      - credits held through gaps of up to 8 cycles, exactly one credit on
        every stream in each gap of 9, the first credit 13 cycles (5 + 8)
        after the alarm port's last fall, the hold-off with throttling
-       disabled, and the credits after a core reset
+       disabled, the credits after a core reset, and no tag-window hold
+       after a core reset with the engine's tag 3584 or more past 0: the
+       eight credits leave one a cycle from the ninth edge that samples
+       ``rst_n`` high
    * - ``workload`` at width 8
      - The ``workload`` run on a build with ``SCU_SCATTER_WIDTH`` = 8
        (``make bench-w8``, outside CI).
      - ``accept_ppm`` of 500,000
      - R4
 
-The testbench, the model and the case files are release 1.2's. On release
+The testbench, the model and the case files are release 1.2's, but for the
+``holdoff`` run's three case files, which end the traffic at tag 3900 and add
+the two core resets with ``CTRL`` bit 1 clear. On release
 1.1's RTL, which has neither the trim lock nor the release hold-off and
-reads ``ID`` 0x5C01, that testbench failed the runs ``alarm``, ``order``,
-``resets``, ``ring``, ``trim`` and ``holdoff``.
+reads ``ID`` 0x5C01, release 1.2's testbench failed the runs ``alarm``, ``order``,
+``resets``, ``ring``, ``trim`` and ``holdoff``. On the RTL before the reference
+tag took the delayed engine tag in the core reset, the ``holdoff`` run fails
+both new resets: every stream's third credit comes a cycle late.
 
 Figures
 -------

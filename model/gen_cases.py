@@ -661,6 +661,8 @@ def holdoff():
     case.segment(DRAIN)
     random_traffic(case, 800, mean_survivors=0.6)
     case.flush()
+    # once the traffic has drained, strm_oldest_tag stands at 3900, inside the tag window's hold range
+    case.tag_base = (3900 - case.beat_count()) % TAG_MODULUS
     alarm = AlarmScript()
     case.scripts.append(alarm)
 
@@ -682,6 +684,11 @@ def holdoff():
     alarm.scenario([(int(not 12 <= row < 24), 0, 1) for row in range(70)], traffic=False, flags=CHECK_RELEASE)
     alarm.scenario([(int(not 20 <= row < 32), int(8 <= row < 40), 1) for row in range(80)], traffic=False,
                    flags=CHECK_RELEASE)
+
+    # core resets of five and ten cycles with CTRL bit 1 clear, strm_oldest_tag held at 3900 and no live wave:
+    # the reference tag is the engine's tag, so no tag-window hold, and the eight credits leave one a cycle
+    for low in (5, 10):
+        alarm.scenario([(int(not 12 <= row < 12 + low), 0, 0) for row in range(70)], traffic=False)
     return case
 
 

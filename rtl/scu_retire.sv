@@ -37,15 +37,17 @@ module scu_retire (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_valid <= '0;
-      engine_tag_1  <= '0;
-      engine_tag_2  <= '0;
-      engine_tag_3  <= '0;
     end else begin
       arrival_valid <= desc_valid;
-      engine_tag_1  <= engine_tag;
-      engine_tag_2  <= engine_tag_1;
-      engine_tag_3  <= engine_tag_2;
     end
+  end
+
+  // The engine tag's delay registers sample through the core reset, so that the reference tag
+  // can take the delayed engine tag there (see REFERENCE TAG AND TAG WINDOW).
+  always_ff @(posedge clk) begin
+    engine_tag_1 <= engine_tag;
+    engine_tag_2 <= engine_tag_1;
+    engine_tag_3 <= engine_tag_2;
   end
 
   always_ff @(posedge clk) begin
@@ -155,14 +157,16 @@ module scu_retire (
 
   // REFERENCE TAG AND TAG WINDOW
   // Credits stop while the engine runs 3584 or more tags ahead of the oldest live tag, so that
-  // no tag in flight reaches the reference again.
+  // no tag in flight reaches the reference again. In the core reset there is no head and no
+  // bound, so the reference tag is the delayed engine tag, as it is whenever no candidate is
+  // older: the first distance after the reset is then that of one cycle's engine step.
   logic [11:0] engine_lead;
 
   assign engine_lead = engine_tag_3 - reference_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reference_tag <= '0;
+      reference_tag <= engine_tag_3;
       window_hold <= 1'b0;
     end else begin
       window_hold <= (engine_lead >= 12'd3584);
