@@ -339,9 +339,13 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are active low and may be asserted and released
 at any time. Each passes a two-flop synchronizer of its own domain, so the
-domain's clock must run while its reset is low, for at least four cycles. The
+domain's clock must run while its reset is low: ``rst_n`` for at least five
+``clk`` edges and ``ring_rst_n`` for at least four ``ring_clk`` edges. The
 core registers take the reset at the fifth ``clk`` edge after the pin falls,
-and the ring registers at the third ``ring_clk`` edge.
+and the ring registers at the third ``ring_clk`` edge. The ring registers
+leave the reset at the third ``ring_clk`` edge after ``ring_rst_n`` rises: a
+ring master that shares ``ring_rst_n`` must send no word on the first two
+``ring_clk`` edges after the rise, since the node drops them unanswered.
 
 - A core reset alone discards every staged lane, descriptor, grant and beat
   in flight. ``out_valid`` and every ``strmN_credit`` stay low until each

@@ -281,8 +281,8 @@ Ring registers
      - node identity; the low byte is the function revision (2: trim lock
        and release hold-off), the same at every clock grade
 
-Other addresses read as zero and ignore writes; the word still gets its
-response bit.
+Bits that the table does not list read 0 and ignore writes. Other addresses
+read as zero and ignore writes; the word still gets its response bit.
 
 Monitor pins
 ------------
@@ -350,10 +350,11 @@ Conflicts and their outcome
    * - ``CTRL`` bit 1 cleared within those 8 cycles
      - throttling ends once the bit reaches the core domain; the count runs on
    * - credits during the core reset
-     - none; eight are returned, one a cycle, from 8 core cycles after the
-       synchronized alarm is seen low after the reset
+     - none; with ``CTRL`` bit 1 set, eight are returned, one a cycle, from 8
+       core cycles after the synchronized alarm is seen low after the reset
    * - ring word during the ring reset
-     - dropped; ``ring_out_valid`` is low
+     - dropped, and so is a word on either of the first two ``ring_clk``
+       edges after ``ring_rst_n`` rises; ``ring_out_valid`` is low
    * - ring access during the core reset
      - served; the live bit follows the alarm, and the sticky bit is set
        once when the reset clears a non-zero alarm edge counter

@@ -87,7 +87,12 @@ reset on the same edges and neither samples the other's outputs from before
 a short reset. A reset therefore needs the clock of its domain running. The
 core registers take it at the fifth ``clk`` edge after the port falls and the
 ring registers at the third ``ring_clk`` edge; the statements below hold from
-those edges on.
+those edges on. The ring registers leave the reset at the third ``ring_clk``
+edge after ``ring_rst_n`` rises, so a ring word on either of the first two
+``ring_clk`` edges after the rise is dropped. ``rst_n`` must stay low for at
+least five ``clk`` edges and ``ring_rst_n`` for at least four ``ring_clk``
+edges. Either clock may stop and start again while the other runs; its
+domain keeps its state meanwhile.
 
 Core reset alone
   Every staged lane, descriptor, grant and in-flight beat is discarded. While
@@ -97,7 +102,6 @@ Core reset alone
   alarm has been seen low and the release hold-off has run out (see *Alarm*).
   Each partition then returns its eight credits, one a cycle. The cull stages share this reset and restart at zero credits. Ring
   registers keep their values.
-  A reset of one or two cycles behaves as a longer one.
 
 Ring reset alone
   The ring registers return to their defaults (monitor disabled, trim 0x80,
@@ -233,8 +237,8 @@ Width 8
   of a beat, one half a cycle, so a beat leaves the FIFO every second cycle
   and credits return at that rate. Each half counts as a beat in the FIFO pop
   check, the spill register is not needed, and a descriptor is pushed one edge
-  later than at width 16. Only width 16 meets the throughput and latency
-  targets.
+  later than at width 16. Width 8 meets the latency target and gives half the
+  throughput (see *Latency*).
 
 Partition to top protocol
 -------------------------
@@ -363,8 +367,9 @@ Release hold-off
   again when it falls. The rise is not delayed, so ``alarm_latency_cycles``
   stays 5.
 
-  The hold-off acts only through the throttle enable: with ``CTRL`` bit 1
-  clear (as synchronized into the core domain) it throttles nothing, and
+  ``CTRL`` bit 1 passes a two-flop synchronizer into the core domain, which
+  the core reset sets to 1. The hold-off acts only through the throttle
+  enable: with the synchronized bit clear it throttles nothing, and
   clearing the bit ends a hold-off that runs. The count keeps running
   meanwhile, so setting the bit again within a hold-off throttles for what is
   left of it.
@@ -491,8 +496,9 @@ head or bound, and ``strm_oldest_tag`` past the wave's tag. The 1.2 GHz grade
 keeps both latencies as release 1.2 has them, so the cycle of margin below
 the limit is not spent: no stage is added on a path that a port sees, and a
 register may only move within a path where no port sees the difference. At
-``SCATTER_WIDTH`` = 8 the push comes one edge later and the wave latency is
-12 cycles, at the limit.
+``SCATTER_WIDTH`` = 8 a wave that completes in lanes 0 to 7 of its beat takes
+11 cycles and any other 12, when the completing beat does not wait in the
+FIFO behind the previous beat of its stream.
 
 Size
 ----

@@ -100,8 +100,10 @@ Engine and cull stages
   a cull stage that registers its credit input would. The cull stages share
   the core reset and restart at zero credits. They also drop credit pulses
   until the design has taken the reset at the fifth edge, because pulses
-  launched before then belong to the state that the reset discards, which
-  matters after a reset of one or two cycles. The engine issues tags only
+  launched before then belong to the state that the reset discards. That
+  matters only in the ``resets`` run's core resets of one and two cycles,
+  which are shorter than the five ``clk`` edges that the specification asks
+  for. The engine issues tags only
   within 128 of ``strm_oldest_tag``, which it drives each cycle as the
   oldest issued tag that is not sent by the end of that cycle, or the next
   tag to issue. Within those limits every beat goes out as early as its
@@ -180,8 +182,9 @@ Checks
        the alarm falls
    * - access after a reset
      - every stream with a beat waiting sends it in the cycle after its first
-       credit, and a ring word in the first ring cycle after the ring reset
-       is served
+       credit, and a ring word on the third ``ring_clk`` edge after
+       ``ring_rst_n`` rises, the first edge at which the node serves, is
+       served
    * - full rate
      - in a ``RATE`` segment a stream whose next beat is due always holds a
        credit, so every beat goes out in the cycle after the one before it
@@ -244,9 +247,11 @@ Each run is one ``+test=NAME`` entry. Its case files are
    * - ``resets``
      - A core reset in mid-traffic; a core reset with ``out_ready`` low and
        the output stage full; a ring reset in mid-traffic with words during
-       the reset and one in the first ring cycle after it; a core reset with
-       a ring word in every ring cycle; core resets of one and of two cycles
-       in mid-traffic. Ring registers keep their values across the core
+       the reset and one on the third ``ring_clk`` edge after it ends; a core
+       reset with a ring word in every ring cycle; core resets of one and of
+       two cycles in mid-traffic, below the specified minimum of five ``clk``
+       edges, with the bench's cull stages dropping the credits launched
+       before the fifth edge. Ring registers keep their values across the core
        reset.
      -
      - C2, resets alone in mid-traffic, access after each reset
