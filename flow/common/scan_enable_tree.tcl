@@ -56,8 +56,15 @@ foreach inst $::scan_enable_old {
 
 source [file join [file dirname [info script]] place_groups.tcl]
 
-proc scan_enable_center {inst} {
-  set box [$inst getBBox]
+# A sink stands at its cell's centre; a hardened block's pin at the pin's
+# shape, since the block's centre can lie 100 um and more from it.
+proc scan_enable_center {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [$inst getBBox]
+  }
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -102,8 +109,8 @@ proc scan_enable_level {items fanout cell prefix root_net} {
 # One level a pair of fanout and cell, from the registers up. A clock gate is
 # clocked ahead of its registers, so its enable joins one level higher and
 # skips the leaf buffers.
-set items [lmap iterm $::scan_enable_sinks { list $iterm {*}[scan_enable_center [$iterm getInst]] }]
-set gates [lmap iterm $::scan_enable_gates { list $iterm {*}[scan_enable_center [$iterm getInst]] }]
+set items [lmap iterm $::scan_enable_sinks { list $iterm {*}[scan_enable_center $iterm] }]
+set gates [lmap iterm $::scan_enable_gates { list $iterm {*}[scan_enable_center $iterm] }]
 set level 0
 foreach {fanout cell} $::env(SCU_SCAN_ENABLE_TREE) {
   if {$level == 1} {

@@ -101,7 +101,9 @@ export SCU_CLOCK_GATE_FANOUT = 24
 # Scan enable tree, from the registers up: fanout and cell of each level.
 export SCU_SCAN_ENABLE_TREE = 16 BUFx4f_ASAP7_75t_L 8 BUFx8_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L 4 BUFx16f_ASAP7_75t_L
 # Repeaters on the lines from the scan_en port to the tree's root buffers.
-export SCU_SCAN_ENABLE_REACH = 150
+# A routed span of 143 um from a repeater to a root buffer read 0.38 ns of
+# slew at SS against 0.32 ns (run T27).
+export SCU_SCAN_ENABLE_REACH = 100
 export SCU_SCAN_ENABLE_REPEATER = BUFx12f_ASAP7_75t_L
 
 # REPAIR

@@ -159,15 +159,57 @@ detailed_placement
 # partitions' FIFO registers with no minimum input delay, across the derated
 # difference of two long clock paths, so hold needs more buffers than the
 # default share of the cells.
+#
+# The scan enable tree keeps its cells through both repairs. Its nets carry
+# no timed path, so setup repair, which sizes every cell for slack and area,
+# shrank its buffers into delay cells: routed, one such cell drove its seven
+# loads with 0.38 ns of slew at SS against 0.32 ns (run T27).
 estimate_parasitics -placement
+set scan_enable_cells [get_cells {scan_en_tree_* scan_en_repeater_*}]
+set_dont_touch $scan_enable_cells
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold -max_buffer_percent 60
+unset_dont_touch $scan_enable_cells
 
-# Hold repair shrinks buffers of the scan enable tree into delay cells, and
-# with scan_en held constant no later repair sees their slew, which sign-off
-# checks in both modes. Slew is repaired here, while scan_en is free.
+# With scan_en held constant no later repair sees the scan enable nets'
+# slew, which sign-off checks in both modes. Slew is repaired here, while
+# scan_en is free.
 repair_design -slew_margin 20 -cap_margin 10
+
+# The enable's nets alone are repaired once more, to half of each limit:
+# on their routed wires the upper levels read up to 0.34 ns of slew at SS,
+# over the 0.32 ns limit, where the placement's estimate had read less than
+# 0.26 ns (run T27). Every other net is held while they are.
+proc scan_enable_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets {*}[scan_enable_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+set enable_nets [scan_enable_nets [[$block findBTerm scan_en] getNet]]
+array unset enable_net
+foreach net $enable_nets {
+  set enable_net($net) 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![info exists enable_net($net)]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+utl::info FLW 963 "scan enable: [llength $enable_nets] nets repaired to half their slew limits"
+repair_design -slew_margin 50 -cap_margin 10
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
