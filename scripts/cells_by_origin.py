@@ -22,7 +22,7 @@ NAME_RULES = [
     ("port buffers", re.compile(r"^(input|output)\d+$|^\w+_buffer$")),
     ("spine OR chains", re.compile(r"_chain\d+$")),
     ("repeaters and repairs", re.compile(
-        r"^(rebuffer|max_length|load_slew|remap|split|wire|clone|gate_clone|fanout|sizeup|buffer|repeater)\d+$")),
+        r"^(rebuffer|max_length|max_cap|load_slew|remap|split|wire|clone|gate_clone|fanout|sizeup|buffer|repeater)\d+$")),
 ]
 SYNTHESIS = re.compile(r"^u_|^_\d+_$|\$")
 ORDER = ["synthesis", "spine OR chains", "macros", "port buffers", "repeaters and repairs", "hold buffers", "clock tree",
