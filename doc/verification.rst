@@ -420,10 +420,17 @@ needed to reach it.
      - the ten runs, before the banks' clocks were gated (ahead of
        release 1.0)
    * - ``crewel_scu``
-     - 28 of 30
+     - 27 of 30
      - 19 of 20
      - 26 of 30, 14 of 20
-     - release 1.2's RTL with the twelve runs (run T16)
+     - the RTL and layout of run T27 with the twelve runs
+
+In the top's draw of run T27 the survivors are the two ``u_retire.queue_tail``
+mutants and the ``u_part1.reset_n`` mutant listed below, and one in the alarm
+count's Gray-to-binary logic (``u_alarm.count_binary`` with
+``alarm_count[2] ^ alarm_count[1]`` stuck at 0). The twelve runs raise the
+alarm too seldom to reach that one; ``make alarm-burst`` on a copy with it
+missed 672 of its 2,000 bursts (run T26), so that check catches it.
 
 Three survivors of earlier runs are now caught by the segments named here.
 
