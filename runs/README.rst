@@ -339,3 +339,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (three draws of the partition, one of the top)
      - 7,009 (47.5%) partition
      - `t26_grade_signoff.rst`
+   * - T27
+     - both
+     - reference tag through the core reset (RTL); top laid out again, scan enable tree held and repaired to its slew limits; sign-off with --record and own checks
+     - +33.2 (partition), +9.8 (top), +8.4 (flat)
+     - 0
+     - +7.9 (partition), +4.4 (top), +5.0 (flat)
+     - 
+     - 0 (router), none beyond stock rules (the sign-off draw of each level)
+     - 7,009 (47.5%) partition
+     - `t27_reference_tag_reset.rst`

@@ -4,19 +4,19 @@ crewel_scu,bench_alarm_latency_cycles,5
 crewel_scu,bench_cycles,1581
 crewel_scu,bench_emit_ppm,1e+06
 crewel_scu,bench_wave_latency_cycles,11
-crewel_scu,cell_area_um2,6002.03
+crewel_scu,cell_area_um2,6297.54
 crewel_scu,core_area_um2,180973
 crewel_scu,die_area_um2,183099
 crewel_scu,excepted_endpoints,84
 crewel_scu,exceptions,17
-crewel_scu,hold_slack_ns,0.008577
+crewel_scu,hold_slack_ns,0.004381
 crewel_scu,max_delays_ns,0.833
 crewel_scu,period_ns,0.83333
-crewel_scu,power_mw,335.629
-crewel_scu,setup_slack_ns,0.004482
-crewel_scu,synth_cells,15197
+crewel_scu,power_mw,336.495
+crewel_scu,setup_slack_ns,0.009789
+crewel_scu,synth_cells,15162
 crewel_scu,timed_endpoints,35936
-crewel_scu,wire_length_um,1.15762e+06
+crewel_scu,wire_length_um,1.19827e+06
 scu_partition,bench_accept_ppm,1e+06
 scu_partition,bench_alarm_latency_cycles,5
 scu_partition,bench_cycles,1581

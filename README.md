@@ -22,22 +22,23 @@ its commit, the release bars at both levels, two more drc draws of the top
 (the partition has had three) and `make handoff` at the grade. None of
 these has run.
 
-In the working checkout, with the layouts of runs T24 and T25 (commit
-49722c6), run T26 signed off both levels at 833.33 ps: SIGNOFF PASS for
-`scu_partition` (28 checks, at 9eda6dc) and for `crewel_scu` (29 checks, at
-42da835), each run with `--record`, so `runs/signoff.csv` holds their
-figures. The project's own checks then passed on the same layouts: flat
-timing of both levels with extracted parasitics and the monitor's arcs, the
-targets, the spares, the alarm wire and the routed scan shift; four-state
-reset, placed scan shift and the alarm bursts passed in CI. CI (`.ci/run` on
-a clean clone of 9eda6dc with an empty `HOME`) passed 8 of 8 steps in 21
-minutes, beside the top's sign-off. The figures below are run T26's.
+In the working checkout at commit 2646f5c, built from an empty build
+folder, run T27 signed off both levels at 833.33 ps: SIGNOFF PASS for
+`scu_partition` (28 checks) and for `crewel_scu` (29 checks), each run with
+`--record`, so `runs/signoff.csv` holds their figures. `make signoff
+SIGNOFF_FLAGS=--record` then passed all 11 of its steps on the same
+layouts: both sign-off runs, the spares, flat timing of both levels with
+extracted parasitics and the monitor's arcs, the alarm wire, the targets,
+the placed and routed scan shift, four-state reset and the alarm bursts.
+The figures below are run T27's. That run took in the reference tag's
+reset (commit c08b63d) and the scan enable tree's repair to its slew limits
+(commit 2646f5c).
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, partition | 833.33 ps at SS, hold at FF | setup +33.2 ps, hold +7.9 ps | partition sign-off |
-| core clock, top | 833.33 ps at SS, hold at FF | setup +4.5 ps, hold +8.6 ps | top sign-off |
-| flat timing across both levels | no negative slack | ports included: setup +3.0 ps at SS (register to register +23.7 ps), hold +7.9 ps at FF | `make flat-timing` |
+| core clock, top | 833.33 ps at SS, hold at FF | setup +9.8 ps, hold +4.4 ps | top sign-off |
+| flat timing across both levels | no negative slack | ports included: setup +8.4 ps at SS (register to register +24.3 ps), hold +5.0 ps at FF (register to register +7.9 ps) | `make flat-timing` |
 | stream links, wave output | 376 ps, 416 ps both ways | met within the core clock's figures above | sign-off `slack`, `sdc` |
 | accepted beats a cycle, slowest stream | 1,000,000 ppm | 1,000,000 | testbench `workload` |
 | output beats a cycle, saturated | 1,000,000 ppm | 1,000,000 | testbench `saturate` |
@@ -47,14 +48,14 @@ minutes, beside the top's sign-off. The figures below are run T26's.
 | die area | partition 15,876 um2, block 183,100 um2 | 15,875 and 183,099 um2 | sign-off goals |
 | drop-in for release 1.2 | same outline, ports, pin shapes, places and order | 4,993 ports match | `make check-floorplan` |
 | plain channel width | 12 um | 10.82 um | `make check-targets` |
-| SLVT share | 35% of cells | partition 0.2%, top 11.0%, block 2.3% | `make check-targets` |
+| SLVT share | 35% of cells | partition 0.2%, top 16.0%, block 3.5% | `make check-targets` |
 | static drop in a partition | 1.0% | 0.33% | partition sign-off |
 | static drop in the top | 1.5% | 0.94% | top sign-off |
 | static drop at the monitor's pins | 1.5% | 0.13% | `make check-targets` |
 | static drop, both levels | 2.5% | 1.27% (0.33% + 0.94%) | `make check-targets` |
-| power at the workload | none | partition 38.4 mW, block 335.6 mW | sign-off power |
-| spare cells: coverage | a free `NAND2`, `NOR2`, inverter and flop within about 40 um of every placed cell | partition 28.7 um, top 38.4 um at the farthest | `make check-spares` |
-| spare cells: share | about 1 to 2% of a level's cells | partition 1.13% (285), top 1.65% (779) | `make check-spares` |
+| power at the workload | none | partition 38.4 mW, block 336.5 mW | sign-off power |
+| spare cells: coverage | a free `NAND2`, `NOR2`, inverter and flop within about 40 um of every placed cell | partition 28.7 um, top 37.9 um at the farthest | `make check-spares` |
+| spare cells: share | about 1 to 2% of a level's cells | partition 1.13% (285), top 1.51% (779) | `make check-spares` |
 | full scan | every register on a chain | every functional register; spares' flops idle | `make scan-shift-routed`, `make check-floorplan` |
 | DRC | no rule beyond a stock block's | none beyond, in the drawn windows (see below) | sign-off drc |
 | routing layers | partition M1-M6, top M7, power M8-M9 | as limited | sign-off routing, floorplan check |
@@ -74,16 +75,21 @@ the requirements' figure, so the drop is judged on the safe side.
   `make drc-windows`); the top only on its sign-off run's draw, 370 of its
   1,850 windows. None found a rule beyond a stock block's. The top's two
   further draws have not run.
-- The setup margins are thin: +4.5 ps at the top's sign-off and +3.0 ps in
-  flat timing, on the read-out spine and the stream inputs (runs T25 and
-  T26).
+- The margins are thin: setup +9.8 ps at the top's sign-off and +8.4 ps in
+  flat timing, on the stream inputs and the read-out spine, and hold
+  +4.4 ps at the top's sign-off and +5.0 ps in flat timing (run T27).
 - The monitor and the register files are empty cells in the block's GDS, so
   drc and lvs see only their abstracts.
 - The locked testbench does not reach every mutant of the new alarm count:
-  the top's mutants check kept 27 of 30 and 19 of 20, and one survivor
-  sits in the count's Gray-to-binary logic. `make alarm-burst` catches that
-  mutant (672 of 2,000 bursts missed), but it is no bench of the sign-off
-  command.
+  the top's mutants check kept 27 of 30 and 19 of 20 (run T27), and one
+  survivor sits in the count's Gray-to-binary logic. `make alarm-burst`
+  catches that mutant (672 of 2,000 bursts missed, run T26), but it is no
+  bench of the sign-off command.
+- The flow repairs the scan enable tree's slew on the placement's
+  estimate, which read its long nets at least a third short of their
+  routed slew; it therefore aims at half of each limit there (run T27).
+  Nothing after the tree sees these nets, since `scan_en` is held in both
+  modes.
 - Power at the grade rests on the testbench's activity at 833.33 ps; the
   skid buffer's extra writes (design review G4) are in it, and were not
   counted apart.
@@ -95,7 +101,7 @@ it with that commit's own limits:
 
 | release | commit | what it is |
 |---|---|---|
-| 2.0 | not cut | the block at 1.2 GHz on a new base, cycle for cycle release 1.2 (runs T19 to T26) |
+| 2.0 | not cut | the block at 1.2 GHz on a new base, cycle for cycle release 1.2 (runs T19 to T27) |
 | 1.2 | e1697cc | metal revision 2 of the top on release 1.1's base layers: trim lock, `ID` 0x5C02, alarm release hold-off (runs T16 to T18; first cut at 5752f48) |
 | 1.1 | 4760edb | spare cells in both levels, M8 straps in the abstract, the findings on 1.0 answered (runs T14 and T15) |
 | 1.0 | a9a36a7 | the first signed-off release (run T12) |
@@ -121,27 +127,35 @@ What changed from 1.2:
   the alarm's edge count to the ring domain has three bits, so the ring's
   sticky bit sees four one-period alarm pulses, which a two-bit count could
   miss at 1.2 GHz (design review G5, `make alarm-burst`).
+- A fault of release 1.2 mended: after a core reset with `strm_oldest_tag`
+  3584 or more past 0, the tag-window hold rose for one cycle, so with
+  `CTRL` bit 1 clear every stream's third credit came a cycle late. The
+  delay registers of `strm_oldest_tag` now sample through the reset and
+  the reference tag takes their output there (specification, Retirement).
+  The `holdoff` run's case files add two such resets (run T27).
 - Layout: both levels laid out anew from the RTL. The half registers of
   each bit stand where the spine's two stages balance, the top's scan
-  chains are stitched by clock leaf after the tree, and repair on the
-  global routes changes failing paths alone (runs T19 to T25).
+  chains are stitched by clock leaf after the tree, repair on the global
+  routes changes failing paths alone, and the scan enable tree keeps its
+  cells through the timing repairs and is repaired to half its slew limits
+  (runs T19 to T27).
 - Spares: clusters laid anew with two scan flops (`SDFHx1`) each, 15 in
   each partition and 41 in the top; every placed cell has a free `NAND2`,
   `NOR2`, inverter and flop within 40 um, the spine's west half included.
 - Drop-in: `make check-floorplan`, a CI step, holds the placed top's die
   area and 4,993 ports to release 1.2's (`tests/cases/release_1_2_ports.tsv`).
 
-Figures that moved, release 1.2 (run T18) against the grade (run T26):
+Figures that moved, release 1.2 (run T18) against the grade (run T27):
 
 | figure | release 1.2 | grade |
 |---|---|---|
-| setup slack, partition / top / flat (ps) | +115.5 / +23.5 / +27.8 | +33.2 / +4.5 / +3.0 |
-| hold slack, partition / top / flat (ps) | +8.0 / +5.2 / +5.6 | +7.9 / +8.6 / +7.9 |
-| power at the workload, partition / block (mW) | 35.5 / 305.8 | 38.4 / 335.6 |
+| setup slack, partition / top / flat (ps) | +115.5 / +23.5 / +27.8 | +33.2 / +9.8 / +8.4 |
+| hold slack, partition / top / flat (ps) | +8.0 / +5.2 / +5.6 | +7.9 / +4.4 / +5.0 |
+| power at the workload, partition / block (mW) | 35.5 / 305.8 | 38.4 / 336.5 |
 | static drop, partition / top / both (%) | 0.27 / 0.87 / 1.14 | 0.33 / 0.94 / 1.27 |
-| SLVT share, partition / top / block (%) | 0.2 / 5.7 / 1.1 | 0.2 / 11.0 / 2.3 |
-| cells, partition / top, taps and fill aside | 24,470 / 43,011 | 25,134 / 47,263 |
-| of which the top's hold buffers / repairs | 10,734 / 9,474 | 6,559 / 18,012 |
+| SLVT share, partition / top / block (%) | 0.2 / 5.7 / 1.1 | 0.2 / 16.0 / 3.5 |
+| cells, partition / top, taps and fill aside | 24,470 / 43,011 | 25,134 / 51,660 |
+| of which the top's hold buffers / repairs | 10,734 / 9,474 | 8,213 / 21,299 |
 | registers off the scan chains | 4 | 0 |
 
 ### Release 1.2
@@ -242,10 +256,10 @@ checkout gives the same databases on any machine.
 | partition | `scu_ring_write` | 353 | 88 |
 | partition | partition level | 776 | 1 |
 | partition | total | 19,083 | 7,662 |
-| top | own logic, partitions and monitor as black boxes | 15,206 | 6,366 |
+| top | own logic, partitions and monitor as black boxes | 15,171 | 6,366 |
 
 Both levels are synthesized at 833.33 ps; the top on the partition's timing
-views. The routed block holds 248,335 placed cells, taps and fill aside: 25,134 in each partition and 47,263 in the top, spare cells included (285 and 779).
+views. The routed block holds 252,732 placed cells, taps and fill aside: 25,134 in each partition and 51,660 in the top, spare cells included (285 and 779).
 
 ## Documents
 
