@@ -205,5 +205,26 @@ Hold buffers rose by 1,654 and repairs by 3,287 against T26; where they
 stand was not traced further. The top's hold slack at FF is +4.4 ps at
 sign-off and +5.0 ps in flat timing, thinner than T26's.
 
-Not run here: further drc draws of the top, the release bars, a clean
-checkout's ``make signoff``, and ``make handoff``.
+A clean checkout
+----------------
+
+A clone of commit 7e64ff0, with an empty build folder and an empty
+``HOME``, ran ``make signoff`` without ``--record``: 11 of 11 steps passed
+in 72 minutes on 15 cores, CI's clone idle beside it. Both levels' final
+DEF files equal those of the working checkout byte for byte, and the
+sign-off runs' ``record`` checks compared their figures with
+``runs/signoff.csv``:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS scu_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS crewel_scu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing there read the same figures (setup +8.4 ps at SS, hold
++5.0 ps at FF). CI (``.ci/run`` on a clean clone of 7e64ff0 with an empty
+``HOME``) passed 8 of 8 steps in 10 minutes.
+
+Not run here: further drc draws of the top, the release bars, and
+``make handoff``.

@@ -32,7 +32,13 @@ extracted parasitics and the monitor's arcs, the alarm wire, the targets,
 the placed and routed scan shift, four-state reset and the alarm bursts.
 The figures below are run T27's. That run took in the reference tag's
 reset (commit c08b63d) and the scan enable tree's repair to its slew limits
-(commit 2646f5c).
+(commit 2646f5c). A clean clone of 7e64ff0 with an empty build folder and
+an empty `HOME` then ran `make signoff` without `--record`: 11 of 11 steps
+passed in 72 minutes, both levels' final DEF files equal the working
+checkout's byte for byte, and each sign-off run's `record` check found its
+figures equal to `runs/signoff.csv` (SIGNOFF PASS, 29 checks for the
+partition and 30 for the top). CI (`.ci/run` on a clean clone of 7e64ff0
+with an empty `HOME`) passed 8 of 8 steps in 10 minutes.
 
 | target | limit | measured | from |
 |---|---|---|---|
