@@ -210,7 +210,7 @@ A clean checkout
 
 A clone of commit 7e64ff0, with an empty build folder and an empty
 ``HOME``, ran ``make signoff`` without ``--record``: 11 of 11 steps passed
-in 72 minutes on 15 cores, CI's clone idle beside it. Both levels' final
+in 72 minutes on 15 cores, with no other run beside it. Both levels' final
 DEF files equal those of the working checkout byte for byte, and the
 sign-off runs' ``record`` checks compared their figures with
 ``runs/signoff.csv``:
