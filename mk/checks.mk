@@ -1,4 +1,4 @@
-.PHONY: alarm-burst alarm-burst-bad drc-windows drc-windows-bad check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
+.PHONY: alarm-burst alarm-burst-bad alarm-reset alarm-reset-bad drc-windows drc-windows-bad check-partition-placed ci-equivalence equivalence-bad ci-early early-partition early-top early-bad four-state four-state-bad \
 	scan-shift scan-shift-partition scan-shift-top scan-shift-routed scan-shift-routed-bad scan-shift-bad checks-bad
 
 include tools/four_state.mk
@@ -237,6 +237,39 @@ alarm-burst-bad:
 	@$(call alarm_burst_run,two_bit,$(ALARM_BURST_BUILD)/bad/scu_alarm.sv) | grep -q "^ALARM-BURST FAIL"
 	@echo "the burst check caught the two-bit edge count"
 
+# ALARM COUNTER ACROSS CORE RESETS
+# The top's RTL from X, idle, with ALARM read over the ring after core
+# resets: one with the alarm low and the counter at zero, one that clears a
+# counter of one, and one that ends with the alarm high. Every check must
+# pass and the run must end in BENCH PASS. The sign-off's mutant check runs
+# the same bench as an extra bench of the top. A copy of the alarm path whose
+# alarm_previous keeps its value through the core reset must fail a check
+# after a reset that ends with the alarm low.
+ALARM_RESET_BUILD := $(CHECKS_BUILD)/alarm_reset
+ALARM_RESET_BENCH := tests/alarm_reset/crewel_scu_alarm_reset_tb.sv
+ALARM_RESET_NAME ?= rtl
+ALARM_RESET_ALARM ?= rtl/scu_alarm.sv
+ALARM_RESET_FILES = tb/tv_monitor_stim.sv $(subst rtl/scu_alarm.sv,$(ALARM_RESET_ALARM),$(sort $(wildcard rtl/*.sv))) \
+	ip/fakeregfile_128x64/fakeregfile_128x64.sv tb/cells/icg_cell.sv ip/tv_monitor/tv_monitor.sv $(ALARM_RESET_BENCH)
+ALARM_RESET_LOG = $(ALARM_RESET_BUILD)/$(ALARM_RESET_NAME).log
+ALARM_RESET_BAD := $(ALARM_RESET_BUILD)/bad/scu_alarm.sv
+
+alarm-reset:
+	@mkdir -p $(ALARM_RESET_BUILD)
+	@printf '%s\n' +incdir+rtl $(ALARM_RESET_FILES) > $(ALARM_RESET_BUILD)/$(ALARM_RESET_NAME).f
+	@status=0; $(call four_state,$(ALARM_RESET_BUILD)/$(ALARM_RESET_NAME).f,crewel_scu_alarm_reset_tb,$(ALARM_RESET_LOG)) \
+		|| status=$$?; grep "^BENCH" $(ALARM_RESET_LOG); echo "exit status $$status"; \
+		test $$status -eq 0 && grep "^BENCH" $(ALARM_RESET_LOG) | tail -1 | grep -qx "BENCH PASS"
+
+alarm-reset-bad:
+	mkdir -p $(dir $(ALARM_RESET_BAD))
+	sed "s/^\( *\)alarm_previous <= 1'b1;/\1;/" rtl/scu_alarm.sv > $(ALARM_RESET_BAD)
+	! cmp -s rtl/scu_alarm.sv $(ALARM_RESET_BAD)
+	! $(MAKE) --no-print-directory alarm-reset ALARM_RESET_NAME=bad ALARM_RESET_ALARM=$(ALARM_RESET_BAD)
+	grep -q "^BENCH FAIL .*ALARM after a core reset with the alarm low and the counter at zero" $(ALARM_RESET_BUILD)/bad.log
+	grep -q "^BENCH FAIL .*ALARM after that core reset ended with the alarm low" $(ALARM_RESET_BUILD)/bad.log
+	@echo "the alarm reset bench caught alarm_previous without its reset"
+
 # DRC DRAWS AND WINDOWS
 # The sign-off run's drc draws a share of a level's windows, and each seed
 # draws others. Further draws of the signed-off layouts are kept in
@@ -267,4 +300,4 @@ drc-windows-bad:
 	grep -q "^DRC WINDOWS FAIL: no window clips" build/signoff/drc_windows_bad.txt
 	@echo "drc-windows-bad: a drc folder without clips fails"
 
-checks-bad: alarm-burst-bad drc-windows-bad equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad placement-checks-bad
+checks-bad: alarm-burst-bad alarm-reset-bad drc-windows-bad equivalence-bad four-state-bad scan-shift-bad scan-shift-routed-bad alarm-wire-bad early-bad check-spares-bad placement-checks-bad

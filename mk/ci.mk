@@ -1,7 +1,7 @@
 .PHONY: ci
 
 # Steps of the landing check, in order; each prints PASS or FAIL and the last line counts them.
-CI_STEPS ?= ci-signoff-function ci-partition ci-equivalence ci-early ci-floorplan-check four-state scan-shift alarm-burst
+CI_STEPS ?= ci-signoff-function ci-partition ci-equivalence ci-early ci-floorplan-check four-state scan-shift alarm-burst alarm-reset alarm-reset-bad
 
 ci:
 	@mkdir -p build/ci

@@ -4,7 +4,7 @@
 # Every level from the checkout to GDS, the sign-off command on each, then our
 # own checks. Every step runs, and the target fails after if any step failed.
 # No top target makes the partition's views, so they are a step of their own.
-SIGNOFF_STEPS ?= signoff-partition views-partition signoff-top check-spares flat-timing alarm-wire check-targets scan-shift scan-shift-routed four-state alarm-burst
+SIGNOFF_STEPS ?= signoff-partition views-partition signoff-top check-spares flat-timing alarm-wire check-targets scan-shift scan-shift-routed four-state alarm-burst alarm-reset
 
 signoff:
 	@mkdir -p build/release

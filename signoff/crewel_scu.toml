@@ -141,3 +141,12 @@ reason = "scan flops and chains are inserted after synthesis; the RTL ties the s
 
 [power]
 workload = "test=workload"
+
+# FUNCTION
+# The alarm edge counter read over the ring after core resets, at the top's
+# ports; the locked bench reads only ALARM's live bit after a core reset.
+[[extra_bench]]
+top = "crewel_scu_alarm_reset_tb"
+files = ["tb/tv_monitor_stim.sv", "tests/alarm_reset/crewel_scu_alarm_reset_tb.sv"]
+plusargs = ["+test=alarm_reset"]
+timescale = "1ns/1ps"
