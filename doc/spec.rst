@@ -437,10 +437,12 @@ changes. Rising edges are at least two core periods apart, so a code comes
 back only after eight edges, 11.7 ns at 833.33 ps, and an alarm of one core
 period is never lost to the slower ring clock. A two-bit count would come
 back after four edges, six core periods, which at 833.33 ps is shorter than
-a ring period by 20 fs (design review G5). An alarm that is already high when the core reset ends counts no
-edge (the live bit still shows it). The counter's synchronizer and the copy
-that it is compared with are not cleared by the ring reset, so the end of a
-ring reset is never taken for an alarm edge.
+a ring period by 20 fs (design review G5). A core reset counts no edge as it
+ends, with the alarm low or already high (the live bit still shows an alarm
+that is high), since it sets ``alarm_previous`` and the alarm synchronizer
+to the alarmed value. The counter's synchronizer and the copy that it is
+compared with are not cleared by the ring reset, so the end of a ring reset
+is never taken for an alarm edge.
 
 Register ring and monitor
 -------------------------

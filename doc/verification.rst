@@ -456,6 +456,12 @@ Three survivors of earlier runs are now caught by the segments named here.
        head past tag 0, and the select stops
      - ``wrap``, stream 6 alone across tag 0: the expected waves never come
 
+A lost reset of ``u_alarm.alarm_previous`` (``scu_alarm``) is not in the
+sign-off command's draw, and the twelve runs pass with it: after a core
+reset that ends with the alarm low, the first edge counts an alarm edge and
+``ALARM``'s sticky bit sets with no alarm. ``make alarm-reset`` catches it
+after both such resets (see Alarm counter across core resets).
+
 The survivors below change nothing at the ports. The equivalence proof of
 the sign-off check does not settle them on a design of this size, so we
 leave them, with the reason.
@@ -869,6 +875,43 @@ step of CI and of ``make signoff``.
 ``make alarm-burst-bad`` builds a copy whose edge count has two bits, as
 release 1.2's had, and must see it miss some bursts: it misses 4 of the
 2,000.
+
+Alarm counter across core resets
+--------------------------------
+
+The locked testbench never reads ``ALARM``'s sticky bit between a core
+reset and the next clear of that bit (a write of 1 to bit 1, or a ring
+reset), so no run of it sees an alarm edge that the core domain counts as a
+reset ends. ``tests/alarm_reset`` is a bench of
+``crewel_scu`` at its ports: the streams stay idle, and it reads ``ALARM``
+over the ring after each step, once the counter has had eight ring cycles
+to cross:
+
+- both resets, the core reset ending first (checked three ring cycles
+  after the ring reset): ``ALARM`` is 0;
+- a core reset of 12 cycles with the alarm low and the edge counter at 0:
+  no bit is set;
+- an alarm pulse of three core cycles (sticky set, then cleared), then a
+  core reset: the sticky bit is set once while ``rst_n`` is still low, as
+  the reset clears the counter; cleared there, it is still clear after the
+  reset ends with the alarm low;
+- the alarm high through a core reset: the live bit stays set, the sticky
+  bit set by the reset's clear is cleared, and it stays clear after the
+  reset ends (an alarm already high counts no edge); the alarm's fall
+  clears the live bit, and the next pulse sets the sticky bit.
+
+``make alarm-reset`` runs it in the four-state simulator, every register
+starting at X, and passes only when the simulator exits 0 and the last
+``BENCH`` line is ``BENCH PASS``. It is a step of CI and of ``make
+signoff``. The top's sign-off configuration names it as an extra bench, so
+the sign-off command's coverage and mutant checks run it in Verilator
+beside the twelve runs (its bench check runs the twelve alone); at a
+release those two checks count the locked bench alone.
+
+``make alarm-reset-bad`` builds a copy of ``scu_alarm`` whose
+``alarm_previous`` keeps its value through the core reset and must see the
+bench fail after both resets that end with the alarm low (it reads
+``ALARM`` as 0x0002 there, where 0 is due). It is a step of CI.
 
 Targets outside sign-off
 ------------------------

@@ -90,7 +90,12 @@ the requirements' figure, so the drop is judged on the safe side.
   the top's mutants check kept 27 of 30 and 19 of 20 (run T27), and one
   survivor sits in the count's Gray-to-binary logic. `make alarm-burst`
   catches that mutant (672 of 2,000 bursts missed, run T26), but it is no
-  bench of the sign-off command.
+  bench of the sign-off command. Nor does any locked run catch a lost reset
+  of `alarm_previous` in `scu_alarm`, which counts an alarm edge at the end
+  of a core reset with the alarm low: no run reads `ALARM`'s sticky bit
+  between a core reset and its next clear. `make alarm-reset` catches it,
+  and the top's sign-off runs that bench in its coverage and mutant checks,
+  which at a release count the locked bench alone.
 - The flow repairs the scan enable tree's slew on the placement's
   estimate, which read its long nets at least a third short of their
   routed slew; it therefore aims at half of each limit there (run T27).
@@ -233,13 +238,14 @@ The test command is `make ci`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of function, coverage and mutants, the partition flow through global placement, equivalence, early sign-off, the floorplan and drop-in check, four-state reset, scan shift and the alarm bursts |
+| `make ci` | the landing checks: sign-off of function, coverage and mutants, the partition flow through global placement, equivalence, early sign-off, the floorplan and drop-in check, four-state reset, scan shift, the alarm bursts, and the alarm counter across core resets with its planted fault |
 | `make bench`, `make bench-w8` | the twelve testbench runs at 833.33 ps with the bank check, and the width-8 build |
 | `make model` | the Murphi models of the protocols (outside CI) |
 | `make gds-partition`, `make gds-top` | each level from its RTL to GDS |
 | `make check-floorplan` | the placed layouts held to the floorplan and scan targets, and the top to release 1.2's die area and ports |
 | `make check-spares` | each level's placed and final layouts held to the spare clusters' mix, ties, coverage and share |
 | `make alarm-burst` | 2,000 bursts of one-period alarm pulses against the ring domain's sticky bit |
+| `make alarm-reset`, `make alarm-reset-bad` | `ALARM` read over the ring after core resets, at the top's ports; the second plants a lost reset of `alarm_previous`, which the first must catch |
 | `make drc-draws-LEVEL`, `make drc-windows` | drc of a signed-off level with the seeds of `DRC_SEEDS`, and which tiles of each level all draws held |
 | `make signoff` | both levels to GDS, the sign-off command on each, the spare check, flat timing, the alarm wire and the project's other checks; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` gives both sign-off runs the release bars (the sign-off command takes one of the two in a run) |
 | `make handoff` | the hand-off views of the signed-off layouts, in `build/handoff` |
