@@ -349,3 +349,13 @@ macros and taps.
      - 0 (router), none beyond stock rules (the sign-off draw of each level)
      - 7,009 (47.5%) partition
      - `t27_reference_tag_reset.rst`
+   * - T28
+     - both
+     - a clean checkout with the alarm reset bench (no change to RTL or layout); make signoff without --record
+     - +33.2 (partition), +9.8 (top), +8.4 (flat)
+     - 0
+     - +7.9 (partition), +4.4 (top), +5.0 (flat)
+     - 
+     - 0 (router), none beyond stock rules (the sign-off draw of each level)
+     - 7,009 (47.5%) partition
+     - `t28_alarm_reset_bench.rst`

@@ -25,20 +25,21 @@ these has run.
 In the working checkout at commit 2646f5c, built from an empty build
 folder, run T27 signed off both levels at 833.33 ps: SIGNOFF PASS for
 `scu_partition` (28 checks) and for `crewel_scu` (29 checks), each run with
-`--record`, so `runs/signoff.csv` holds their figures. `make signoff
-SIGNOFF_FLAGS=--record` then passed all 11 of its steps on the same
-layouts: both sign-off runs, the spares, flat timing of both levels with
-extracted parasitics and the monitor's arcs, the alarm wire, the targets,
-the placed and routed scan shift, four-state reset and the alarm bursts.
-The figures below are run T27's. That run took in the reference tag's
-reset (commit c08b63d) and the scan enable tree's repair to its slew limits
-(commit 2646f5c). A clean clone of 7e64ff0 with an empty build folder and
-an empty `HOME` then ran `make signoff` without `--record`: 11 of 11 steps
-passed in 72 minutes, both levels' final DEF files equal the working
-checkout's byte for byte, and each sign-off run's `record` check found its
-figures equal to `runs/signoff.csv` (SIGNOFF PASS, 29 checks for the
-partition and 30 for the top). CI (`.ci/run` on a clean clone of 7e64ff0
-with an empty `HOME`) passed 8 of 8 steps in 10 minutes.
+`--record`, so `runs/signoff.csv` holds their figures. That run took in the
+reference tag's reset (commit c08b63d) and the scan enable tree's repair to
+its slew limits (commit 2646f5c). The figures below are run T27's.
+
+The latest full run is run T28, on a clean clone of commit 190555f (which
+adds the alarm reset bench and changes no RTL or layout) with an empty build
+folder and an empty `HOME`: `make signoff` without `--record` passed all 12
+of its steps in 79 minutes. They are both sign-off runs, the spares, flat
+timing of both levels with extracted parasitics and the monitor's arcs, the
+alarm wire, the targets, the placed and routed scan shift, four-state reset,
+the alarm bursts and the alarm counter across core resets. Each sign-off
+run's `record` check found its figures equal to `runs/signoff.csv` (SIGNOFF
+PASS, 29 checks for the partition and 30 for the top), and flat timing read
+run T27's figures. CI (`.ci/run` on a clean clone of 190555f with an empty
+`HOME`) passed 10 of 10 steps in 11.5 minutes.
 
 | target | limit | measured | from |
 |---|---|---|---|
